@@ -1,0 +1,154 @@
+Barwing-XTP design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets and reported only the
+faults that they could show with a failing case. A second review worked further
+cases through the starts, stops and resets in the same way (rows 14 to 17). The
+fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 35 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A turn of one reader had about 15 dependent products at up to 5 cycles
+       each, about 82 cycles against a window every 64 cycles, so a backlog
+       could not be drained at 12 samples per cycle.
+     - serious
+     - The readers take turns, one per window, so a turn may take 192 cycles.
+       The datapath is interleaved three ways and latches the projections at
+       the start of each turn.
+     - workload, placed timing
+   * - 2
+     - With the lane clocks already running, the lanes could take the run bit
+       on different words and pair readers 4 samples apart. With the clocks
+       stopped during a reset, the core read random Gray pointers.
+     - serious
+     - ``afe_run`` tells the AFE when to start the three clocks together. The
+       lane control flops are cleared while it is low, and ``BAD_START``
+       reports a clock that runs when it must not.
+     - starts
+   * - 3
+     - After a lane reset the next decision word never got its step, so
+       ``det_ready`` stayed low and the packet that would restart the block
+       could not get through.
+     - serious
+     - While the block is not running, decision words are taken and
+       discarded. The start packet defines decision word 0.
+     - lanereset, packets
+   * - 4
+     - With the servo stalled and the output FIFO full, a read request held
+       ``det_ready`` low until the aligner overran at a detector latency of
+       512 steps, which shifted every later pairing by one step.
+     - serious
+     - ``det_ready`` never depends on output room. Estimates use at most six
+       of the eight entries, and a response that finds no room is dropped and
+       counted. An overrun ends running until the next start.
+     - backpressure, overrun
+   * - 5
+     - A core reset alone cleared the FIFO read pointers while the lanes kept
+       writing, and a lane reset alone did the reverse, which left the two
+       sides of a FIFO out of step.
+     - serious
+     - Both sides of every FIFO are cleared while ``afe_run`` is low. A core
+       reset drops ``afe_run``, and a lane reset ends running and drops it.
+     - resets
+   * - 6
+     - ``det_ready`` fell one edge after ``core_rst_n``, so a word could be
+       counted as sent by the detector and lost by the parser in reset.
+     - serious
+     - ``det_ready`` is gated at the port by the raw ``core_rst_n``.
+     - resets
+   * - 7
+     - ``det_ready`` decoded from ``det_data`` had 1000 - 450 - 450 - 30 =
+       70 ps for a decode, a gate and a port buffer, which take about 100 ps
+       at SS.
+     - serious
+     - A two-entry skid buffer at the input, with ``det_ready`` from a
+       register.
+     - placed timing, routed timing
+   * - 8
+     - One balanced tree per lane put the capture flops 70 to 105 ps behind
+       their data at SS, against the +/-60 ps limit.
+     - serious
+     - The 32 capture flops of each lane have their own branch at most one
+       buffer from the pin, and their data paths are matched to it.
+     - lane report
+   * - 9
+     - Raising ``LAGS`` above 8 to reach 50,000 cells needs 144 bits per
+       window (not 192 as planned), so two macros per bank, nine more macros
+       (12,640 um2) and a history row that no longer fits.
+     - serious
+     - The bit count is corrected, and the macro and floorplan cost is weighed
+       and recorded with any choice of ``LAGS``. The rule stays, because more
+       lags widen the correlation and are function, not padding.
+     - first synthesis count
+   * - 10
+     - Utilization over the whole core is 50.8% on the planned outline, not
+       54%. A short outline cannot hold a column of three aligner macros
+       north of the keep-out.
+     - minor
+     - Utilization is defined over the core less the keep-out and measured by
+       the project's own script. The aligner macros fall back to two rows of
+       three at the northwest.
+     - floorplan check
+   * - 11
+     - The falling-edge capture flops had no scan flop in the plan, although
+       the kit has SDFL flops.
+     - minor
+     - SDFL flops at the head of each lane chain, so no bit is lost where the
+       edge changes.
+     - scan shift simulation
+   * - 12
+     - At a detector latency under two steps the aligner reads the word that
+       is being written.
+     - minor
+     - The wrapper forwards the half just written.
+     - latency
+   * - 13
+     - The hold buffers needed at about 2,100 macro inputs were counted
+       neither in the size estimate nor in the channel room.
+     - minor
+     - Counted in both.
+     - placed cell count
+   * - 14
+     - A run synchronizer clocked by the stopped lane clock needed two edges,
+       so every normal start lost the first two words of each lane and set
+       ``BAD_START``.
+     - serious
+     - The lane control flops are cleared while ``afe_run`` is low, and the
+       clear is released while the AFE holds the clock stopped, so the first
+       rising edge captures lane word 0. Stray edges are checked only from the
+       AFE's stop time to the next start.
+     - starts
+   * - 15
+     - Words left in the lane FIFOs at a stop were read in the next run and
+       put one reader a word behind the others.
+     - serious
+     - Every stop holds ``afe_run`` low for at least 64 cycles, twice the
+       AFE's stop time, which clears both sides of every FIFO and the word
+       assembly. A new start waits for it.
+     - zone, starts
+   * - 16
+     - A reset pin asserted at any phase reached synchronous logic directly,
+       so flops could take the reset in different cycles while their
+       neighbours kept running.
+     - serious
+     - The core reset and the core's view of each lane reset are synchronized
+       on assertion as well as release. Only the port gates of ``det_ready``
+       and ``srv_valid`` and the lane clears use the raw level.
+     - resets, lanereset
+   * - 17
+     - With all three lane clocks stopped while running, a decision word
+       waited for its step forever and the decision port hung.
+     - serious
+     - A decision word that waits 4096 cycles for its step ends running with
+       ``STEP_TIMEOUT``. Decision words are then discarded and packets parsed.
+     - lanestop, slow_lane

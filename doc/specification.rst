@@ -1,0 +1,807 @@
+Barwing-XTP specification
+=========================
+
+Barwing-XTP estimates the cross-track position of the three readers of a TDMR
+head. Each reader's samples are correlated with the written bits of the center
+track and of both adjacent tracks. The correlations are summed over windows of
+256 samples, the window sums are kept for the last 256 windows as sliding sums,
+and a fixed-point recursive least-squares (RLS) solver fits each reader's
+sensitivity to the three tracks. The offset of each reader from its track and
+the quality of the fit go to the servo controller.
+
+The block is one flat level, ``barwing_xtp``, built in ASAP7 for a 1.0 GHz core
+clock. It contains about 50,000 placed cells and 15 SRAM macros. Its ports,
+registers, packets, output words, resets and exact arithmetic are given in
+"Barwing-XTP interface" and are not repeated here. The sizing parameter
+``LAGS`` is 8.
+
+Data flow
+---------
+
+The three reader lanes arrive on source-synchronous DDR ports, each with its own
+forwarded clock. A lane word is four 8-bit samples, and a step is lane word n of
+all three readers, so a step holds 12 samples. The core consumes one step per
+core cycle, which is the required throughput of 12 samples per cycle.
+
+.. list-table:: Rates at the fastest zone
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - lane words per core cycle
+     - 0.8 at most
+     - one word per lane clock period, 800 MHz against 1.0 GHz
+   * - samples per reader
+     - 3.2 GS/s
+     - four samples per word at 800 MHz
+   * - samples delivered
+     - 9.6 per cycle
+     - 3 lanes x 0.8 words x 4 samples
+   * - samples consumed
+     - 12 per cycle
+     - one step per cycle
+   * - headroom
+     - 25%
+     - 1 / 0.8
+   * - backlog drain
+     - 0.2 steps per cycle
+     - 1 - 0.8, so a backlog of 512 steps drains in 2,560 cycles
+   * - aligner depth
+     - 512 steps per reader
+     - covers a detector latency of 512 cycles, which is at most 410 steps
+       at 0.8 steps per cycle
+
+The headroom is used to catch up after the decision stream has held off. The
+bench run ``workload`` measures the throughput while the aligner holds a backlog
+and a decision word is offered every cycle.
+
+Steps pass through the block in this order:
+
+#. Each lane receiver captures its DDR data with the forwarded clock, assembles
+   lane words and writes them into its own clock-crossing FIFO.
+#. ``step_join`` pops a step when all three FIFOs hold a word.
+#. The aligner writes each reader's part of the step into its SRAM buffer in
+   step order. When decision word k is taken from the decision stream, step k
+   is read back and both go on together, so the aligner delay equals the
+   detector latency without a latency register.
+#. The correlator multiplies each sample by the written bit (as +1 or -1) of
+   each track at each lag, and accumulates the products over a window of 64
+   steps.
+#. At the end of each window the nine history banks update their sliding sums
+   and form the projections onto the pulse template.
+#. The solver runs one reader's turn per window (reader = window index mod 3),
+   and ``servo_out`` sends the estimate.
+
+Decision words and configuration packets share the decision stream. The parser
+splits them in stream order, and a two-entry skid buffer at the input lets
+``det_ready`` come from a register. While the block is not running, decision
+words are taken and discarded, so configuration packets always get through.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+     - macros
+     - cells (est.)
+   * - ``lane_rx`` (3)
+     - ``rdN_clk``
+     - DDR capture flops at the pins, rising-edge samples first and low byte
+       first, word assembly, 16-entry FIFO in flops with Gray pointers
+     -
+     - 3,400
+   * - ``step_join``
+     - ``core_clk``
+     - pops a step when all three FIFOs hold a word
+     -
+     - 300
+   * - ``aligner``
+     - ``core_clk``
+     - 512-step buffer per reader, written in step order, read when the
+       matching decision word is taken
+     - 6 x fakeregfile_128x64
+     - 1,500
+   * - ``det_parser``, ``xtp_regs``, ``run_ctrl``
+     - ``core_clk``
+     - skid buffer, packet parsing, registers, start and stop sequence,
+       ``afe_run``, status
+     -
+     - 2,000
+   * - ``bit_history``
+     - ``core_clk``
+     - the last 4 + ``LAGS`` - 1 written bits of each track
+     -
+     - 300
+   * - ``correlator``
+     - ``core_clk``
+     - 3 readers x 3 tracks x ``LAGS`` accumulators over 64-step windows,
+       snapshot at the window end
+     -
+     - 25,000
+   * - ``history_bank`` (9)
+     - ``core_clk``
+     - the last 256 window sums of one reader-track pair, ``LAGS`` sliding
+       sums, the projection
+     - 9 x fakeram_256x128
+     - 9,000
+   * - ``solver``
+     - ``core_clk``
+     - RLS turns for the three readers, offset and quality
+     -
+     - 8,500
+   * - ``servo_out``
+     - ``core_clk``
+     - 8-word output FIFO, estimates, read responses and status words
+     -
+     - 800
+   * - wrappers
+     -
+     - clock gates, synchronizers, SRAM wrappers
+     -
+     - 1,200
+
+The cell figures are estimates before synthesis and add up to 52,000. The placed
+count also includes the clock-tree buffers and the hold buffers at about 2,100
+macro inputs (9 x 138 and 6 x 144 signal inputs). At most 28% of the placed
+cells may be SLVT.
+
+Correlator
+~~~~~~~~~~
+
+Each accumulator adds four products per step, one per sample of the step. A
+sample of -128 is taken as -127 so that a window sum fits 16 bits. After the
+64th step of a window the sums move to a snapshot register and the accumulators
+restart with the next step, so no step is lost at a window boundary. The
+snapshot is read out to the banks one lag per cycle. The columns are ordered
+reader-major from west to east, so each reader's 32-bit sample bus spans only
+its own three columns and only the bit histories run across the whole array.
+
+History banks
+~~~~~~~~~~~~~
+
+Once per window each bank reads the slot it is about to overwrite, updates its
+sliding sums (S += new - old) and writes the new window sums into that slot. The
+SRAM contents are unknown after reset, so a fill counter takes every slot older
+than the start as zero. The bank then forms the projection onto the template,
+one lag per cycle. A bank makes two SRAM accesses in the 64 cycles of a window.
+
+Solver
+~~~~~~
+
+One pipelined datapath serves the three readers. It holds four multipliers,
+the reciprocal unit and the state of each reader (theta, 3 words, and P, 6
+words). Each reader has every third slot of the datapath, so up to three turns
+are in flight. A dependent step, in which one product feeds the next, takes at
+most 5 cycles. A turn has about 15 products in series and takes about 90 cycles.
+Every turn takes the same number of cycles, so estimates leave in window order.
+The multipliers, the reciprocal unit and the theta and P registers are placed as
+one cluster, because a 5-cycle loop cannot absorb a long wire.
+
+Sizing parameter LAGS
+---------------------
+
+``LAGS`` is the number of lags per reader-track pair. The requirements accept 6
+to 12 and plan 8. It sets the correlator size, the history word and the
+projection word. A window's sums take 16 x ``LAGS`` bits, which fills one
+256x128 macro at 8 lags and needs two macros per bank above 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LAGS``
+     - bits per window
+     - history macros
+     - accumulators
+     - projection word
+   * - 6
+     - 96
+     - 9
+     - 54
+     - 34
+   * - 7
+     - 112
+     - 9
+     - 63
+     - 34
+   * - 8
+     - 128
+     - 9
+     - 72
+     - 34
+   * - 9 to 12
+     - 144 to 192
+     - 18
+     - 81 to 108
+     - 35
+
+Each lag adds about 3,100 correlator cells and nine 24-bit sliding sums. Above 8
+lags the nine extra macros add 12,640 um2, which at the utilization below grows
+the outline by about 24,900 um2, and the 18 macros of the history row (301 um)
+no longer fit east of the keep-out (202 um). That cost is counted whenever
+``LAGS`` is chosen. The first synthesis count is recorded with the choice, and
+``LAGS`` is the value that brings the placed count nearest 50,000 with that cost
+weighed. A change of ``LAGS`` changes the ``ID`` register, the ``TEMPLATE``
+addresses and the floorplan.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - size (um)
+     - count
+     - ports
+     - organization
+   * - aligner
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 6
+     - one write, one read
+     - two per reader, 256 words of two steps, one 32-bit half written per
+       step with the write mask
+   * - history
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 9
+     - one read or write
+     - one per reader-track pair, 256 words, one window's sums per word
+
+The macros take 14,326 um2 (6 x 281 and 9 x 1,404). Both block M1 to M4, with
+their signal pins on M4 along the west edge and their supply pins as M4 stripes
+across their width. They are used only through the wrappers ``sram_2p_128x64``
+and ``sram_1p_256x128``, which hold the chip enable low while idle. The kit's
+fakeregfile_128x64 model has ports that do not match its LEF, so the project
+supplies its own model behind the wrapper.
+
+When the detector latency is under two steps, the aligner can read the word that
+is being written. The wrapper then returns the half just written by forwarding.
+
+Both macros have only a typical Liberty view (0.70 V, 25 C). They are timed at
+the slow and fast corners with a 10% derate, and every figure that rests on them
+(macro timing, power, IR drop and the area of the outline) is an estimate.
+
+Word lengths
+------------
+
+The words of the correlator, the banks and the solver are sized by the method of
+"Refinement in ForSyDe", Section 2.4.1 (Minimal Word Length Determination). The
+integer bits follow from the dynamic range, found by carrying the worst-case
+minimum and maximum of each operand through every operation of the data flow.
+The fraction bits follow from the precision, by keeping the quantum of each
+word no larger than a small multiple of the standard deviation of the error
+already carried by the value. The thesis measures that error by simulation.
+Here it is taken from the rounding error of the 8-bit samples (a standard
+deviation of 0.29 LSB, larger for real signals) carried through the sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - word
+     - derivation
+   * - sample s
+     - 8 bits signed
+     - -127 to 127, since -128 is taken as -127
+   * - window sum c
+     - 16 bits signed
+     - 256 x 127 = 32,512 < 2^15
+   * - sliding sum S
+     - 24 bits signed
+     - 256 x 32,512 = 8,323,072 < 2^23
+   * - template g
+     - 8 bits signed
+     - -128 to 127
+   * - projection z
+     - 34 bits signed at ``LAGS`` = 8
+     - 8 x 128 x 8,323,072 = 8.52 x 10^9 < 2^33 (8 x 128 x 2^23 = 2^33)
+   * - observation y
+     - 24 bits signed, bits 33:10 of z
+     - the range needs 34 - 10 = 24 bits, so the saturation never acts at 8
+       lags. The rounding noise in S is 0.29 x 256 = 74, and 74 x 45 = 3,300
+       in z for the reset template (16 on every lag). The dropped 10 bits
+       (quantum 1,024) stay below that noise for any template whose
+       coefficients have a root-sum-square of 14 or more.
+   * - error e
+     - 24 bits signed
+     - units of y, clamped, since y minus the prediction can exceed y's range
+       only while the fit is far off
+   * - theta
+     - 24 bits signed, units of y
+     - theta0 = y(0) and theta1 = (y(+1) - y(-1)) / 2 stay within y's range.
+       theta2 could reach twice it and is clamped. Each update adds
+       (k e) >>> 20, which has y's quantum.
+   * - P
+     - 24 bits signed, 20 fraction bits
+     - starts at 4.0 I, and 4 integer bits (range 8) let P double before it
+       is clamped. At
+       steady state P is about 3 x 2^-m times the inverse of the sum of
+       phi phi^T over a turn, whose smallest diagonal entry is 0.5, so the
+       smallest diagonal of P is 1.5 x 2^-m. At m = 15 that is 48 quanta
+       (5 significant bits), at the reset value m = 4 it is 98,304.
+   * - P phi
+     - 24 bits signed, 20 fraction bits
+     - as P, clamped
+   * - den
+     - 26 bits signed, 20 fraction bits
+     - lambda + phi^T P phi < 1 + 3 x 8 = 25, held at 0.5 or more so that
+       the reciprocal is defined
+   * - gain k
+     - 24 bits signed, 20 fraction bits
+     - abs(k_i) <= sqrt(P_ii) / (2 sqrt(lambda)) <= 2 for a positive definite
+       P and lambda >= 0.5, so 2 integer bits are spare
+   * - reciprocal r1
+     - 16 bits unsigned
+     - 256-entry seed table (midpoints, error 2^-9) and one Newton step. The
+       worst relative error over every normalized input is 3.1 x 10^-5,
+       about 15 bits.
+   * - E, Y
+     - 48 bits unsigned
+     - 3 x (2^23)^2 < 2^48, summed exactly
+   * - offset
+     - Q3.12, 16 bits signed
+     - -theta1 / (2 theta2) in track pitches. Range 8 pitches, beyond which
+       a fit of three tracks means nothing. The reciprocal's error is below
+       one quantum over the whole range (8 x 2^-15 = 2^-12).
+   * - quality
+     - Q1.11, 12 bits unsigned
+     - E / Y from 0 to 2, clamped at 4095. The reciprocal's error (2 x 2^-15)
+       is below the quantum 2^-11.
+
+The P update multiplies by 1 + 2^-m + 2^-2m in place of 1/lambda. The relative
+difference is 2^-3m, which is 12.5% at m = 1, 1.6% at m = 2 and under 0.2% from
+m = 3. At 9 to 12 lags the projection needs 35 bits, and y then saturates only
+when the template and every sliding sum are at full scale together.
+
+Lane FIFO depth
+---------------
+
+A lane cannot be stalled, so its FIFO must hold every word that is written
+before the core sees it and pops it, and the overflow check on the write side
+must never fire in normal operation. The non-empty flag on the read side and
+the overflow check on the write side are both registered, and each pointer
+passes a two-flop synchronizer, whose output changes 2 or 3 edges after
+its input. The figures are for 800 MHz (1.25 ns a word) and a 1.0 ns core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - words
+     - derivation
+   * - written while the core sees a word and pops it
+     - 4
+     - synchronizer 3 cycles, flag register 1, pop 1, so 5 ns
+   * - the word being popped
+     - 1
+     -
+   * - lane skew
+     - 1
+     - the lanes start within one lane period, and a step waits for the
+       last lane
+   * - true occupancy
+     - 6
+     - sum of the above
+   * - written while a pop reaches the overflow check
+     - 4
+     - synchronizer 3 lane periods and flag register 1, so 5 ns
+   * - occupancy seen by the overflow check
+     - 10
+     - 6 + 4
+
+An 8-entry FIFO can therefore report an overflow that did not happen. The FIFO
+has 16 entries, the next depth that suits Gray pointers, which leaves 6 words of
+margin above the worst figure.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in func
+     - period in shift
+     - uncertainty (setup, hold)
+     - contents
+   * - ``core_clk``
+     - SoC clock generator
+     - 1.000 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - everything but the lane write sides
+   * - ``rd0_clk``, ``rd1_clk``, ``rd2_clk``
+     - AFE, forwarded
+     - 1.250 ns (runs 500 to 800 MHz, timed at 800 MHz)
+     - 10 ns
+     - 25 ps, 8 ps
+     - DDR capture, word assembly, FIFO write side
+
+The lane clocks come from one channel PLL with unknown phase. All four clocks
+are asynchronous to each other and are timed as unrelated clocks. No clock group
+and no blanket false path is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 100 MHz, each chain on its own domain's clock
+
+Both mode pins are held by case analysis. Setup and hold are checked at SS
+(0.63 V, 100 C) with 5% OCV derates, and hold also at FF (0.77 V, 0 C).
+
+Every signal that crosses between domains is listed below. Each crossing path
+is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - means
+   * - FIFO write pointer (Gray)
+     - ``rdN_clk``
+     - ``core_clk``
+     - two-flop synchronizer
+   * - FIFO read pointer (Gray)
+     - ``core_clk``
+     - ``rdN_clk``
+     - two-flop synchronizer
+   * - FIFO entries
+     - ``rdN_clk``
+     - ``core_clk``
+     - read only after the write pointer shows them written
+   * - overflow flag, lane clock activity
+     - ``rdN_clk``
+     - ``core_clk``
+     - two-flop synchronizer
+   * - ``afe_run``
+     - ``core_clk``
+     - lane control flops
+     - asynchronous clear, released only while the lane clocks are stopped
+   * - ``rdN_rst_n``
+     - pin
+     - lane control flops, ``core_clk``
+     - raw level clears the lane, two-flop synchronizer on assertion and
+       release for the core
+   * - ``core_rst_n``
+     - pin
+     - ``core_clk``
+     - two-flop synchronizer on assertion and release, raw level at the
+       ``det_ready`` and ``srv_valid`` gates
+
+Timing budgets
+--------------
+
+Port budgets in ``func`` count from the mean clock arrival at the port
+registers, except those of the lanes, which count from the lane clock pin. Every
+port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 3 fF in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - ``det_data``, ``det_valid`` to the skid buffer
+     - 520 ps
+     - 1000 - 450 - 30
+   * - ``det_ready`` from its register
+     - 520 ps
+     - 1000 - 450 - 30
+   * - ``det_ready`` decoded from ``det_data`` (not used)
+     - 70 ps
+     - 1000 - 450 - 450 - 30. A decode, the reset gate and a port buffer
+       take about 100 ps at SS, hence the skid buffer.
+   * - ``srv_data``, ``srv_valid`` out and ``srv_ready`` in
+     - 420 ps
+     - 1000 - 550 - 30
+   * - ``afe_run``
+     - 570 ps
+     - 1000 - 400 - 30, with 40% of the period outside
+   * - lane capture setup
+     - 125 ps
+     - data valid 210 ps before each edge, less 25 ps uncertainty and 60 ps
+       clock-to-data skew, before the flop's own setup time
+   * - lane capture hold
+     - 142 ps
+     - data valid 210 ps after each edge, less 8 ps uncertainty and 60 ps
+       skew, before the flop's own hold time
+   * - capture flops to the FIFO side
+     - 625 ps
+     - taken on the opposite edge, half a period at 800 MHz for setup and
+       for hold
+   * - solver dependent step
+     - 5 cycles
+     - one product feeding the next, register to register
+   * - solver turn
+     - 192 cycles
+     - a window ends at most every 64 cycles, and each reader's turn comes
+       every third window. About 90 cycles are used.
+   * - core clock tree
+     - 80 ps skew, 350 ps insertion
+     - the insertion matches the detector and servo blocks, so the port
+       budgets hold at the SoC level
+
+The lane data is center-aligned and valid from 210 ps before to 210 ps after
+each forwarded clock edge. At 800 MHz DDR an edge comes every 625 ps, so the SDC
+sets an input delay of 0.210 ns minimum and 0.415 ns maximum (625 - 210)
+against the clock pin on both edges. The clock-to-data skew is the clock arrival
+at a capture flop's clock pin less the data arrival at its D pin, each from its
+own port, and must lie within +/-60 ps at SS and FF. A single balanced tree per
+lane would put the capture flops about 110 ps behind the clock pin while their
+data arrives after 5 to 40 ps, which is why the capture flops have their own
+branch (see Clock trees).
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wider than tall, sized for 54% starting
+utilization. Utilization is defined here as standard-cell plus macro area over
+the core area less the keep-out, measured after scan insertion. The project's
+floorplan check measures it that way, because the sign-off figure divides by the
+whole core (50.8% on the same outline).
+
+.. list-table:: Outline from the estimate
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - standard cells
+     - 6,000 um2
+     - 52,000 cells at an average of 0.115 um2 (a NAND2 is 0.087 um2 and
+       a scan flop 0.365 um2 in the 7.5-track library)
+   * - macros
+     - 14,326 um2
+     - see Memories
+   * - core less keep-out
+     - 37,640 um2
+     - 20,326 / 0.54
+   * - core
+     - 40,040 um2
+     - the keep-out takes 0.2 x 0.3 = 6% of the core
+   * - outline
+     - about 253 x 158 um
+     - 1.6:1
+   * - keep-out
+     - about 51 x 47 um
+     - 20% of the width by 30% of the height
+
+The outline is fixed from the area measured at RTL freeze. The keep-out at the
+southwest corner holds the channel's sample PLL. It is a full placement and
+routing blockage on every layer, supply layers included.
+
+North of the keep-out the west side is 110.6 um tall. A column of three aligner
+macros is 100.8 um tall, which leaves about 10 um for halos and channels and
+fits while the outline is at least about 150 um tall. If the measured outline is
+lower, the aligner macros are placed in two rows of three at the northwest
+instead. East of the keep-out the south edge is 202 um long, and the nine
+history macros take 150.5 um of it, which leaves about 52 um for five channels.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - unit
+     - region
+   * - lane receivers
+     - a strip along the west edge north of the keep-out, capture flops
+       within a few um of their pins, rd0 at the north
+   * - aligner macros
+     - two columns of three just east of the lane strip, facing each other
+       across a common channel, one row per reader, reader 0 at the north
+   * - ``step_join``, aligner logic
+     - the channel between the aligner columns
+   * - history macros
+     - one row along the south edge east of the keep-out, each bank's logic
+       in the channel at its macro's pins
+   * - correlator
+     - the band above the history row, nine columns in reader-major order,
+       each above its bank
+   * - ``det_parser``, ``xtp_regs``, ``bit_history``
+     - north center, under the decision pins
+   * - solver
+     - one cluster at the northeast, beside the servo pins
+   * - ``servo_out``
+     - east edge, at the servo pins
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - macros
+     - order
+     - orientation
+   * - aligner
+     - west column and east column, rows reader 0, 1, 2 from north to south
+     - west column MY and east column R0, so the pins face the common channel
+   * - history
+     - banks 0 to 8 from west to east, bank 3r + t + 1 for reader r and
+       track t, pairs (0, 1), (2, 3), (4, 5), (6, 7) face to face, bank 8
+       alone
+     - the west macro of each pair MY and the east macro R0, bank 8 R0
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west, north of the keep-out
+     - the three lanes in the AFE's order, rd0 at the north, then ``afe_run``
+   * - north
+     - the decision stream, over the parser
+   * - east
+     - the servo stream, beside the solver
+   * - south, east of the keep-out
+     - resets and scan, in the channels between the history macros
+
+Each lane clock pin sits between its data bits, so that the clock and data
+paths to the capture flops can be matched. The pin order is given in
+"Barwing-XTP integration notes", Section Floorplan edges and pins.
+
+Signal routing uses M1 to M7. Over the macros only M5 to M7 are free.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - along the rows
+     - standard-cell rails
+   * - M5
+     - vertical
+     - straps, which also cross every macro and tap its M4 supply stripes
+   * - M6
+     - horizontal
+     - straps
+   * - M7
+     - vertical
+     - straps that carry the block's supply pins
+
+No strap crosses the keep-out. Static IR drop must stay within 3% of the supply
+on each of VDD and VSS, which is 21 mV at the typical corner (0.70 V). The
+analysis counts 4 mW for each fakeram_256x128 and 3 mW for each
+fakeregfile_128x64, 54 mW for the 15 macros, and takes the standard-cell power
+from the activity of the bench run ``workload``. The drop figure rests on these
+macro figures and is an estimate. The 3% belongs to this block alone. The SoC's
+own drop adds to it.
+
+Clock trees
+-----------
+
+Each domain has its own tree. The core tree reaches the register and SRAM clock
+pins as one balanced tree, with 80 ps skew and at most 350 ps insertion delay at
+SS. The clock gates (``ICGx*`` behind the ``clock_gate`` wrapper, test enable
+tied to ``scan_en``) gate the solver state, the sliding sums, the snapshot and
+the configuration registers.
+
+Each lane has two parts. Its 32 capture flops (16 on the rising edge, 16 on the
+falling edge) sit on their own short branch, at most one buffer from the clock
+pin and not balanced with the rest of the lane. Their data paths are matched to
+that branch, so that clock and data arrive within +/-60 ps. The word assembly
+and the FIFO write side are on a separate balanced tree of the same clock, and
+take the captured data on the opposite edge. The lane report gives the worst
+capture setup and hold slack and the clock-to-data skew of each lane at SS and
+FF from the routed, extracted design.
+
+Scan
+----
+
+Scan is muxed-D, with SDFH flops inserted after synthesis by the project's own
+script and stitched by placement. Chains do not mix domains, so no lockup
+latches are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - contents
+   * - 0 to 7
+     - ``core_clk``
+     - every core flop, in eight chains of equal length within one flop
+   * - 8, 9, 10
+     - ``rd0_clk``, ``rd1_clk``, ``rd2_clk``
+     - the lane's 16 falling-edge capture flops (SDFL) at the head, then
+       its rising-edge flops
+
+The falling-edge flops come first in their chain so that no bit is lost or
+repeated where the edge changes. The lane control flops, which are cleared
+asynchronously by ``afe_run`` and by the lane reset, are not scan flops (the kit
+has no scan flop with an asynchronous clear) and stay off the chains. With
+``scan_mode`` high the reset synchronizers pass the reset pins straight through.
+Shift runs at 100 MHz in the ``shift`` mode.
+
+Starts, stops and errors
+------------------------
+
+A start clears the datapath and holds ``afe_run`` low for at least 64 cycles.
+While ``afe_run`` is low every lane's control flops (word assembly state, write
+pointer and overflow flag) are cleared asynchronously, and the core clears the
+read side of every FIFO. The AFE stops the lane clocks within its stop time of
+32 cycles, and the cleared pointers pass the synchronizers a few cycles later,
+so both sides of every FIFO and the word assembly are clear and still well
+before ``afe_run`` rises. The AFE starts the lane clocks at least 8 cycles
+after ``afe_run`` rises, so the clear is always released while the lane clocks
+are stopped, and the first rising edge of each lane captures lane word 0. Words
+left in a FIFO at a stop are discarded in the same way, so a zone change (a stop
+and a new start) never shifts one reader against the others.
+
+The core stops popping in the cycle in which it drops ``afe_run``, and pops are
+gated by the synchronized lane resets. A write pointer cleared asynchronously
+reaches the core's flags one register later than the lane reset reaches its
+synchronizer, so it is never read as data.
+
+Lane clock edges are checked for only while ``afe_run`` has been low for more
+than the AFE's stop time. An edge then sets the lane's ``BAD_START`` bit. An
+edge within 3 cycles of ``afe_run`` rising can go unreported because of the
+synchronizer.
+
+A lane reset, a FIFO overflow, an aligner overrun or a step timeout ends running
+and drops ``afe_run`` until the next start, so the pairing of steps and decision
+words never slips silently. A decision word that waits 4096 cycles for its step
+ends running with ``STEP_TIMEOUT``. This covers three stopped lane clocks, which
+would otherwise hold ``det_ready`` low for good. After any of these errors
+decision words are discarded and packets are parsed, so a start packet can
+restart the block.
+
+``det_ready`` never depends on room in the output FIFO, so a stalled servo
+controller cannot stall the decision stream and overrun the aligner.
+
+Resets
+------
+
+Each domain has its own active-low reset. Every reset pin is synchronized into
+the core on assertion as well as on release by a two-flop synchronizer, whose
+output follows the pin after 2 or 3 edges. The synchronized reset acts
+synchronously, so the core flops can be scan flops. The raw level is used only
+at the gates of ``det_ready`` and ``srv_valid`` at the ports and at the
+asynchronous clears of the lane control flops. The minimum length of every
+reset is 8 ``core_clk`` cycles with ``core_clk`` running. The lane clocks need
+not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - cycles needed
+   * - ``core_rst_n``
+     - ``det_ready`` and ``srv_valid`` at once through the port gates, the
+       whole core after the synchronizer, and the lane write sides through
+       ``afe_run``, which is gated by the synchronized reset
+     - 3 for the synchronizer and 1 for the synchronous clear, so 4
+   * - ``rdN_rst_n``
+     - lane N's control flops at once, the read side of its FIFO and the run
+       state after the synchronizer
+     - 3 for the synchronizer and 1 for ``afe_run`` to fall, so 4. By then
+       ``afe_run`` holds the lane clear, and the lane reset is never released
+       into a running lane clock.
+
+The 8-cycle minimum covers both with 4 cycles to spare. A start waits until
+every lane reset is released. The behavior seen at the ports during and after
+each reset is given in "Barwing-XTP interface", Section Resets.
