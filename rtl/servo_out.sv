@@ -1,0 +1,86 @@
+module servo_out (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        est_valid,
+  input  logic [31:0] est_word,
+  input  logic        rsp_valid,
+  input  logic [31:0] rsp_word,
+  input  logic        status_request,
+  input  logic [15:0] status,
+  output logic        srv_valid,
+  output logic [31:0] srv_data,
+  input  logic        srv_ready,
+  output logic        est_drop,
+  output logic        rsp_drop
+);
+
+  logic [31:0] entry [8];
+  logic [3:0]  count;
+  logic [3:0]  count_next;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic        status_pending;
+  logic [15:0] status_word;
+  logic        est_write;
+  logic        other_valid;
+  logic        other_write;
+  logic [31:0] other_word;
+  logic        pop;
+
+  // admission
+  // Estimates may use six entries. A read response or status word may use
+  // all eight, counting an estimate written in the same cycle.
+  assign est_write = est_valid && (count < 4'd6);
+  assign est_drop = est_valid && !est_write;
+  assign other_valid = rsp_valid || status_pending;
+  assign other_write = other_valid && ((count + 4'(est_write)) < 4'd8);
+  assign rsp_drop = other_valid && !other_write;
+  assign other_word = rsp_valid ? rsp_word : {2'b10, 14'd0, status_word};
+
+  // a status word waits for a cycle without a read response
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_pending <= 1'b0;
+    end else if (status_request) begin
+      status_pending <= 1'b1;
+    end else if (!rsp_valid) begin
+      status_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_request) begin
+      status_word <= status;
+    end
+  end
+
+  // queue
+  assign pop = srv_valid && srv_ready;
+  assign count_next = count + 4'(est_write) + 4'(other_write) - 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      srv_valid <= 1'b0;
+    end else begin
+      count <= count_next;
+      write_pointer <= write_pointer + 3'(est_write) + 3'(other_write);
+      read_pointer <= read_pointer + 3'(pop);
+      srv_valid <= count_next != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (est_write) begin
+      entry[write_pointer] <= est_word;
+    end
+    if (other_write) begin
+      entry[write_pointer + 3'(est_write)] <= other_word;
+    end
+  end
+
+  assign srv_data = entry[read_pointer];
+
+endmodule
