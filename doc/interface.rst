@@ -7,7 +7,7 @@ adjacent tracks on a decision stream. It correlates them, keeps sliding sums
 over the last 256 windows, fits each reader's track sensitivities with a
 recursive least-squares solver and sends each reader's cross-track offset and
 fit quality to the servo controller. This document states what is seen at the
-ports and in the registers. The block is built with ``LAGS`` = 8.
+ports and in the registers. The block is built with ``LAGS`` = 6.
 
 Ports
 -----
@@ -128,7 +128,9 @@ follows it:
      - ``rdN_data[15:8]`` at the falling edge
 
 Samples are 8-bit two's complement. The word taken at the n-th rising edge
-after a start is lane word n, counting from 0. A step is lane word n of all
+after a start is lane word n, counting from 0. A word is written into the
+lane's FIFO at the rising edge that follows it, so the last word before a
+clock stop is not delivered. A step is lane word n of all
 three readers, 12 samples.
 
 AFE contract
@@ -139,8 +141,9 @@ The AFE starts and stops the three lane clocks on ``afe_run``:
 * While ``afe_run`` is low, the lane clocks are stopped low, except within the
   first 32 ``core_clk`` cycles after ``afe_run`` falls (the stop time).
 * After ``afe_run`` rises, the AFE waits at least 8 and at most 1024
-  ``core_clk`` cycles and then starts the three clocks together. The first edge of each clock is a
-  rising edge. The lanes' phases differ by less than one lane clock period.
+  ``core_clk`` cycles and then starts the three clocks together. The first
+  edge of each clock is a rising edge. The lanes' phases differ by less than
+  one lane clock period.
 * A zone change is a stop followed by a new start, at any rate from 500 to
   800 MHz.
 
@@ -148,8 +151,8 @@ The block holds ``afe_run`` low for at least 64 ``core_clk`` cycles between a
 stop and the next start. A rising or falling lane clock edge while
 ``afe_run`` is low and has been low for more than 32 ``core_clk`` cycles sets
 the lane's ``BAD_START`` status bit. This check is for a clock that runs when
-it must not, so an edge within 3 ``core_clk`` cycles of ``afe_run`` rising
-may go unreported.
+it must not, so an edge within 3 ``core_clk`` cycles of ``afe_run`` rising,
+or 33 to 34 cycles after it falls, may go unreported.
 
 While ``afe_run`` is low every lane's capture, word assembly and FIFO are
 held clear. Words left in a FIFO at a stop are discarded, so lane word 0 of
@@ -207,9 +210,11 @@ The block is running from a start command until a stop command or an error.
 While running, each decision word waits until its step has arrived from the
 lanes, and is then consumed with it. While not running, decision words are
 taken and discarded at one a cycle, so configuration packets always get
-through. A start or stop command waits until every window that ended before
-it has produced its estimate, at most 400 ``core_clk`` cycles, and
-``det_ready`` may fall meanwhile.
+through. A start or stop command waits at the head of the stream until every
+window that ended before it has produced its estimate, at most 400
+``core_clk`` cycles, and ``det_ready`` may fall meanwhile. ``afe_run`` falls
+as soon as the command reaches the head, so that no step is written while it
+waits.
 
 A start command (``CTRL.START``):
 
@@ -220,8 +225,12 @@ A start command (``CTRL.START``):
    asserted.
 
 The first decision word after the start command is decision word 0, and pairs
-with step 0. A start while running restarts. A stop command (``CTRL.STOP``)
-drops ``afe_run`` and ends running.
+with step 0. A start while running restarts, without a status word. A start
+taken while a lane reset is asserted is not an error: ``afe_run`` stays low
+until every lane reset is released, and the stream is not held meanwhile. A
+stop command (``CTRL.STOP``) drops ``afe_run`` and ends running. When a start
+and an error meet in one cycle, the start wins: the cause bit is set, but
+``ERROR`` is not and no status word is sent.
 
 Running also ends, with ``afe_run`` dropped and a status word sent, on any of
 these errors:
@@ -231,11 +240,13 @@ these errors:
 
    * - error
      - status bit
-   * - a lane reset is asserted
+   * - a lane reset is asserted while ``afe_run`` is high
      - ``LANE_RESET[N]``
    * - a lane writes into a full FIFO (the word is lost)
      - ``FIFO_OVERFLOW[N]``
-   * - a step arrives while the aligner holds 512 unconsumed steps (the step is dropped)
+   * - a step arrives while the aligner holds 512 unconsumed steps (the step
+       is dropped; a step that arrives in the cycle in which the 512th is
+       consumed may be dropped too)
      - ``OVERRUN``
    * - a decision word waits 4096 cycles for its step, counted while
        ``afe_run`` is high
@@ -270,7 +281,7 @@ ignored. An address not listed reads 0, and writes to it are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x7B08
+     - 0x7B06
      - 0x7B in 15:8, ``LAGS`` in 7:0
    * - 0x01
      - ``CTRL``
@@ -385,8 +396,9 @@ dropped and counted in ``EST_DROPS``. A read response or status word is
 written when fewer than eight words are held, counting an estimate written
 in the same cycle, and is otherwise dropped and counted in ``RSP_DROPS``.
 When an estimate and a read response are ready in the same cycle, the
-estimate is written first. A status word is sent each time running ends; it
-waits for the first cycle without a read response, and a later status word
+estimate is written first. A status word is sent each time running ends. It
+carries ``STATUS`` as it stands in the cycle after running ended
+(``RUNNING`` and ``AFE_RUN`` both 0), and it waits for the first cycle without a read response, and a later status word
 replaces one still waiting. Estimates leave in window order and read
 responses in stream order; the order between the two kinds is free.
 ``det_ready`` never depends on room in the output FIFO.
@@ -486,9 +498,10 @@ clock, and must stay asserted for at least 8 ``core_clk`` cycles, with
        release.
    * - ``rdN_rst_n``
      - Lane N's write side is held clear while the reset is asserted, and
-       ``LANE_RESET[N]`` is set. If the block is running, running ends as for
-       any error, with a status word. A start waits until every lane reset is
-       released. The other lanes and the decision and servo ports carry on.
+       ``LANE_RESET[N]`` is set while the reset is asserted. If ``afe_run``
+       is high, running ends as for any error, with a status word. A start
+       raises ``afe_run`` only once every lane reset is released. The other
+       lanes and the decision and servo ports carry on.
 
 No port takes a transfer while the logic behind it is in reset: a lane
 writes no word while its reset or ``afe_run`` holds it clear, and

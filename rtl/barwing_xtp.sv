@@ -1,5 +1,5 @@
 module barwing_xtp #(
-  parameter int LAGS = 8
+  parameter int LAGS = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -58,6 +58,7 @@ module barwing_xtp #(
   logic [11:0]       step_bits;
   logic              step_last;
   logic              start;
+  logic              command_pending;
   logic              stop;
   logic              clear_sticky;
   logic              rsp_valid;
@@ -150,10 +151,11 @@ module barwing_xtp #(
     .running      (running),
     .clear        (clear),
     .busy         (busy),
-    .lane_reset   (|lane_reset),
+    .afe_run      (afe_run_level),
     .step_held    (step_held),
     .step_blocked (step_blocked),
     .step_read    (step_read),
+    .command_pending (command_pending),
     .reg_write    (reg_write),
     .reg_read     (reg_read),
     .reg_address  (reg_address),
@@ -191,6 +193,7 @@ module barwing_xtp #(
     .rst            (rst),
     .start          (start),
     .stop           (stop),
+    .command_pending (command_pending),
     .clear_sticky   (clear_sticky),
     .lane_reset     (lane_reset),
     .overflow       (overflow),

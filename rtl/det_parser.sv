@@ -7,10 +7,11 @@ module det_parser (
   input  logic        running,
   input  logic        clear,
   input  logic        busy,
-  input  logic        lane_reset,
+  input  logic        afe_run,
   input  logic        step_held,
   input  logic        step_blocked,
   output logic        step_read,
+  output logic        command_pending,
   output logic        reg_write,
   output logic        reg_read,
   output logic [7:0]  reg_address,
@@ -80,10 +81,11 @@ module det_parser (
   assign is_decision = !expect_data && !head[15];
 
   // Start and stop wait for every window already ended, including its last
-  // step on the way to the estimator. A start also waits for the lanes.
+  // step on the way to the estimator. afe_run drops as soon as the command is
+  // at the head, so that no step is written while it waits.
   assign ctrl_write = is_data && (write_address == CtrlAddress);
-  assign command_hold = ctrl_write && (((head[0] || head[1]) && (busy || read_valid || step_valid)) ||
-                                       (head[0] && lane_reset));
+  assign command_pending = head_valid && ctrl_write && (head[0] || head[1]);
+  assign command_hold = command_pending && (busy || read_valid || step_valid);
 
   assign step_ready = step_held && !step_blocked && !clear;
 
@@ -121,8 +123,8 @@ module det_parser (
     end
   end
 
-  // step timeout
-  assign waiting = head_valid && is_decision && running && !step_ready;
+  // step timeout, counted only while the lanes may run
+  assign waiting = head_valid && is_decision && running && afe_run && !step_ready;
   assign timeout = waiting && (wait_count == 12'd4095);
 
   always_ff @(posedge clk) begin

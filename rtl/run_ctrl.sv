@@ -3,6 +3,7 @@ module run_ctrl (
   input  logic        rst,
   input  logic        start,
   input  logic        stop,
+  input  logic        command_pending,
   input  logic        clear_sticky,
   input  logic [2:0]  lane_reset,
   input  logic [2:0]  overflow,
@@ -29,13 +30,14 @@ module run_ctrl (
   logic       timeout_seen;
 
   // An overflow flag is still seen for two cycles after a stop has cleared
-  // its lane, so it only ends a run while afe_run is high.
-  assign error = running && ((|lane_reset) || (afe_run && (|overflow)) || overrun || timeout);
+  // its lane, so it only ends a run while afe_run is high. A lane reset before
+  // afe_run rises only delays the rise, since the lanes are still held clear.
+  assign error = running && ((afe_run && ((|lane_reset) || (|overflow))) || overrun || timeout);
   assign run_end = running && !start && (stop || error);
 
   // afe_run low for at least 64 cycles between runs
   always_comb begin
-    if (start || stop || error) begin
+    if (start || stop || command_pending || error) begin
       afe_run_next = 1'b0;
     end else if (running && !afe_run && (low_count >= 7'd63) && !(|lane_reset)) begin
       afe_run_next = 1'b1;
