@@ -13,7 +13,8 @@ The block is one flat level, ``barwing_xtp``, built in ASAP7 for a 1.0 GHz core
 clock. It contains about 50,000 placed cells and 15 SRAM macros. Its ports,
 registers, packets, output words, resets and exact arithmetic are given in
 "Barwing-XTP interface" and are not repeated here. The sizing parameter
-``LAGS`` is 8.
+``LAGS`` is 6, chosen from the first synthesis count as described under
+"Sizing parameter LAGS".
 
 Data flow
 ---------
@@ -228,6 +229,15 @@ no longer fit east of the keep-out (202 um). That cost is counted whenever
 weighed. A change of ``LAGS`` changes the ``ID`` register, the ``TEMPLATE``
 addresses and the floorplan.
 
+The first synthesis of the whole block at 8 lags gave 104,483 cells, about
+twice the planned 50,000. Most of the excess is in the solver, whose four
+pipelined multipliers and three reader contexts take about 33,000 cells
+against the 8,500 estimated, and in the history banks, about 2,700 cells each
+against 1,000. Fewer lags is the only change that the sizing rule allows, so
+``LAGS`` is 6, the lowest accepted value. It removes 18 accumulators, 54
+sliding sums and their share of the projection logic, keeps one macro per
+bank, and leaves the floorplan's macro rows as planned.
+
 Memories
 --------
 
@@ -300,7 +310,7 @@ deviation of 0.29 LSB, larger for real signals) carried through the sums.
      - 8 bits signed
      - -128 to 127
    * - projection z
-     - 34 bits signed at ``LAGS`` = 8
+     - 34 bits signed at ``LAGS`` = 6 to 8
      - 8 x 128 x 8,323,072 = 8.52 x 10^9 < 2^33 (8 x 128 x 2^23 = 2^33)
    * - observation y
      - 24 bits signed, bits 33:10 of z

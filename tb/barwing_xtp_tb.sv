@@ -27,6 +27,7 @@ module barwing_xtp_tb;
   localparam logic [7:0] OP_EXPECT_FLOW = 8'h10;
   localparam logic [7:0] OP_EXPECT_TIMEOUT = 8'h11;
   localparam logic [7:0] OP_EXPECT_RISE = 8'h12;
+  localparam logic [7:0] OP_SCAN_MODE = 8'h13;
 
   localparam int NO_GATE = 24'hFFFFFF;
   localparam int LATENCY_FREE = 0;
@@ -691,6 +692,7 @@ module barwing_xtp_tb;
           halt_cycle = 0;
         end
         OP_EXPECT_RISE: rise_deadline = arg;
+        OP_SCAN_MODE: scan_mode = entry[0];
         OP_END: script_done = 1'b1;
         default: fail($sformatf("unknown script operation %02h at %0d", op, script_ptr));
       endcase
@@ -899,7 +901,16 @@ module barwing_xtp_tb;
     join_none
 
     // power-up: lane resets released first, with their clocks stopped
-    repeat (10) @(posedge core_clk);
+    // The lane clocks run for a few periods inside the resets. A clear held low from time zero is no
+    // event to the simulator, so only a clock edge applies it to the lane flops from a random start.
+    repeat (2) @(posedge core_clk);
+    repeat (4) begin
+      rd_clk = 3'b111;
+      wait_ps(lane_period_ps / 2);
+      rd_clk = 3'b000;
+      wait_ps(lane_period_ps - lane_period_ps / 2);
+    end
+    repeat (4) @(posedge core_clk);
     wait_ps(period_ps / 3);
     rd_rst_n = 3'b111;
     repeat (10) @(posedge core_clk);

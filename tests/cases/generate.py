@@ -37,8 +37,12 @@ OP_END = 0x0F
 OP_EXPECT_FLOW = 0x10
 OP_EXPECT_TIMEOUT = 0x11
 OP_EXPECT_RISE = 0x12
+OP_SCAN_MODE = 0x13
 
 NO_GATE = 0xFFFFFF
+
+# puts an early lane edge about 36 cycles after afe_run falls, just past the span in which it may go unreported
+EARLY_EDGE_PAUSE = 35
 
 LATENCY_FREE = 0
 LATENCY_TRACK = 1
@@ -55,6 +59,11 @@ FLAG_LOSSY = 2
 KIND_EXACT = 0
 KIND_EST_DROPS = 1
 KIND_RSP_DROPS = 2
+
+STEP_TIMEOUT = 4096
+
+# the window of the workload from which the estimates are made sensitive to the sliding sums
+WRAP_SETTLE_WINDOW = 250
 
 # the largest latency, counted in steps sent by the AFE. The lane crossing and the
 # decision input each hold a few steps, so the aligner holds close to but never over 512.
@@ -84,6 +93,8 @@ class Case:
         self.flowing = False
         self.low_cycles = None
         self.stopped = False
+        self.command_open = False
+        self.loose_bits = 0
 
     # script and model
 
@@ -98,7 +109,7 @@ class Case:
             elif kind == "rsp":
                 self.responses.append([KIND_EXACT, flags, 0xFFFF, 0, 0, 0, word, self.position])
             else:
-                self.statuses.append([flags, 0xFFFF, word, self.position])
+                self.statuses.append([flags, 0xFFFF & ~self.loose_bits, word, self.position])
 
     def word(self, value, gate=NO_GATE):
         self.op(OP_WORD, gate, value & 0xFFFF)
@@ -119,9 +130,11 @@ class Case:
         self.record(self.word(header))
         events = self.word(data)
         if address == xm.REG_CTRL and data & (xm.CTRL_START | xm.CTRL_STOP):
-            self.afe_known = False
+            self.afe_known = not self.model.running
+            self.command_open = True
         if address == xm.REG_CTRL and data & xm.CTRL_CLEAR:
             self.clear_marks = (len(self.estimates), len(self.responses), len(self.statuses))
+            self.loose_bits = 0
         self.record(events)
 
     def read(self, address, mask=0xFFFF, drops=None):
@@ -131,6 +144,7 @@ class Case:
             afe = self.model.running
             if not self.afe_known:
                 mask &= ~xm.ST_AFE_RUN
+            mask &= ~self.loose_bits
         flags = FLAG_DROPPABLE if self.droppable else 0
         index = len(self.responses)
         self.op(OP_WORD, NO_GATE, header)
@@ -155,6 +169,19 @@ class Case:
 
     def sync(self):
         self.op(OP_SYNC, len(self.estimates), (len(self.statuses) << 16) | len(self.responses))
+
+    def drain(self):
+        # A start or stop can wait at the head of the stream with afe_run already low. The response to a
+        # read behind it shows at the port that it has been consumed.
+        self.read(xm.REG_STATUS)
+        self.sync()
+        self.command_open = False
+
+    def early(self, lane, pulses):
+        if self.command_open:
+            raise ValueError("early lane clock while a command may still wait at the head of the stream")
+        self.op(OP_AFE_EARLY, lane, pulses)
+        self.model.sticky |= 1 << (xm.ST_BAD_START + lane)
 
     # lane data
 
@@ -207,9 +234,14 @@ class Case:
         self.run_bits = self.next_bits
         self.decision_index = 0
 
-    def stop(self):
+    def stop(self, settled=False):
+        # settled: every estimate has arrived first, so the stop is taken as soon as it is offered
+        if settled:
+            self.sync()
         self.write(xm.REG_CTRL, xm.CTRL_STOP)
         self.stopped = True
+        if settled:
+            self.command_open = False
 
     def decision(self, gate=True):
         k = self.decision_index
@@ -220,6 +252,7 @@ class Case:
             self.record(self.word(value, k))
             if was and self.model.consumed == 1:
                 self.afe_known = True
+            self.command_open = False
         else:
             self.record(self.word(value))
 
@@ -263,6 +296,8 @@ class Case:
     def reset(self, core=False, lanes=(), cycles=8, delay_ps=0, lane_edge=None):
         self.stopped = False
         self.low_cycles = None
+        if lanes and not core and self.command_open:
+            raise ValueError("lane reset while a command may still wait at the head of the stream")
         mask = (8 if core else 0) | sum(1 << lane for lane in lanes)
         reference = RESET_NOW
         edge_lane = 0
@@ -284,8 +319,10 @@ class Case:
             if entry[3] >= self.position - window:
                 entry[0] |= FLAG_LOSSY
         self.model.core_reset()
+        self.loose_bits = 0
         self.clear_marks = (len(self.estimates), len(self.responses), len(self.statuses))
         self.afe_known = True
+        self.command_open = False
         self.run_bits = None
 
     def flow(self, on):
@@ -293,13 +330,18 @@ class Case:
             self.op(OP_EXPECT_FLOW, 0, 1 if on else 0)
             self.flowing = on
 
-    def error(self, bits):
+    def error(self, bits, loose=0):
+        # loose: sticky bits that the block may or may not set, left unchecked until the next clear
         self.stopped = False
         self.low_cycles = None
+        self.loose_bits |= loose
         events = []
         self.model.error(bits, events)
         self.record(events)
         self.afe_known = False
+
+    def scan_mode(self, on):
+        self.op(OP_SCAN_MODE, 0, 1 if on else 0)
 
     def expect_afe(self, level):
         self.op(OP_EXPECT_AFE, 0, 1 if level else 0)
@@ -345,6 +387,9 @@ class Case:
 
 
 def power_up(case):
+    case.read(xm.REG_LAMBDA)
+    for lag in range(xm.LAGS):
+        case.read(xm.REG_TEMPLATE + lag)
     case.template()
     case.read(xm.REG_ID)
     case.read(xm.REG_STATUS)
@@ -399,8 +444,12 @@ def workload(case):
     case.decisions(40 * 64)
     case.op(OP_MEASURE, 0, 0)
     case.latency(0, LATENCY_TRACK)
-    for _ in range(windows - 40):
-        case.decisions(64, packets=0.004)
+    for window in range(40, windows):
+        if window == WRAP_SETTLE_WINDOW:
+            # Alternating signs cancel the common part of the sliding sums and fast forgetting follows each
+            # turn, so the estimates show a small error in any sum once the history wraps.
+            case.template([127 if lag % 2 == 0 else -128 for lag in range(xm.LAGS)], lam=2)
+        case.decisions(64, packets=0.004 if window < WRAP_SETTLE_WINDOW else 0.0)
     case.read(xm.REG_WINDOWS)
     case.read(xm.REG_STATUS)
     case.stop()
@@ -410,6 +459,7 @@ def workload(case):
 def resets(case):
     """Each reset alone in mid-traffic, at the minimum length, together, and across transfers."""
     power_up(case)
+    case.write(xm.REG_LAMBDA, 11)
 
     # core reset in mid-traffic, then an access in the first cycle after it
     run_windows(case, 2, extra=30)
@@ -450,7 +500,7 @@ def resets(case):
     case.stop()
     case.wait_afe(False)
     case.pause(40)
-    case.read(xm.REG_STATUS)
+    case.drain()
     case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
 
     # lane reset alone at the minimum length while stopped
@@ -499,6 +549,25 @@ def resets(case):
         case.read(xm.REG_STATUS)
     case.servo(100)
 
+    # resets in test mode, where they reach the logic without their synchronizers
+    case.scan_mode(True)
+    case.write(xm.REG_LAMBDA, 9)
+    case.reset(lanes=[0, 1, 2], cycles=8)
+    case.pause(12)
+    case.error(7 << xm.ST_LANE_RESET)
+    case.read(xm.REG_STATUS)
+    case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
+    case.read(xm.REG_STATUS)
+    case.read(xm.REG_LAMBDA)
+    case.reset(core=True, cycles=8, delay_ps=400)
+    case.pause(12)
+    case.after_core_reset()
+    case.read(xm.REG_LAMBDA)
+    case.read(xm.REG_STATUS)
+    case.scan_mode(False)
+    case.pause(4)
+    case.read(xm.REG_STATUS)
+
     # restart by packet and check the data again
     case.template()
     run_windows(case, 3, extra=3, latency=40)
@@ -517,24 +586,28 @@ def starts(case):
         case.decisions(64, packets=0.05)
         case.read(xm.REG_STATUS)
         case.decisions(64 + 20, packets=0.05)
+        if index == 2:
+            # the stop is taken at once, so an early edge just past the stop time is seen after it
+            case.stop(settled=True)
+            case.wait_afe(False)
+            case.pause(EARLY_EDGE_PAUSE)
+            case.early(0, 1)
+            case.pause(20)
+            case.read(xm.REG_STATUS)
+            case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
+            case.pause(10)
+            case.read(xm.REG_STATUS)
+            continue
         case.stop()
         case.wait_afe(False)
-        case.pause(38 if index == 2 else 60)
-        if index != 2:
-            case.read(xm.REG_STATUS)
+        case.pause(60)
+        case.drain()
         if index == 0:
             case.stop()
             case.pause(40)
             case.read(xm.REG_STATUS)
-        if index == 2:
-            case.op(OP_AFE_EARLY, 0, 1)
-            case.model.sticky |= 1 << xm.ST_BAD_START
-            case.pause(20)
-            case.read(xm.REG_STATUS)
-            case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
         if index == 1:
-            case.op(OP_AFE_EARLY, 1, 2)
-            case.model.sticky |= 1 << (xm.ST_BAD_START + 1)
+            case.early(1, 2)
             case.pause(30)
             case.read(xm.REG_STATUS)
         if index == 3:
@@ -553,32 +626,40 @@ def starts(case):
     case.stop()
     case.wait_afe(False)
     case.pause(60)
-    case.read(xm.REG_STATUS)
+    case.drain()
 
     # early clocks on every lane, then a clean start after a clear
     for lane in range(3):
-        case.op(OP_AFE_EARLY, lane, 1 + lane)
-        case.model.sticky |= 1 << (xm.ST_BAD_START + lane)
+        case.early(lane, 1 + lane)
     case.pause(30)
     case.read(xm.REG_STATUS)
     case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
+    case.pause(10)
+    case.read(xm.REG_STATUS)
     run_windows(case, 1, extra=5, latency=10)
     case.read(xm.REG_STATUS)
     case.stop()
     case.wait_afe(False)
     case.pause(20)
+    case.drain()
 
-    # a start offered while a lane reset is held waits for the release
-    case.reset(lanes=[2], cycles=300)
+    # a start offered while a lane reset is held waits for the release without holding the stream, and a
+    # decision word waiting longer than the step timeout meanwhile is no error
+    case.reset(lanes=[2], cycles=STEP_TIMEOUT + 300)
     case.pause(5)
     case.error(1 << (xm.ST_LANE_RESET + 2))
     case.prepare(64 + 8)
     case.start()
+    case.flow(True)
+    case.read(xm.REG_STATUS)
+    case.read(xm.REG_ID)
+    case.flow(False)
     case.pause(100)
     case.expect_afe(False)
     case.read(xm.REG_STATUS)
+    case.decision(gate=False)
     case.latency(6)
-    case.decisions(64)
+    case.decisions(63)
     case.read(xm.REG_STATUS)
     case.stop()
     finish(case)
@@ -719,19 +800,20 @@ def errors(case):
     discard_phase(case)
     case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
 
-    # a full aligner: the lanes stop after 512 steps, a word short of an overrun
-    case.prepare(xm.ALIGNER_STEPS, halt=(7, xm.ALIGNER_STEPS))
+    # a full aligner: the lanes deliver 512 steps and stop, since the last word sent before a clock stop
+    # is not delivered
+    case.prepare(xm.ALIGNER_STEPS + 1, halt=(7, xm.ALIGNER_STEPS + 1))
     case.start()
     case.pause(1200)
     case.read(xm.REG_STATUS)
     case.latency(0, LATENCY_FREE)
-    case.decisions(xm.ALIGNER_STEPS - 2)
+    case.decisions(xm.ALIGNER_STEPS)
     case.stop()
     case.wait_afe(False)
     case.pause(40)
     case.read(xm.REG_STATUS)
 
-    # two more steps overrun it
+    # one more step overruns it
     case.prepare(xm.ALIGNER_STEPS + 2, halt=(7, xm.ALIGNER_STEPS + 2))
     case.start()
     case.pause(1200)
@@ -760,8 +842,8 @@ def errors(case):
     case.pause(40)
 
     # two lane clocks stop, the third lane overflows its FIFO
-    for running_lane, halted in [(0, 6), (2, 3)]:
-        case.prepare(3 * 64, halt=(halted, 100))
+    for running_lane in range(3):
+        case.prepare(3 * 64, halt=(7 & ~(1 << running_lane), 100))
         case.start()
         case.latency(0)
         case.decisions(90)
@@ -772,6 +854,24 @@ def errors(case):
         case.read(xm.REG_STATUS)
         discard_phase(case)
         case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
+
+    # one lane clock stops and the other two lanes overflow. The first overflow ends running and clears
+    # the lanes, so the other lane's bit may be missing.
+    for halted_lane in range(3):
+        running = 7 & ~(1 << halted_lane)
+        overflow_bits = sum(1 << (xm.ST_FIFO_OVERFLOW + lane) for lane in range(3) if running >> lane & 1)
+        case.prepare(3 * 64, halt=(1 << halted_lane, 100))
+        case.start()
+        case.latency(0)
+        case.decisions(90)
+        case.pause(300)
+        case.error(overflow_bits, loose=overflow_bits)
+        case.wait_afe(False)
+        case.pause(40)
+        case.read(xm.REG_STATUS)
+        discard_phase(case)
+        case.write(xm.REG_CTRL, xm.CTRL_CLEAR)
+        case.read(xm.REG_STATUS)
 
     # a lane reset in mid-traffic, then a restart by packet
     run_windows(case, 1, extra=20, latency=100)
