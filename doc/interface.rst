@@ -512,8 +512,14 @@ Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` high, every clock runs at 10 ns and each of
-the 11 chains shifts from ``scan_in[i]`` to ``scan_out[i]`` on its own domain's
-rising clock edge. Chains 0 to 7 are on ``core_clk``, and chains 8, 9 and 10
-on ``rd0_clk``, ``rd1_clk`` and ``rd2_clk``. With ``scan_mode`` high the reset
-synchronizers pass the reset pins straight through. In functional operation
-both are held low and ``scan_out`` is undefined.
+the 11 chains shifts from ``scan_in[i]`` to ``scan_out[i]`` on its own
+domain's clock. Chains 0 to 7 are on ``core_clk``, and chains 8, 9 and 10 on
+``rd0_clk``, ``rd1_clk`` and ``rd2_clk``. Each lane chain starts with the
+lane's falling-edge capture flops, which shift on the falling edge, and goes
+on through its rising-edge flops. With ``scan_mode`` high the reset
+synchronizers pass the reset pins straight through, and the port gates of
+``det_ready`` and ``srv_valid`` are open, so that no path runs from a reset
+pin to an output while shifting. A core reset in test mode therefore clears
+``det_ready`` and ``srv_valid`` at the next ``core_clk`` edge rather than
+within a gate delay. In functional operation both are held low and
+``scan_out`` is undefined.

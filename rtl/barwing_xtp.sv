@@ -73,6 +73,7 @@ module barwing_xtp #(
   logic              est_drop;
   logic              rsp_drop;
   logic              servo_valid;
+  logic              port_enable;
 
   // resets
   reset_sync u_core_reset (
@@ -246,10 +247,12 @@ module barwing_xtp #(
 
   // ports
   // The handshakes fall with the reset pin itself, since the synchronized
-  // reset would leave them high for up to two cycles.
+  // reset would leave them high for up to two cycles. In test mode the gate
+  // is open, so that no path runs from the reset pin to an output in shift.
+  assign port_enable = core_rst_n || scan_mode;
   assign afe_run = afe_run_level;
-  assign det_ready = parser_ready && core_rst_n;
-  assign srv_valid = servo_valid && core_rst_n;
+  assign det_ready = parser_ready && port_enable;
+  assign srv_valid = servo_valid && port_enable;
   assign scan_out = '0;
 
 endmodule

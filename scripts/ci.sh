@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the project's test command: function checks, the flow through global placement, early sign-off and the floorplan check
+# the project's test command: function checks, the flow through placement with its constraint,
+# floorplan and scan checks, and the early sign-off run on the placed database
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,24 +24,26 @@ step() {
     fi
 }
 
+# a signoff run passes here on exit 0 with a last line of PASS, OPEN or PARTIAL
 verdict() {
-    # a signoff run passes here on exit 0 with a verdict line of PASS, OPEN or PARTIAL
     local log="$1"
     shift
-    "$@" 2>&1 | tee "$log"
-    local status=${PIPESTATUS[0]}
+    "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
     [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 mkdir -p build/ci
 
 step function verdict build/ci/function.log \
-    signoff run signoff/barwing_xtp.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/function
+    signoff run signoff/barwing_xtp.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/function
 step place make place
-step floorplan make check-floorplan
-step floorplan-fails make check-floorplan-fails
+step constraints-fail make test-constraints
+step floorplan make check
+step floorplan-fail make test-check
 step early verdict build/ci/early.log \
-    signoff run signoff/barwing_xtp.toml -j "$jobs" --early "$(make -s placed-odb)" --out build/ci/early
+    signoff run signoff/barwing_xtp.toml -j "$jobs" --early build/flow/barwing_xtp/4_4_detail_place.odb --out build/ci/early
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

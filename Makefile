@@ -1,0 +1,157 @@
+FLOW_BUILD ?= build/flow/barwing_xtp
+OPENROAD ?= openroad
+PYTHON ?= python3
+export FLOW_BUILD
+
+B := $(FLOW_BUILD)
+S := $(B)/stamps
+STAMP := flow/lib/stamp.sh
+RUN_OPENROAD = $(OPENROAD) -no_init -exit
+LIB := flow/lib/common.tcl flow/barwing_xtp/setup.tcl
+SDC := $(wildcard constraints/*.sdc)
+
+RTL_FILES := $(shell $(PYTHON) -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
+export RTL_FILES
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth scan floorplan macros pins pdn tapcell stitch place report check test-check early image clean-flow test-constraints ci FORCE
+all: report
+
+# stage targets
+synth: $(B)/1_synth.odb
+scan: $(B)/2_scan.odb
+floorplan: $(B)/3_1_floorplan.odb
+macros: $(B)/3_2_macros.odb
+pins: $(B)/3_3_pins.odb
+pdn: $(B)/3_4_pdn.odb
+tapcell: $(B)/3_5_tapcell.odb
+place: $(B)/4_4_detail_place.odb
+stitch: $(B)/4_2_scan_stitch.odb
+report: $(B)/reports/place_timing.txt
+
+# Each stage hashes what it reads into a stamp, and reruns only when that
+# hash changes.
+$(S)/%.sha: FORCE
+	@$(STAMP) $@ "$(SECTIONS)" $(INPUTS)
+
+$(S)/synth.sha: SECTIONS = libraries synthesis
+$(S)/synth.sha: INPUTS = $(RTL_FILES) flow/lib/synth.tcl flow/lib/abc.script flow/lib/synth_odb.tcl $(LIB)
+$(B)/1_synth.odb: $(S)/synth.sha | $(B)/logs
+	yosys -q -l $(B)/logs/1_synth.log -c flow/lib/synth.tcl
+	$(RUN_OPENROAD) flow/lib/synth_odb.tcl > $(B)/logs/1_synth_odb.log 2>&1
+
+$(S)/scan.sha: $(B)/1_synth.odb
+$(S)/scan.sha: SECTIONS = libraries scan
+$(S)/scan.sha: INPUTS = $(B)/1_synth.odb flow/lib/scan_insert.tcl flow/lib/scan.tcl $(LIB)
+$(B)/2_scan.odb: $(S)/scan.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/scan_insert.tcl > $(B)/logs/2_scan.log 2>&1
+
+$(S)/floorplan.sha: $(B)/2_scan.odb
+$(S)/floorplan.sha: SECTIONS = libraries floorplan
+$(S)/floorplan.sha: INPUTS = $(B)/2_scan.odb flow/lib/floorplan.tcl flow/barwing_xtp/floorplan.tcl $(LIB)
+$(B)/3_1_floorplan.odb: $(S)/floorplan.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/floorplan.tcl > $(B)/logs/3_1_floorplan.log 2>&1
+
+$(S)/macros.sha: $(B)/3_1_floorplan.odb
+$(S)/macros.sha: SECTIONS = libraries floorplan
+$(S)/macros.sha: INPUTS = $(B)/3_1_floorplan.odb flow/lib/macros.tcl flow/barwing_xtp/macros.tcl $(LIB)
+$(B)/3_2_macros.odb: $(S)/macros.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/macros.tcl > $(B)/logs/3_2_macros.log 2>&1
+
+$(S)/pins.sha: $(B)/3_2_macros.odb
+$(S)/pins.sha: SECTIONS = libraries floorplan
+$(S)/pins.sha: INPUTS = $(B)/3_2_macros.odb flow/lib/pins.tcl flow/barwing_xtp/pins.tcl $(LIB)
+$(B)/3_3_pins.odb: $(S)/pins.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/pins.tcl > $(B)/logs/3_3_pins.log 2>&1
+
+$(S)/pdn.sha: $(B)/3_3_pins.odb
+$(S)/pdn.sha: SECTIONS = libraries floorplan
+$(S)/pdn.sha: INPUTS = $(B)/3_3_pins.odb flow/lib/pdn.tcl flow/barwing_xtp/pdn.tcl $(LIB)
+$(B)/3_4_pdn.odb: $(S)/pdn.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/pdn.tcl > $(B)/logs/3_4_pdn.log 2>&1
+
+$(S)/tapcell.sha: $(B)/3_4_pdn.odb
+$(S)/tapcell.sha: SECTIONS = libraries floorplan
+$(S)/tapcell.sha: INPUTS = $(B)/3_4_pdn.odb flow/lib/tapcell.tcl $(LIB)
+$(B)/3_5_tapcell.odb: $(S)/tapcell.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/tapcell.tcl > $(B)/logs/3_5_tapcell.log 2>&1
+
+$(S)/global_place.sha: $(B)/3_5_tapcell.odb
+$(S)/global_place.sha: SECTIONS = libraries placement
+$(S)/global_place.sha: INPUTS = $(B)/3_5_tapcell.odb flow/lib/global_place.tcl $(SDC) $(LIB)
+$(B)/4_1_global_place.odb: $(S)/global_place.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/global_place.tcl > $(B)/logs/4_1_global_place.log 2>&1
+
+$(S)/scan_stitch.sha: $(B)/4_1_global_place.odb
+$(S)/scan_stitch.sha: SECTIONS = libraries scan
+$(S)/scan_stitch.sha: INPUTS = $(B)/4_1_global_place.odb flow/lib/scan_stitch.tcl flow/lib/scan.tcl $(LIB)
+$(B)/4_2_scan_stitch.odb: $(S)/scan_stitch.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/scan_stitch.tcl > $(B)/logs/4_2_scan_stitch.log 2>&1 || \
+	  { grep -h "check_setup\|Error" $(B)/logs/4_2_scan_stitch.log | cut -c1-400; exit 1; }
+	@if grep "WARNING STA" $(B)/logs/4_1_global_place.log $(B)/logs/4_2_scan_stitch.log; then \
+	  echo "a constraint matches nothing"; exit 1; \
+	fi
+
+$(S)/resize.sha: $(B)/4_2_scan_stitch.odb
+$(S)/resize.sha: SECTIONS = libraries placement
+$(S)/resize.sha: INPUTS = $(B)/4_2_scan_stitch.odb flow/lib/resize.tcl $(SDC) $(LIB)
+$(B)/4_3_resize.odb: $(S)/resize.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/resize.tcl > $(B)/logs/4_3_resize.log 2>&1
+
+$(S)/detail_place.sha: $(B)/4_3_resize.odb
+$(S)/detail_place.sha: SECTIONS = libraries placement
+$(S)/detail_place.sha: INPUTS = $(B)/4_3_resize.odb flow/lib/detail_place.tcl $(SDC) $(LIB)
+$(B)/4_4_detail_place.odb: $(S)/detail_place.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/detail_place.tcl > $(B)/logs/4_4_detail_place.log 2>&1
+
+$(S)/report.sha: $(B)/4_4_detail_place.odb
+$(S)/report.sha: SECTIONS = libraries floorplan placement
+$(S)/report.sha: INPUTS = $(B)/4_4_detail_place.odb flow/lib/report_place.tcl $(SDC) $(LIB)
+$(B)/reports/place_timing.txt: $(S)/report.sha | $(B)/logs
+	$(RUN_OPENROAD) flow/lib/report_place.tcl > $(B)/logs/4_5_report.log 2>&1
+
+$(B)/logs:
+	mkdir -p $(B)/logs $(B)/reports $(B)/tests
+
+# floorplan and scan check
+check: $(B)/4_4_detail_place.odb
+	CHECK_ODB=$(B)/4_4_detail_place.odb CHECK_SCAN_ODB=$(B)/2_scan.odb \
+	  $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database with one history bank moved into the
+# keep-out and turned, and on those items rather than by an error.
+test-check: $(B)/4_4_detail_place.odb
+	$(RUN_OPENROAD) tests/cases/moved_macro.tcl > $(B)/logs/moved_macro.log 2>&1
+	@if CHECK_ODB=$(B)/tests/moved_macro.odb CHECK_SCAN_ODB=$(B)/2_scan.odb \
+	  $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_moved_macro.log 2>&1; then \
+	  echo "the check passed a moved macro"; exit 1; \
+	fi
+	grep "^FAIL keepout_cells" $(B)/logs/check_moved_macro.log
+	grep "^FAIL macro_placement" $(B)/logs/check_moved_macro.log
+
+# The stitch stage must stop on a constraint that names nothing and on an
+# endpoint left unconstrained.
+test-constraints: $(B)/4_2_scan_stitch.odb
+	@if $(RUN_OPENROAD) tests/flow/bad_constraints.tcl > $(B)/logs/bad_constraints.log 2>&1; then \
+	  echo "the constraint check passed a faulty constraint set"; exit 1; \
+	fi
+	grep "WARNING STA-0366" $(B)/logs/bad_constraints.log
+	grep -o "check_setup: rd1_data\[0\]" $(B)/logs/bad_constraints.log
+
+early: $(B)/4_4_detail_place.odb
+	signoff run signoff/barwing_xtp.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 2
+
+image: runs/placed.png
+runs/placed.png: $(B)/4_4_detail_place.odb flow/lib/image.tcl flow/lib/image.py
+	$(RUN_OPENROAD) flow/lib/image.tcl > $(B)/logs/image.log 2>&1
+
+clean-flow:
+	rm -rf $(B)
+
+# continuous integration: the README's test command
+ci:
+	scripts/ci.sh
+
+-include flow/backend.mk
+-include tests/netlist/netlist.mk

@@ -1,0 +1,19 @@
+source flow/lib/corners.tcl
+
+load_corners 4_4_detail_place
+set_backend_rc
+read_constraints
+set_dont_use $dont_use
+
+source flow/barwing_xtp/clock.tcl
+detailed_placement
+check_placement -verbose
+save_stage 5_1_cts
+
+# tree figures
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_slack cts

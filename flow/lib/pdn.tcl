@@ -1,0 +1,5 @@
+source flow/lib/common.tcl
+
+load_stage 3_3_pins
+source flow/barwing_xtp/pdn.tcl
+save_stage 3_4_pdn
