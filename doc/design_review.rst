@@ -25,7 +25,7 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - The readers take turns, one per window, so a turn may take 192 cycles.
        The datapath is interleaved three ways and latches the projections at
        the start of each turn.
-     - workload, placed timing
+     - bench run workload, placed timing
    * - 2
      - With the lane clocks already running, the lanes could take the run bit
        on different words and pair readers 4 samples apart. With the clocks
@@ -34,7 +34,7 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - ``afe_run`` tells the AFE when to start the three clocks together. The
        lane control flops are cleared while it is low, and ``BAD_START``
        reports a clock that runs when it must not.
-     - starts
+     - bench run starts
    * - 3
      - After a lane reset the next decision word never got its step, so
        ``det_ready`` stayed low and the packet that would restart the block
@@ -42,7 +42,7 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - serious
      - While the block is not running, decision words are taken and
        discarded. The start packet defines decision word 0.
-     - lanereset, packets
+     - bench runs errors (lane reset in mid-traffic, restart by packet) and lane500 (packets between decision words)
    * - 4
      - With the servo stalled and the output FIFO full, a read request held
        ``det_ready`` low until the aligner overran at a detector latency of
@@ -51,7 +51,7 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - ``det_ready`` never depends on output room. Estimates use at most six
        of the eight entries, and a response that finds no room is dropped and
        counted. An overrun ends running until the next start.
-     - backpressure, overrun
+     - bench runs backpressure and errors (aligner overrun)
    * - 5
      - A core reset alone cleared the FIFO read pointers while the lanes kept
        writing, and a lane reset alone did the reverse, which left the two
@@ -59,13 +59,13 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - serious
      - Both sides of every FIFO are cleared while ``afe_run`` is low. A core
        reset drops ``afe_run``, and a lane reset ends running and drops it.
-     - resets
+     - bench run resets
    * - 6
      - ``det_ready`` fell one edge after ``core_rst_n``, so a word could be
        counted as sent by the detector and lost by the parser in reset.
      - serious
      - ``det_ready`` is gated at the port by the raw ``core_rst_n``.
-     - resets
+     - bench run resets
    * - 7
      - ``det_ready`` decoded from ``det_data`` had 1000 - 450 - 450 - 30 =
        70 ps for a decode, a gate and a port buffer, which take about 100 ps
@@ -111,7 +111,7 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
        is being written.
      - minor
      - The wrapper forwards the half just written.
-     - latency
+     - bench run latencies (0, 1, 2 and 504 steps)
    * - 13
      - The hold buffers needed at about 2,100 macro inputs were counted
        neither in the size estimate nor in the channel room.
@@ -127,7 +127,7 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
        clear is released while the AFE holds the clock stopped, so the first
        rising edge captures lane word 0. Stray edges are checked only from the
        AFE's stop time to the next start.
-     - starts
+     - bench run starts
    * - 15
      - Words left in the lane FIFOs at a stop were read in the next run and
        put one reader a word behind the others.
@@ -135,7 +135,7 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - Every stop holds ``afe_run`` low for at least 64 cycles, twice the
        AFE's stop time, which clears both sides of every FIFO and the word
        assembly. A new start waits for it.
-     - zone, starts
+     - bench run starts (zone changes with words left in the FIFOs)
    * - 16
      - A reset pin asserted at any phase reached synchronous logic directly,
        so flops could take the reset in different cycles while their
@@ -144,11 +144,11 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - The core reset and the core's view of each lane reset are synchronized
        on assertion as well as release. Only the port gates of ``det_ready``
        and ``srv_valid`` and the lane clears use the raw level.
-     - resets, lanereset
+     - bench runs resets and errors
    * - 17
      - With all three lane clocks stopped while running, a decision word
        waited for its step forever and the decision port hung.
      - serious
      - A decision word that waits 4096 cycles for its step ends running with
        ``STEP_TIMEOUT``. Decision words are then discarded and packets parsed.
-     - lanestop, slow_lane
+     - bench run errors (all lane clocks halt, STEP_TIMEOUT, restart)

@@ -12,7 +12,7 @@ module solver (
   output logic        busy
 );
 
-  localparam int LAST_SLOT = 38;
+  localparam int LAST_SLOT = 43;
 
   typedef enum logic [2:0] {
     OP_SEED,
@@ -108,8 +108,9 @@ module solver (
   wire [11:0]        quality [3];
 
   // barrel control
-  // Reader r issues when phase equals r, one slot every three cycles. A result is written back
-  // five or six cycles after its operands are registered, so it is first used two slots later.
+  // Reader r issues when phase equals r, one slot every three cycles. A product is written back
+  // five cycles after its operands are registered, so it is first used two slots later. A
+  // covariance takes two cycles more and is first used three slots later.
   logic [1:0] phase;
   logic [2:0] active;
   logic [2:0][5:0] slot;
@@ -126,8 +127,8 @@ module solver (
   assign issue_reader = phase;
   assign issue_slot = slot[phase];
   assign issue = active[phase] && (issue_slot <= 6'(LAST_SLOT));
-  assign update = (issue_slot >= 6'd24) ? 2'd2 : (issue_slot >= 6'd13) ? 2'd1 : 2'd0;
-  assign step = 7'(issue_slot) - 7'sd2 - 7'(11 * update);
+  assign update = (issue_slot >= 6'd26) ? 2'd2 : (issue_slot >= 6'd13) ? 2'd1 : 2'd0;
+  assign step = 7'(issue_slot) - 7'sd3 - 7'(13 * update);
 
   logic       final_write;
   logic [1:0] final_reader;
@@ -157,8 +158,10 @@ module solver (
   end
 
   // issue decode
-  // Update u starts its denominator at slot 11u and issues its products at steps 0 to 8 from
-  // slot 11u + 2. The reciprocal of Y runs from slot 5, the quality from 26, the offset from 32.
+  // Update u projects P and theta at slot 13u, starts its denominator at slot 13u + 1 and issues
+  // its products at steps 0 to 8 from slot 13u + 3. The reciprocal of Y runs from slot 4, the
+  // quality from 31, the offset from 37.
+  logic                      projection_start;
   logic                      start_valid;
   norm_mode_t                start_mode;
   logic [1:0]                start_update;
@@ -175,6 +178,7 @@ module solver (
   logic [24:0]               norm_out;
 
   always_comb begin
+    projection_start = 1'b0;
     start_valid = 1'b0;
     start_mode = NORM_DENOMINATOR;
     start_update = '0;
@@ -194,22 +198,28 @@ module solver (
     operand_a3 = '0;
 
     if (issue) begin
-      // normalizer starts
-      case (issue_slot)
-        6'd0, 6'd11, 6'd22: begin
+      // projection and normalizer starts
+      case (step)
+        -7'sd3: begin
+          projection_start = 1'b1;
+        end
+        -7'sd2: begin
           start_valid = 1'b1;
           start_mode = NORM_DENOMINATOR;
-          start_update = (issue_slot == 6'd0) ? 2'd0 : (issue_slot == 6'd11) ? 2'd1 : 2'd2;
+          start_update = update;
         end
-        6'd5: begin
+        default: ;
+      endcase
+      case (issue_slot)
+        6'd4: begin
           start_valid = 1'b1;
           start_mode = NORM_OBSERVATION;
         end
-        6'd26: begin
+        6'd31: begin
           start_valid = 1'b1;
           start_mode = NORM_ERROR;
         end
-        6'd32: begin
+        6'd37: begin
           start_valid = 1'b1;
           start_mode = NORM_CURVATURE;
         end
@@ -289,34 +299,34 @@ module solver (
 
       // observation energy, reciprocals of Y and theta2, quality and offset
       case (issue_slot)
-        6'd0, 6'd1, 6'd3: begin
+        6'd0, 6'd1, 6'd2: begin
           issue_valid[1] = 1'b1;
           issue_op[1] = OP_ENERGY;
           issue_dest[1] = 3'd0;
           issue_first[1] = (issue_slot == 6'd0);
-          operand_a3 = 26'(observation[issue_reader][(issue_slot == 6'd0) ? 0 : (issue_slot == 6'd1) ? 1 : 2]);
-          operand_b[3] = observation[issue_reader][(issue_slot == 6'd0) ? 0 : (issue_slot == 6'd1) ? 1 : 2];
+          operand_a3 = 26'(observation[issue_reader][issue_slot[1:0]]);
+          operand_b[3] = observation[issue_reader][issue_slot[1:0]];
         end
-        6'd7, 6'd34: begin
+        6'd6, 6'd39: begin
           issue_valid[0] = 1'b1;
           issue_op[0] = OP_SEED;
           operand_a0 = 25'(norm_out);
           operand_b[0] = 24'(seed[issue_reader]);
         end
-        6'd11, 6'd36: begin
+        6'd8, 6'd41: begin
           issue_valid[0] = 1'b1;
           issue_op[0] = OP_NEWTON;
-          issue_dest[0] = (issue_slot == 6'd11) ? 3'd1 : 3'd0;
+          issue_dest[0] = (issue_slot == 6'd8) ? 3'd1 : 3'd0;
           operand_a0 = 25'(newton[issue_reader]);
           operand_b[0] = 24'(seed[issue_reader]);
         end
-        6'd28: begin
+        6'd33: begin
           issue_valid[1] = 1'b1;
           issue_op[1] = OP_QUALITY;
           operand_a3 = 26'(norm_out);
           operand_b[3] = 24'(energy_recip[issue_reader]);
         end
-        6'd38: begin
+        6'd43: begin
           issue_valid[0] = 1'b1;
           issue_op[0] = OP_OFFSET;
           operand_a0 = 25'(theta[issue_reader][1]);
@@ -327,10 +337,67 @@ module solver (
     end
   end
 
-  // reciprocal front end: projection, denominator, leading one, scaling, seed
+  // projections of P and theta, summed a cycle ahead of their saturation
+  // The reader is held one-hot in registers of its own, and zero when idle, because it selects
+  // every covariance, theta and observation word of the bank.
+  logic [2:0]         projection_reader [2];
+  logic [1:0]         projection_update;
+  logic signed [23:0] covariance_selected [6];
+  logic signed [23:0] theta_selected [3];
+  logic signed [23:0] observation_row [3];
+  logic signed [26:0] projection_sum [3];
+  logic signed [26:0] prediction;
+  logic signed [23:0] observation_selected;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      projection_reader[0] <= '0;
+      projection_reader[1] <= '0;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        projection_reader[0][r] <= projection_start && (issue_reader == 2'(r));
+      end
+      projection_reader[1] <= projection_reader[0];
+    end
+    projection_update <= update;
+  end
+
+  always_comb begin
+    for (int w = 0; w < 6; w++) begin
+      covariance_selected[w] = '0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      theta_selected[i] = '0;
+      observation_row[i] = '0;
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int w = 0; w < 6; w++) begin
+        covariance_selected[w] = covariance_selected[w] | (covariance[r][w] & {24{projection_reader[0][r]}});
+      end
+      for (int i = 0; i < 3; i++) begin
+        theta_selected[i] = theta_selected[i] | (theta[r][i] & {24{projection_reader[0][r]}});
+        observation_row[i] = observation_row[i] | (observation[r][i] & {24{projection_reader[0][r]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    projection_sum[0] <= project(projection_update, covariance_selected[0], covariance_selected[1],
+                                 covariance_selected[2]);
+    projection_sum[1] <= project(projection_update, covariance_selected[1], covariance_selected[3],
+                                 covariance_selected[4]);
+    projection_sum[2] <= project(projection_update, covariance_selected[2], covariance_selected[4],
+                                 covariance_selected[5]);
+    prediction <= project(projection_update, theta_selected[0], theta_selected[1], theta_selected[2]);
+    observation_selected <= observation_row[projection_update];
+  end
+
+  // reciprocal front end: wait, denominator, leading one, scaling, seed
+  // The denominator waits a cycle after its start, so that the seed is ready exactly two slots
+  // after the start.
   logic [4:0]         norm_valid;
   norm_mode_t         norm_mode [5];
-  logic [1:0]         norm_update [5];
+  logic [1:0]         norm_update [2];
   logic [1:0]         norm_reader [5];
   logic [47:0]        norm_value;
   logic [47:0]        norm_value_held;
@@ -355,10 +422,10 @@ module solver (
     end
     norm_mode[0] <= start_mode;
     norm_update[0] <= start_update;
+    norm_update[1] <= norm_update[0];
     norm_reader[0] <= start_reader;
     for (int s = 1; s < 5; s++) begin
       norm_mode[s] <= norm_mode[s-1];
-      norm_update[s] <= norm_update[s-1];
       norm_reader[s] <= norm_reader[s-1];
     end
   end
@@ -468,6 +535,7 @@ module solver (
   // first post stage: shifts and sums after each product
   logic signed [35:0] post [4];
   logic signed [23:0] post_base [4];
+  logic [5:0]         post_shift;
   logic signed [27:0] post_product [4];
   logic signed [29:0] post_sum [4];
   logic               post_subtract;
@@ -479,18 +547,26 @@ module solver (
   logic [12:0]        quality_raw;
 
   // multipliers 0 to 2 write P(k) or P(k + 3), multiplier 3 writes theta1 or theta2
+  // The bases and shifts are selected a cycle ahead of the products. No turn writes a word in
+  // the cycle between the selection and its use.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      post_base[k] <= (mul_dest[0][2] >= 3'd3) ? covariance[mul_reader[0][2]][k+3]
+                                               : covariance[mul_reader[0][2]][k];
+    end
+    post_base[3] <= mul_dest[1][2][0] ? theta[mul_reader[1][2]][1] : theta[mul_reader[1][2]][2];
+    if (mul_op[0][2] == OP_THETA) begin
+      post_base[0] <= theta[mul_reader[0][2]][0];
+    end
+    post_subtract <= (mul_op[0][2] != OP_THETA);
+    post_shift <= gain_shift[mul_reader[0][2]];
+  end
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       post_product[k] = 28'(product_lane[k] >>> 20);
-      post_base[k] = (mul_dest[0][3] >= 3'd3) ? covariance[mul_reader[0][3]][k+3]
-                                              : covariance[mul_reader[0][3]][k];
     end
     post_product[3] = 28'(product3 >>> 20);
-    post_base[3] = mul_dest[1][3][0] ? theta[mul_reader[1][3]][1] : theta[mul_reader[1][3]][2];
-    if (mul_op[0][3] == OP_THETA) begin
-      post_base[0] = theta[mul_reader[0][3]][0];
-    end
-    post_subtract = (mul_op[0][3] != OP_THETA);
     post_sum[0] = 30'(post_base[0]) + (30'(post_product[0]) ^ {30{post_subtract}}) + 30'(post_subtract);
     for (int k = 1; k < 3; k++) begin
       post_sum[k] = 30'(post_base[k]) - 30'(post_product[k]);
@@ -501,14 +577,14 @@ module solver (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       case (mul_op[0][3])
-        OP_GAIN: post[k] <= 36'(26'((product_lane[k] >>> 15) >>> 3'(gain_shift[mul_reader[0][3]] - 6'd19)));
+        OP_GAIN: post[k] <= 36'(26'((product_lane[k] >>> 15) >>> 3'(post_shift - 6'd19)));
         default: post[k] <= 36'(post_sum[k]);
       endcase
     end
     case (mul_op[0][3])
       OP_SEED: post[0] <= 36'(18'h20000 - {1'b0, product0[39:23]});
       OP_NEWTON: post[0] <= 36'(product0[31:16]);
-      OP_OFFSET: post[0] <= 36'(product0 >>> (gain_shift[mul_reader[0][3]] + 6'd5));
+      OP_OFFSET: post[0] <= 36'(product0 >>> (post_shift + 6'd5));
       default: ;
     endcase
   end
@@ -549,7 +625,7 @@ module solver (
     end
   end
 
-  // covariance scaling by 1 + 2^-m + 2^-2m, one stage after saturation
+  // covariance scaling by 1 + 2^-m + 2^-2m, shifted after saturation, summed, then saturated
   // Multipliers 0 to 2 update three covariances of one reader together, so multiplier 0's
   // control serves all three.
   logic signed [23:0] scaled_q [3];
@@ -560,6 +636,9 @@ module solver (
   logic [1:0]         scaled_reader;
   logic [3:0]         scaled_shift;
   logic signed [26:0] scaled_sum [3];
+  logic               summed_valid;
+  logic [2:0]         summed_dest;
+  logic [1:0]         summed_reader;
   logic signed [23:0] covariance_next [3];
 
   assign scaled_shift = forget_shift[mul_reader[0][4]];
@@ -579,15 +658,27 @@ module solver (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      summed_valid <= 1'b0;
+    end else begin
+      summed_valid <= scaled_valid;
+    end
+    summed_dest <= scaled_dest;
+    summed_reader <= scaled_reader;
+    for (int k = 0; k < 3; k++) begin
+      scaled_sum[k] <= 27'(scaled_q[k]) + 27'(scaled_qm[k]) + 27'(scaled_qmm[k]);
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      scaled_sum[k] = 27'(scaled_q[k]) + 27'(scaled_qm[k]) + 27'(scaled_qmm[k]);
       covariance_next[k] = sat24(36'(scaled_sum[k]));
     end
   end
 
   // register groups of a reader, each written as a whole behind its own clock gate
-  localparam int GROUPS = 18;
+  localparam int GROUPS = 17;
   localparam int GROUP_THETA0 = 0;
   localparam int GROUP_THETA1 = 1;
   localparam int GROUP_THETA2 = 2;
@@ -595,38 +686,31 @@ module solver (
   localparam int GROUP_COVARIANCE_HIGH = 4;
   localparam int GROUP_TURN = 5;
   localparam int GROUP_PROJECTED = 6;
-  localparam int GROUP_ERROR = 7;
-  localparam int GROUP_GAIN = 8;
-  localparam int GROUP_SEED = 9;
-  localparam int GROUP_NEWTON = 10;
-  localparam int GROUP_GAIN_RECIP = 11;
-  localparam int GROUP_GAIN_SHIFT = 12;
-  localparam int GROUP_ENERGY_RECIP = 13;
-  localparam int GROUP_ENERGY_SHIFT = 14;
-  localparam int GROUP_ERROR_ENERGY = 15;
-  localparam int GROUP_OBSERVATION_ENERGY = 16;
-  localparam int GROUP_QUALITY = 17;
+  localparam int GROUP_GAIN = 7;
+  localparam int GROUP_SEED = 8;
+  localparam int GROUP_NEWTON = 9;
+  localparam int GROUP_GAIN_RECIP = 10;
+  localparam int GROUP_GAIN_SHIFT = 11;
+  localparam int GROUP_ENERGY_RECIP = 12;
+  localparam int GROUP_ENERGY_SHIFT = 13;
+  localparam int GROUP_ERROR_ENERGY = 14;
+  localparam int GROUP_OBSERVATION_ENERGY = 15;
+  localparam int GROUP_QUALITY = 16;
 
   logic               init;
   logic [GROUPS-1:0]  group_enable [3];
   logic signed [23:0] projected_next [3];
   logic signed [27:0] error_raw;
   logic signed [23:0] error_next;
-  logic signed [23:0] observation_now;
 
   // rst loads the same values as clear, so no reader state is unknown after a reset
   assign init = rst || clear;
-  assign observation_now = observation[norm_reader[2]][norm_update[2]];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      projected_next[i] = sat24(project(norm_update[0],
-                                        covariance[norm_reader[0]][(i == 0) ? 0 : (i == 1) ? 1 : 2],
-                                        covariance[norm_reader[0]][(i == 0) ? 1 : (i == 1) ? 3 : 4],
-                                        covariance[norm_reader[0]][(i == 0) ? 2 : (i == 1) ? 4 : 5]));
+      projected_next[i] = sat24(36'(projection_sum[i]));
     end
-    error_raw = 28'(observation_now) - 28'(project(norm_update[2], theta[norm_reader[2]][0],
-                                                   theta[norm_reader[2]][1], theta[norm_reader[2]][2]));
+    error_raw = 28'(observation_selected) - 28'(prediction);
     error_next = sat24(36'(error_raw));
   end
 
@@ -639,15 +723,12 @@ module solver (
                                                (mul_dest[1][4] == 3'd1) && (mul_reader[1][4] == 2'(r)));
       group_enable[r][GROUP_THETA2] = init || (mul_valid[1][4] && (mul_op[1][4] == OP_THETA) &&
                                                (mul_dest[1][4] == 3'd2) && (mul_reader[1][4] == 2'(r)));
-      group_enable[r][GROUP_COVARIANCE_LOW] = init || (scaled_valid && (scaled_dest == 3'd0) &&
-                                                       (scaled_reader == 2'(r)));
-      group_enable[r][GROUP_COVARIANCE_HIGH] = init || (scaled_valid && (scaled_dest == 3'd3) &&
-                                                        (scaled_reader == 2'(r)));
+      group_enable[r][GROUP_COVARIANCE_LOW] = init || (summed_valid && (summed_dest == 3'd0) &&
+                                                       (summed_reader == 2'(r)));
+      group_enable[r][GROUP_COVARIANCE_HIGH] = init || (summed_valid && (summed_dest == 3'd3) &&
+                                                        (summed_reader == 2'(r)));
       group_enable[r][GROUP_TURN] = turn_start && (turn_reader == 2'(r));
-      group_enable[r][GROUP_PROJECTED] = norm_valid[0] && (norm_mode[0] == NORM_DENOMINATOR) &&
-                                         (norm_reader[0] == 2'(r));
-      group_enable[r][GROUP_ERROR] = norm_valid[2] && (norm_mode[2] == NORM_DENOMINATOR) &&
-                                     (norm_reader[2] == 2'(r));
+      group_enable[r][GROUP_PROJECTED] = projection_reader[1][r];
       group_enable[r][GROUP_GAIN] = mul_valid[0][4] && (mul_op[0][4] == OP_GAIN) && (mul_reader[0][4] == 2'(r));
       group_enable[r][GROUP_SEED] = norm_valid[4] && (norm_mode[4] != NORM_ERROR) && (norm_reader[4] == 2'(r));
       group_enable[r][GROUP_NEWTON] = mul_valid[0][4] && (mul_op[0][4] == OP_SEED) &&
@@ -738,9 +819,6 @@ module solver (
     // working registers of a turn
     always_ff @(posedge group_clk[GROUP_PROJECTED]) begin
       projected_q <= {projected_next[2], projected_next[1], projected_next[0]};
-    end
-
-    always_ff @(posedge group_clk[GROUP_ERROR]) begin
       error_q <= error_next;
     end
 

@@ -185,14 +185,30 @@ proc connect_chain {block index flops} {
   set old [$output getNet]
   $output disconnect
   $output connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    lassign [net_driver $old] kind driver
-    if {[llength [$old getITerms]] == 1 && $kind eq "pin" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
+
+  # The port was tied low in the RTL, through a tie cell and possibly buffers.
+  # Remove that driver chain back to the first net with other loads, so that
+  # no second driver keeps the port's old net name.
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+    set next "NULL"
+    if {[llength [$old getITerms]] == 1} {
+      lassign [net_driver $old] kind driver
+      if {$kind ne "pin"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {TIE*} [[$inst getMaster] getName]]} {
+        break
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
     }
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    odb::dbNet_destroy $old
+    set old $next
   }
 }
 
