@@ -178,7 +178,12 @@ One pipelined datapath serves the three readers. It holds four multipliers,
 the reciprocal unit and the state of each reader (theta, 3 words, and P, 6
 words). Each reader has every third slot of the datapath, so up to three turns
 are in flight. A dependent step, in which one product feeds the next, takes at
-most 5 cycles. A turn has about 15 products in series and takes about 90 cycles.
+most 5 cycles: a product is written back 5 cycles after its operands are
+registered. A turn has 15 products in series. Each of its three updates takes
+13 issue slots of 3 cycles, and the offset and quality add the rest, so a turn
+takes 139 cycles. A covariance word is written 7 cycles after its operands,
+since its product is scaled by 1 + 2^-m + 2^-2m before the write; the next
+product that reads it comes 6 slots later.
 Every turn takes the same number of cycles, so estimates leave in window order.
 The multipliers, the reciprocal unit and the theta and P registers are placed as
 one cluster, because a 5-cycle loop cannot absorb a long wire.
@@ -547,7 +552,7 @@ port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 3 fF in the SDC.
    * - solver turn
      - 192 cycles
      - a window ends at most every 64 cycles, and each reader's turn comes
-       every third window. About 90 cycles are used.
+       every third window. A turn takes 139 cycles.
    * - core clock tree
      - 80 ps skew, 350 ps insertion
      - the insertion matches the detector and servo blocks, so the port

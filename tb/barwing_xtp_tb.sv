@@ -169,6 +169,7 @@ module barwing_xtp_tb;
   bit previous_stalled = '0;
   logic [31:0] previous_data = '0;
   bit reset_event = '0;
+  bit ports_closed = '0;
   int core_resets = '0;
   int release_age = '0;
   bit ready_since_release = '0;
@@ -393,6 +394,18 @@ module barwing_xtp_tb;
     if (status_ptr < jump_statuses) status_ptr = jump_statuses;
   endtask
 
+  // In functional operation the port gates close within a gate delay of the fall. In test mode they are
+  // open, so the handshakes clear at the next core_clk edge.
+  task automatic close_ports(input bit test_mode);
+    if (test_mode) @(posedge core_clk);
+    wait_ps(10);
+    if (core_rst_n === 1'b0) ports_closed = 1'b1;
+  endtask
+
+  always @(det_ready or srv_valid or ports_closed)
+    if (ports_closed && (det_ready !== 1'b0 || srv_valid !== 1'b0))
+      fail($sformatf("det_ready or srv_valid high during a core reset (scan_mode %b)", scan_mode));
+
   task automatic reset_process(input logic [63:0] entry);
     int cycles;
     int mask;
@@ -427,12 +440,16 @@ module barwing_xtp_tb;
       stop_deadline = 0;
     end
     for (int lane = 0; lane < 3; lane++) if (mask[lane]) rd_rst_n[lane] = 1'b0;
-    wait_ps(10);
-    if (mask[3] && (det_ready !== 1'b0 || srv_valid !== 1'b0))
-      fail("det_ready or srv_valid high right after core_rst_n fell");
-    wait_ps(cycles * period_ps - 10);
+    if (mask[3]) begin
+      automatic bit test_mode = scan_mode === 1'b1;
+      fork
+        close_ports(test_mode);
+      join_none
+    end
+    wait_ps(cycles * period_ps);
     if (mask[3]) begin
       core_rst_n = 1'b1;
+      ports_closed = 1'b0;
       reset_event = 1'b1;
       release_age = 0;
       ready_since_release = 1'b0;
@@ -736,7 +753,7 @@ module barwing_xtp_tb;
       fail("control output unknown after reset");
     if (released && srv_valid === 1'b1 && $isunknown(srv_data)) fail("srv_data unknown while srv_valid");
 
-    if (core_rst_n !== 1'b1) begin
+    if (ports_closed || (core_rst_n !== 1'b1 && scan_mode !== 1'b1)) begin
       if (det_ready !== 1'b0) fail("det_ready high during core reset");
       if (srv_valid !== 1'b0) fail("srv_valid high during core reset");
     end
@@ -751,8 +768,9 @@ module barwing_xtp_tb;
         fail("det_ready did not rise within 4 cycles of the core reset release");
     end
 
-    det_taken = det_valid === 1'b1 && det_ready === 1'b1;
-    srv_taken = srv_valid === 1'b1 && srv_ready === 1'b1;
+    // A handshake at the edge that applies a test-mode reset meets logic in reset, so nothing is taken.
+    det_taken = det_valid === 1'b1 && det_ready === 1'b1 && core_rst_n === 1'b1;
+    srv_taken = srv_valid === 1'b1 && srv_ready === 1'b1 && core_rst_n === 1'b1;
 
     if (previous_stalled && !reset_event) begin
       if (srv_valid !== 1'b1) fail("srv_valid fell before the word was taken");
@@ -904,6 +922,7 @@ module barwing_xtp_tb;
     // The lane clocks run for a few periods inside the resets. A clear held low from time zero is no
     // event to the simulator, so only a clock edge applies it to the lane flops from a random start.
     repeat (2) @(posedge core_clk);
+    ports_closed = 1'b1;
     repeat (4) begin
       rd_clk = 3'b111;
       wait_ps(lane_period_ps / 2);
@@ -916,6 +935,7 @@ module barwing_xtp_tb;
     repeat (10) @(posedge core_clk);
     wait_ps(period_ps / 3);
     core_rst_n = 1'b1;
+    ports_closed = 1'b0;
     release_age = 0;
     released = 1'b1;
 
