@@ -26,6 +26,8 @@ module servo_out (
   logic        other_write;
   logic [31:0] other_word;
   logic        pop;
+  logic [2:0]  read_next;
+  logic [31:0] head_next;
 
   // admission
   // Estimates may use six entries. A read response or status word may use
@@ -67,7 +69,7 @@ module servo_out (
     end else begin
       count <= count_next;
       write_pointer <= write_pointer + 3'(est_write) + 3'(other_write);
-      read_pointer <= read_pointer + 3'(pop);
+      read_pointer <= read_next;
       srv_valid <= count_next != 4'd0;
     end
   end
@@ -81,6 +83,22 @@ module servo_out (
     end
   end
 
-  assign srv_data = entry[read_pointer];
+  // The head word is registered, so srv_data leaves from a flop and the
+  // servo's 550 ps budget does not include the entry select.
+  assign read_next = read_pointer + 3'(pop);
+
+  always_comb begin
+    head_next = entry[read_next];
+    if (est_write && (write_pointer == read_next)) begin
+      head_next = est_word;
+    end
+    if (other_write && ((write_pointer + 3'(est_write)) == read_next)) begin
+      head_next = other_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    srv_data <= head_next;
+  end
 
 endmodule

@@ -20,6 +20,7 @@ module tb_core;
   logic              step_held;
   logic              step_blocked;
   logic              step_read;
+  logic              command_pending;
   logic              overrun;
   logic [95:0]       aligned_step;
   logic              reg_write;
@@ -51,8 +52,9 @@ module tb_core;
                      .overrun(overrun), .read_step(aligned_step));
 
   det_parser u_parser (.clk(clk), .rst(rst), .det_data(det_data), .det_valid(det_valid), .det_ready(det_ready),
-                       .running(running), .clear(clear), .busy(busy), .lane_reset(1'b0), .step_held(step_held),
-                       .step_blocked(step_blocked), .step_read(step_read), .reg_write(reg_write),
+                       .running(running), .clear(clear), .busy(busy), .afe_run(afe_run), .step_held(step_held),
+                       .step_blocked(step_blocked), .step_read(step_read), .command_pending(command_pending),
+                       .reg_write(reg_write),
                        .reg_read(reg_read), .reg_address(reg_address), .reg_data(reg_data),
                        .window_end(window_end), .timeout(timeout), .step_valid(step_valid),
                        .step_bits(step_bits), .step_last(step_last));
@@ -64,7 +66,8 @@ module tb_core;
                                   .rsp_valid(rsp_valid), .rsp_word(rsp_word), .cfg_template(cfg_template),
                                   .cfg_lambda(cfg_lambda));
 
-  run_ctrl u_run (.clk(clk), .rst(rst), .start(start), .stop(stop), .clear_sticky(clear_sticky),
+  run_ctrl u_run (.clk(clk), .rst(rst), .start(start), .stop(stop), .command_pending(command_pending),
+                  .clear_sticky(clear_sticky),
                   .lane_reset(3'b000), .overflow(3'b000), .bad_start(3'b000), .overrun(overrun),
                   .timeout(timeout), .running(running), .afe_run(afe_run), .watch(watch), .clear(clear),
                   .status(status), .status_request(status_request));
