@@ -27,6 +27,9 @@ module servo_out (
   logic [31:0] other_word;
   logic        pop;
   logic [2:0]  read_next;
+  logic [2:0]  read_after;
+  logic [31:0] head_held;
+  logic [31:0] head_moved;
   logic [31:0] head_next;
 
   // admission
@@ -84,18 +87,32 @@ module servo_out (
   end
 
   // The head word is registered, so srv_data leaves from a flop and the
-  // servo's 550 ps budget does not include the entry select.
+  // servo's 550 ps budget does not include the entry select. Both possible
+  // heads are formed ahead, so that srv_ready only drives the last select.
   assign read_next = read_pointer + 3'(pop);
+  assign read_after = read_pointer + 3'd1;
 
   always_comb begin
-    head_next = entry[read_next];
-    if (est_write && (write_pointer == read_next)) begin
-      head_next = est_word;
+    head_held = entry[read_pointer];
+    if (est_write && (write_pointer == read_pointer)) begin
+      head_held = est_word;
     end
-    if (other_write && ((write_pointer + 3'(est_write)) == read_next)) begin
-      head_next = other_word;
+    if (other_write && ((write_pointer + 3'(est_write)) == read_pointer)) begin
+      head_held = other_word;
     end
   end
+
+  always_comb begin
+    head_moved = entry[read_after];
+    if (est_write && (write_pointer == read_after)) begin
+      head_moved = est_word;
+    end
+    if (other_write && ((write_pointer + 3'(est_write)) == read_after)) begin
+      head_moved = other_word;
+    end
+  end
+
+  assign head_next = pop ? head_moved : head_held;
 
   always_ff @(posedge clk) begin
     srv_data <= head_next;
