@@ -5,3 +5,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 4,detailed placement,-7,-171,21,,,12059,84560
 5,synthesis,,,,,,10966,86849
 6,detailed placement,-14,-1166,19,,,12146,84824
+7,detailed placement,-1.7,-3,25.8,,,12275,84893
+8,detailed placement,-32.9,-767,21.9,,,12242,84305
+9,detailed placement,-8.4,-40,27.1,,,12359,85692
+10,clock tree (run 6 placement),-77,-33503,-69,,,,86097
+10,post-tree repair,-66,-4468,1,,,,91832
+10,global route,-50,-18675,6,0,,,91844
+10,detailed route (stopped),,,,0,28397,,91844

@@ -69,24 +69,36 @@ foreach lane $lanes {
   }
 }
 
-# root buffer at the pin
-# The clock port sees the tree's root as a long wire from the pin, which the
-# port's driver takes 65 ps to charge at SS. A buffer beside the pin carries
-# that wire instead.
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set core_pin_net [port_net core_clk]
-set root_net [odb::dbNet_create $block core_clk_root]
-$root_net setSigType CLOCK
-foreach iterm [$core_pin_net getITerms] {
-  $iterm disconnect
-  $iterm connect $root_net
+# root buffers at the pins
+# A clock port sees its tree's root as a long wire from the pin, which the
+# port's driver takes 65 to 86 ps to charge at SS. A buffer beside each pin
+# carries that wire instead, and a lane pin then drives only that buffer and
+# its capture branch.
+proc root_buffer {port} {
+  set block [ord::get_db_block]
+  set pin_net [port_net $port]
+  set net [odb::dbNet_create $block ${port}_root]
+  $net setSigType CLOCK
+  foreach iterm [$pin_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ${port}_root_buffer]
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
 }
-set root_buffer [odb::dbInst_create $block $root_master core_clk_root_buffer]
-[$root_buffer findITerm A] connect $core_pin_net
-[$root_buffer findITerm Y] connect $root_net
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-$root_buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
-$root_buffer setPlacementStatus PLACED
+
+set root_net [root_buffer core_clk]
+foreach lane $lanes {
+  root_buffer rd${lane}_clk
+}
 
 # register trees
 clock_tree_synthesis \
@@ -95,7 +107,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -sink_clustering_size 30 -sink_clustering_max_diameter 60
 
 # capture branches
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,118 @@
+BACKEND ?= build/backend
+BE := $(BACKEND)
+BE_RUN = FLOW_BUILD=$(BE) $(RUN_OPENROAD)
+BE_LIB := flow/lib/corners.tcl $(LIB)
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts repair global-route detail-route antenna route fill final gds views lane-report backend-checks test-backend-checks routed-image
+
+cts: $(BE)/5_1_cts.odb
+repair: $(BE)/5_2_repair.odb
+global-route: $(BE)/6_1_global_route.odb
+detail-route: $(BE)/6_2_detail_route.odb
+antenna: $(BE)/6_3_antenna.odb
+fill: $(BE)/6_4_fill.odb
+route: $(BE)/6_3_antenna.odb
+final: $(BE)/6_final.odb
+gds: $(BE)/6_final.gds
+views: $(BE)/views/barwing_xtp_SS.lib $(BE)/views/barwing_xtp_FF.lib
+
+# The back end continues from a copy of the placed database.
+$(BE)/4_4_detail_place.odb: $(B)/4_4_detail_place.odb | $(BE)/logs
+	cp $< $@
+
+$(BE)/5_1_cts.odb: $(BE)/4_4_detail_place.odb flow/lib/cts.tcl flow/barwing_xtp/clock.tcl $(SDC) $(BE_LIB)
+	$(BE_RUN) flow/lib/cts.tcl > $(BE)/logs/5_1_cts.log 2>&1
+
+$(BE)/5_2_repair.odb: $(BE)/5_1_cts.odb flow/lib/repair.tcl $(SDC) $(BE_LIB)
+	$(BE_RUN) flow/lib/repair.tcl > $(BE)/logs/5_2_repair.log 2>&1
+
+$(BE)/6_1_global_route.odb: $(BE)/5_2_repair.odb flow/lib/global_route.tcl $(SDC) $(BE_LIB)
+	$(BE_RUN) flow/lib/global_route.tcl > $(BE)/logs/6_1_global_route.log 2>&1
+
+$(BE)/6_2_detail_route.odb: $(BE)/6_1_global_route.odb flow/lib/detail_route.tcl $(BE_LIB)
+	$(BE_RUN) flow/lib/detail_route.tcl > $(BE)/logs/6_2_detail_route.log 2>&1
+
+$(BE)/6_3_antenna.odb: $(BE)/6_2_detail_route.odb flow/lib/antenna.tcl $(BE_LIB)
+	$(BE_RUN) flow/lib/antenna.tcl > $(BE)/logs/6_3_antenna.log 2>&1
+
+$(BE)/6_4_fill.odb: $(BE)/6_3_antenna.odb flow/lib/fill.tcl $(BE_LIB)
+	$(BE_RUN) flow/lib/fill.tcl > $(BE)/logs/6_4_fill.log 2>&1
+
+$(BE)/6_final.odb: $(BE)/6_4_fill.odb flow/lib/final.tcl $(SDC) $(BE_LIB)
+	$(BE_RUN) flow/lib/final.tcl > $(BE)/logs/6_final.log 2>&1
+
+# GDS
+# The LEF paths in the technology file are written relative to the DEF's
+# folder, or the merged GDS silently loses its vias. The kit ships no layout
+# for either SRAM, so both stay empty cells.
+$(BE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(BE)/logs
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(BE) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach v,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(BE)/6_final.gds: $(BE)/6_final.odb $(BE)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=barwing_xtp \
+	  -rd in_def=$(BE)/6_final.def \
+	  -rd in_files="$(foreach v,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BE)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BE)/logs/6_gds.log 2>&1
+
+# hand-off views, one corner a session
+$(BE)/views/barwing_xtp_%.lib: $(BE)/6_final.odb flow/lib/views.tcl $(SDC) $(BE_LIB)
+	mkdir -p $(BE)/views
+	VIEW_CORNER=$* $(BE_RUN) flow/lib/views.tcl > $(BE)/logs/views_$*.log 2>&1
+
+$(BE)/logs:
+	mkdir -p $(BE)/logs $(BE)/reports $(BE)/views
+
+# the project's own checks on the routed, extracted block
+CHECK_FINAL = CHECK_ODB=$(BE)/6_final.odb CHECK_SPEF=$(BE)/6_final.spef
+
+lane-report: $(BE)/6_final.odb
+	rm -f $(BE)/reports/lane_report.txt
+	status=0; for corner in SS FF; do \
+	  $(CHECK_FINAL) CHECK_CORNER=$$corner $(RUN_OPENROAD) scripts/lane_report.tcl > $(BE)/logs/lane_report_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(lane|rd[0-9]|FAIL|PASS)" $(BE)/logs/lane_report_$$corner.log | tee -a $(BE)/reports/lane_report.txt; \
+	done; exit $$status
+
+backend-checks: $(BE)/6_final.odb lane-report
+	status=0; for corner in SS FF; do \
+	  $(CHECK_FINAL) CHECK_CORNER=$$corner $(RUN_OPENROAD) scripts/check_clock_tree.tcl > $(BE)/logs/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(core_clk|skew|insertion|FAIL|PASS)" $(BE)/logs/clock_tree_$$corner.log; \
+	done; \
+	CHECK_ODB=$(BE)/6_final.odb $(RUN_OPENROAD) scripts/check_vt.tcl > $(BE)/logs/check_vt.log 2>&1 || status=1; \
+	grep -E "^(slvt|FAIL|PASS)" $(BE)/logs/check_vt.log; exit $$status
+
+# Each check must fail on a database spoiled for it, and by its own item.
+test-backend-checks: $(BE)/6_final.odb
+	for case in weak_clock_root weak_capture_buffer all_slvt; do \
+	  CASE_ODB=$(BE)/6_final.odb FLOW_BUILD=$(BE) $(RUN_OPENROAD) tests/cases/$$case.tcl > $(BE)/logs/case_$$case.log 2>&1 || exit 1; \
+	done
+	@if CHECK_ODB=$(BE)/tests/weak_clock_root.odb CHECK_SPEF=$(BE)/6_final.spef CHECK_CORNER=SS \
+	  $(RUN_OPENROAD) scripts/check_clock_tree.tcl > $(BE)/logs/check_weak_clock_root.log 2>&1; then \
+	  echo "the clock tree check passed a late tree"; exit 1; \
+	fi
+	grep "^FAIL core_clk insertion delay at SS" $(BE)/logs/check_weak_clock_root.log
+	@if CHECK_ODB=$(BE)/tests/weak_capture_buffer.odb CHECK_SPEF=$(BE)/6_final.spef CHECK_CORNER=FF \
+	  $(RUN_OPENROAD) scripts/lane_report.tcl > $(BE)/logs/check_weak_capture_buffer.log 2>&1; then \
+	  echo "the lane report passed a late capture clock"; exit 1; \
+	fi
+	grep "^FAIL lane 1 clock-to-data skew at FF" $(BE)/logs/check_weak_capture_buffer.log
+	@if CHECK_ODB=$(BE)/tests/all_slvt.odb \
+	  $(RUN_OPENROAD) scripts/check_vt.tcl > $(BE)/logs/check_all_slvt.log 2>&1; then \
+	  echo "the SLVT check passed an all-SLVT block"; exit 1; \
+	fi
+	grep "^FAIL SLVT share" $(BE)/logs/check_all_slvt.log
+
+routed-image: runs/routed.png
+runs/routed.png: $(BE)/6_final.gds flow/lib/routed_image.py
+	$(PYTHON) flow/lib/routed_image.py $< $@
+
+# ECO on the routed block
+.PHONY: eco
+eco: $(BE)/7_eco.odb
+$(BE)/7_eco.odb: $(BE)/6_final.odb flow/barwing_xtp/eco.tcl $(SDC) $(BE_LIB)
+	$(BE_RUN) flow/barwing_xtp/eco.tcl > $(BE)/logs/7_eco.log 2>&1

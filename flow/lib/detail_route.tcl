@@ -1,0 +1,10 @@
+source flow/lib/corners.tcl
+
+load_corners 6_1_global_route
+if {![grt::have_routes]} {
+  error "6_1_global_route holds no global routes"
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+detailed_route -output_drc $build/reports/6_2_route_drc.rpt -output_maze $build/logs/6_2_maze.log -verbose 1
+save_stage 6_2_detail_route
