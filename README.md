@@ -45,7 +45,7 @@ routing.
 | starting utilization (core less keep-out) | 54% | 53.78% | 9 | met |
 | size | about 50,000 placed cells | 85,692 placed | 9 | over; see runs/first_synthesis.rst |
 | macros | 6 x 128x64, 9 x 256x128 | 6 and 9 | 9 | met |
-| scan | 11 chains by domain | 8 core chains of 1,360 to 1,361 flops, 3 lane chains of 554 | 6 | met; shift simulation passes |
+| scan | 11 chains by domain | 8 core chains of 1,405 flops, 3 lane chains of 554, SDFL first | 9 | met; the shift simulation passes on run 8 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI, `d3628a8` | met |
 | coverage | 90% of lines and branches | 100% and 100% | CI, `d3628a8` | met |
 
