@@ -5,15 +5,16 @@ BE_LIB := flow/lib/corners.tcl $(LIB)
 KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts repair global-route detail-route antenna route fill final gds views lane-report backend-checks test-backend-checks routed-image adopt-backend
+.PHONY: cts repair global-route detail-route eco antenna route fill final gds views lane-report backend-checks test-backend-checks routed-image adopt-backend
 
 cts: $(BE)/5_1_cts.odb
 repair: $(BE)/5_2_repair.odb
 global-route: $(BE)/6_1_global_route.odb
 detail-route: $(BE)/6_2_detail_route.odb
-antenna: $(BE)/6_3_antenna.odb
-fill: $(BE)/6_4_fill.odb
-route: $(BE)/6_3_antenna.odb
+eco: $(BE)/6_3_eco.odb
+antenna: $(BE)/6_4_antenna.odb
+fill: $(BE)/6_5_fill.odb
+route: $(BE)/6_4_antenna.odb
 final: $(BE)/6_final.odb
 gds: $(BE)/6_final.gds
 views: $(BE)/views/barwing_xtp_SS.lib $(BE)/views/barwing_xtp_FF.lib
@@ -56,21 +57,36 @@ $(BE)/stamps/detail_route.sha: $(BE)/6_1_global_route.odb
 $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
 	$(BE_RUN) flow/lib/detail_route.tcl > $(BE)/logs/6_2_detail_route.log 2>&1
 
-antenna_output := $(BE)/6_3_antenna.odb
-antenna_inputs := $(BE)/6_2_detail_route.odb flow/lib/antenna.tcl $(BE_LIB)
-$(BE)/stamps/antenna.sha: $(BE)/6_2_detail_route.odb
-$(BE)/6_3_antenna.odb: $(BE)/stamps/antenna.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/antenna.tcl > $(BE)/logs/6_3_antenna.log 2>&1
+# ECO on the routed block
+# Setup, hold and slew are repaired on extracted wires, func first and then
+# shift, and only the touched nets are routed again.
+eco_func_output := $(BE)/6_3_eco_func.odb
+eco_func_inputs := $(BE)/6_2_detail_route.odb flow/barwing_xtp/eco.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco_func.sha: $(BE)/6_2_detail_route.odb
+$(BE)/6_3_eco_func.odb: $(BE)/stamps/eco_func.sha | $(BE)/logs
+	ECO_MODE=func ECO_INPUT=6_2_detail_route ECO_OUTPUT=6_3_eco_func $(BE_RUN) flow/barwing_xtp/eco.tcl > $(BE)/logs/6_3_eco_func.log 2>&1
 
-fill_output := $(BE)/6_4_fill.odb
-fill_inputs := $(BE)/6_3_antenna.odb flow/lib/fill.tcl $(BE_LIB)
-$(BE)/stamps/fill.sha: $(BE)/6_3_antenna.odb
-$(BE)/6_4_fill.odb: $(BE)/stamps/fill.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/fill.tcl > $(BE)/logs/6_4_fill.log 2>&1
+eco_output := $(BE)/6_3_eco.odb
+eco_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp/eco.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco.sha: $(BE)/6_3_eco_func.odb
+$(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
+	ECO_MODE=shift ECO_INPUT=6_3_eco_func ECO_OUTPUT=6_3_eco $(BE_RUN) flow/barwing_xtp/eco.tcl > $(BE)/logs/6_3_eco_shift.log 2>&1
+
+antenna_output := $(BE)/6_4_antenna.odb
+antenna_inputs := $(BE)/6_3_eco.odb flow/lib/antenna.tcl $(BE_LIB)
+$(BE)/stamps/antenna.sha: $(BE)/6_3_eco.odb
+$(BE)/6_4_antenna.odb: $(BE)/stamps/antenna.sha | $(BE)/logs
+	$(BE_RUN) flow/lib/antenna.tcl > $(BE)/logs/6_4_antenna.log 2>&1
+
+fill_output := $(BE)/6_5_fill.odb
+fill_inputs := $(BE)/6_4_antenna.odb flow/lib/fill.tcl $(BE_LIB)
+$(BE)/stamps/fill.sha: $(BE)/6_4_antenna.odb
+$(BE)/6_5_fill.odb: $(BE)/stamps/fill.sha | $(BE)/logs
+	$(BE_RUN) flow/lib/fill.tcl > $(BE)/logs/6_5_fill.log 2>&1
 
 final_output := $(addprefix $(BE)/6_final.,odb def v spef sdc)
-final_inputs := $(BE)/6_4_fill.odb flow/lib/final.tcl $(SDC) $(BE_LIB)
-$(BE)/stamps/final.sha: $(BE)/6_4_fill.odb
+final_inputs := $(BE)/6_5_fill.odb flow/lib/final.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/final.sha: $(BE)/6_5_fill.odb
 $(final_output) &: $(BE)/stamps/final.sha | $(BE)/logs
 	$(BE_RUN) flow/lib/final.tcl > $(BE)/logs/6_final.log 2>&1
 
@@ -158,20 +174,11 @@ $(BE)/stamps/routed_image.sha: $(BE)/6_final.gds
 runs/routed.png: $(BE)/stamps/routed_image.sha
 	$(PYTHON) flow/lib/routed_image.py $(BE)/6_final.gds $@
 
-# ECO on the routed block
-.PHONY: eco
-eco: $(BE)/7_eco.odb
-eco_output := $(BE)/7_eco.odb
-eco_inputs := $(addprefix $(BE)/6_final.,odb spef) flow/barwing_xtp/eco.tcl $(SDC) $(BE_LIB)
-$(BE)/stamps/eco.sha: $(addprefix $(BE)/6_final.,odb spef)
-$(BE)/7_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
-	$(BE_RUN) flow/barwing_xtp/eco.tcl > $(BE)/logs/7_eco.log 2>&1
-
 # stamps for outputs built before them
 # A stage is adopted when its outputs and inputs all exist, in stage order, so
 # that each output ends up newer than its stamp. The copy of the placed
 # database is adopted only while it still equals the front end's.
-BE_STAGES := cts repair global_route detail_route antenna fill final klayout gds views routed_image eco
+BE_STAGES := cts repair global_route detail_route eco_func eco antenna fill final klayout gds views routed_image
 adopt = if ls $($(1)_output) $($(1)_inputs) > /dev/null 2>&1; then \
 	  $(STAMP) $(BE)/stamps/$(1).sha "libraries placement" $($(1)_inputs); \
 	  touch $($(1)_output); echo "adopted $(1)"; \

@@ -68,3 +68,7 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 12.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 54731.0

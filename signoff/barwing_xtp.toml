@@ -28,7 +28,7 @@ names = ["det_data[12]", "det_data[13]"]
 reason = "the interface ignores bits 13 and 12 in decision words and packet headers, and no register has a field there, so synthesis drops them"
 
 [[timing.offset]]
-name = ["g_lane[*].u_lane.rise_data[*]$_DFF_P_", "g_lane[*].u_lane.fall_data[*]$_DFF_N_"]
+name = ["g_lane[*].u_lane.rise_data", "g_lane[*].u_lane.fall_data"]
 reason = "each lane's 32 capture flops sit on their own branch one buffer from the lane clock pin, apart from the lane tree, and their data paths are matched to that branch within 60 ps (specification, Clock trees); the lane port budgets count from the lane clock pin"
 
 [[retimed]]

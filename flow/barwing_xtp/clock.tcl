@@ -79,10 +79,46 @@ foreach lane $lanes {
     error "lane $lane has [llength $pins] capture flops on rd${lane}_clk, expected 32"
   }
   dict set capture_pins $lane $pins
+  dict set capture_flops $lane [lsort -unique $flops]
   foreach iterm $pins {
     $iterm disconnect
   }
 }
+
+# scan enables of the moved flops
+# The move leaves each lane's capture flops up to 45 um from the scan enable
+# buffer placed for them, which reached 347 ps of slew at FF once routed.
+# Each lane's flops get a scan enable buffer of their own in the middle of
+# the column, and the nets that the move stretched are repaired before the
+# tree. The repair skips nets held constant, so scan_en is freed for it.
+set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach lane $lanes {
+  set enables {}
+  foreach flop [dict get $capture_flops $lane] {
+    lappend enables [$flop findITerm SE]
+  }
+  set source [[lindex $enables 0] getNet]
+  set net [odb::dbNet_create $block lane${lane}_capture_scan_en]
+  set buffer [odb::dbInst_create $block $enable_master lane${lane}_capture_scan_en_buffer]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach iterm $enables {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  $buffer setLocation [expr {$x / [llength $enables]}] [expr {$y / [llength $enables]}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 
 # root buffers at the pins
 # A clock port sees its tree's root as a long wire from the pin, which the

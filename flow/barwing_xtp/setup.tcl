@@ -55,6 +55,7 @@ set utilization_tolerance 0.02
 set aspect 1.6
 set keepout_fraction {0.20 0.30}
 set core_margin 2.16
+set die_size {295.920 184.950}
 set site asap7sc7p5t
 set pin_layers {horizontal M4 vertical M5}
 set macro_halo 2.16

@@ -1,6 +1,6 @@
 source flow/lib/corners.tcl
 
-load_corners 6_3_antenna
+load_corners 6_4_antenna
 
 # fill every row
 # Decap cells placed after routing can break spacing to the wires, so the
@@ -13,4 +13,4 @@ foreach flavour $flavours {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-save_stage 6_4_fill
+save_stage 6_5_fill

@@ -1,6 +1,6 @@
 source flow/lib/corners.tcl
 
-load_corners 6_4_fill
+load_corners 6_5_fill
 set ::clock_tree_built 1
 read_constraints
 

@@ -9,7 +9,7 @@ foreach lib $libs {
 }
 
 # elaborate
-set slang_args [list --top $design --compat=vcs --ignore-assertions --keep-hierarchy --no-implicit-memories]
+set slang_args [list --top $design --compat=vcs --ignore-assertions --keep-hierarchy]
 foreach master $macro_masters {
   lappend slang_args --blackboxed-module $master
 }
@@ -23,10 +23,12 @@ synth -top $design -run fine: -noabc -booth -extra-map +/choices/kogge-stone.v
 chformal -remove
 opt -purge
 
-# Registers are named after the signal they drive, so that scan, timing
-# reports and equivalence can trace them to the RTL.
+# Each flop takes the name of the register bit that it drives, so that scan,
+# timing reports, constraints and equivalence name it as the RTL does. Arrays
+# are kept as memories until they are mapped to flops, so that their bits
+# are named by word and bit as in the RTL.
 splitnets
-yosys rename -wire t:*DFF*
+yosys rename -wire -move-to-cell t:*DFF*
 opt_clean
 
 # flops
