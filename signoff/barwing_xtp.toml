@@ -31,42 +31,6 @@ reason = "the interface ignores bits 13 and 12 in decision words and packet head
 name = ["g_lane[*].u_lane.rise_data", "g_lane[*].u_lane.fall_data"]
 reason = "each lane's 32 capture flops sit on their own branch one buffer from the lane clock pin, apart from the lane tree, and their data paths are matched to that branch within 60 ps (specification, Clock trees); the lane port budgets count from the lane clock pin"
 
-[[retimed]]
-registers = ["g_lane[*].u_lane.u_fifo.read_gray[4]", "g_lane[*].u_lane.u_fifo.write_binary[4]"]
-reason = "The top bit of each lane FIFO pointer is the same in Gray and binary code, and both flops load on the same clear and enable, so synthesis keeps one flop per pointer. read_gray[4] is read_binary[4] in the netlist, and write_binary[4] is write_gray[4] (u_write_sync.d[4]). The first read synchronizer stage of that bit (u_read_sync.stage[0][4], stage[9] in the netlist) samples the shared flop"
-
-[[retimed]]
-registers = ["u_estimator.u_solver.mul_reader[1][0]", "u_estimator.u_solver.mul_reader[1][1]", "u_estimator.u_solver.norm_reader[4][0]", "u_estimator.u_solver.norm_reader[4][1]"]
-reason = "The reader tags of multiplier 3 (mul_reader[1]) and of the normalizer (norm_reader) load issue_reader in the same cycle as the tag of multiplier 0 and shift with it on every clock, so synthesis keeps one five-stage chain (mul_reader and final_reader in the netlist). These are the stage 4 copies, which select the theta1, theta2, energy, quality and seed groups"
-
-[[retimed]]
-registers = ["u_estimator.u_correlator.delayed_clear"]
-reason = "The correlator and the bit history both register clear with no reset or enable, so synthesis keeps one flop for both (u_estimator.u_bit_history.delayed_clear)"
-
-[[retimed]]
-registers = ["u_estimator.g_bank[1].u_bank.selected", "u_estimator.g_bank[2].u_bank.selected", "u_estimator.g_bank[4].u_bank.selected", "u_estimator.g_bank[5].u_bank.selected", "u_estimator.g_bank[7].u_bank.selected", "u_estimator.g_bank[8].u_bank.selected"]
-reason = "The three history banks of a reader load selected from the same window_done and the same next_reader compare, under the same reset and clear, so synthesis keeps the flop of the reader's first bank (g_bank[0], g_bank[3] and g_bank[6]) for all three"
-
-[[retimed]]
-registers = ["u_estimator.u_solver.quality_raw"]
-reason = "quality_raw loads product3[40:28] in the same cycle as energy_high loads product3[47:24], so quality_raw[12:0] equals energy_high[16:4] and synthesis keeps energy_high only"
-
-[[retimed]]
-registers = ["u_parser.read_valid"]
-reason = "The parser's read_valid and the aligner's read_pending both register step_read under the same synchronous reset, so synthesis keeps u_aligner.read_pending for both"
-
-[[retimed]]
-registers = ["rsp_word[30]", "u_estimator.u_solver.reader_bank[*].seed_q[15]"]
-reason = "These flops only ever load the constant 1, so synthesis ties them off. rsp_word[30] is the type bit of every read response, and bit 15 of every reciprocal seed is 1 because the smallest entry of the seed table is 32800. The RTL flop is X only until its first load, and rsp_word is sent only with rsp_valid, which follows a load"
-
-[[retimed]]
-registers = ["u_estimator.u_solver.norm_scaled[15]", "u_estimator.u_solver.norm_scaled[16]", "u_estimator.u_solver.norm_scaled[17]", "u_estimator.u_solver.norm_scaled[18]", "u_estimator.u_solver.norm_scaled[19]", "u_estimator.u_solver.norm_scaled[20]", "u_estimator.u_solver.norm_scaled[21]", "u_estimator.u_solver.norm_scaled[22]"]
-reason = "Synthesis turns the reciprocal seed table into a ROM and moves a copy of norm_scaled[22:15], its index, through it. The netlist registers the looked-up seed (u_estimator.u_solver.seed_table.seed[14:0]) in the cycle that loads norm_scaled, and every reader's seed_q loads that register. norm_scaled keeps its own flops for norm_out"
-
-[[retimed]]
-registers = ["u_estimator.u_solver.multiplier1.sum_q[0]", "u_estimator.u_solver.multiplier1.sum_q[1]", "u_estimator.u_solver.multiplier2.sum_q[0]", "u_estimator.u_solver.multiplier2.sum_q[1]"]
-reason = "Bits 1 and 0 of every multiplier's carry vector are constant 0, so bits 1 and 0 of the carry-save sum never carry into bit 2. Multipliers 1 and 2 feed only product bits 15 and up, so these two sum bits reach nothing that is read and synthesis removes them"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 # core less the keep-out, at 1.6:1, and is now fixed. The floorplan check
 # still reports the starting utilization of each netlist against 54%.
 lassign $die_size die_width die_height
+lassign $keepout_fraction keepout_x keepout_y
 set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core
 source $platform/openRoad/make_tracks.tcl
