@@ -192,3 +192,4 @@ ci:
 # make adopt-backend stamps a back end built before its content stamps, running no stage
 -include flow/backend.mk
 -include tests/netlist/netlist.mk
+-include flow/units.mk

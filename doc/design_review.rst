@@ -152,3 +152,37 @@ fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
      - A decision word that waits 4096 cycles for its step ends running with
        ``STEP_TIMEOUT``. Decision words are then discarded and packets parsed.
      - bench run errors (all lane clocks halt, STEP_TIMEOUT, restart)
+   * - 18
+     - Sign-off mutant 31 (bit 1 of ``turn_reader + 2'd3`` stuck at 0 in
+       the solver's ``start_delay``) survived the bench. It holds reader
+       0's estimate for 2 more cycles whenever the turn waits for the
+       reader's phase, and the bench only bounded the estimate latency at
+       250 cycles.
+     - minor
+     - Every turn takes the same number of cycles, so the bench times each
+       estimate from the cycle in which its window's last decision word was
+       taken, for windows whose last step was sent at least 16 cycles
+       earlier. An estimate that finds the output queue empty must leave
+       exactly as many cycles after that word as the others of the run (165
+       in every run), and one queued behind other words no earlier. The
+       mutant now fails with "estimate 7 (reader 0) left 167 cycles after
+       its window's last decision word, earlier ones 165".
+     - every bench run, nine of which catch the mutant
+   * - 19
+     - Sign-off mutant 32 (bit 0 of a constant inverted in a ``memwr_v2``
+       cell of the solver's ``mul_valid``) survives the bench. The core
+       reset then clears the last control stage of multiplier 3 in place of
+       that of multiplier 0, so ``mul_valid[0][4]`` keeps its value through
+       the reset.
+     - none
+     - No input can show it at the ports, with a reset of any length. The
+       first edge after the release loads the stage from stage 3, which the
+       reset did clear, so the mutant differs only while the synchronous
+       reset is asserted. In those cycles the held bit can enable writes of
+       a reader's gain, Newton and reciprocal words and of the estimate hold
+       word and count. Every turn writes each of these words from its own
+       products before it reads them, and the hold word and count are
+       loaded together with ``hold_pending``, which the reset clears. The
+       proof does not settle within its minute because it needs that order
+       across a whole turn.
+     - bench run resets (core resets in mid-turn at the 8-cycle minimum)

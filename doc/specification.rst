@@ -10,7 +10,8 @@ sensitivity to the three tracks. The offset of each reader from its track and
 the quality of the fit go to the servo controller.
 
 The block is one flat level, ``barwing_xtp``, built in ASAP7 for a 1.0 GHz core
-clock. It contains about 50,000 placed cells and 15 SRAM macros. Its ports,
+clock. It contains 15 SRAM macros and 94,070 placed cells (run 14), which is
+88% over the requirements' estimate of about 50,000 cells (see Size). Its ports,
 registers, packets, output words, resets and exact arithmetic are given in
 "Barwing-XTP interface" and are not repeated here. The sizing parameter
 ``LAGS`` is 6, chosen from the first synthesis count as described under
@@ -89,67 +90,142 @@ Units
      - clock
      - function
      - macros
-     - cells (est.)
    * - ``lane_rx`` (3)
      - ``rdN_clk``
      - DDR capture flops at the pins, rising-edge samples first and low byte
        first, word assembly, 16-entry FIFO in flops with Gray pointers
      -
-     - 3,400
    * - ``step_join``
      - ``core_clk``
      - pops a step when all three FIFOs hold a word
      -
-     - 300
    * - ``aligner``
      - ``core_clk``
      - 512-step buffer per reader, written in step order, read when the
        matching decision word is taken
      - 6 x fakeregfile_128x64
-     - 1,500
    * - ``det_parser``, ``xtp_regs``, ``run_ctrl``
      - ``core_clk``
      - skid buffer, packet parsing, registers, start and stop sequence,
        ``afe_run``, status
      -
-     - 2,000
    * - ``bit_history``
      - ``core_clk``
      - the last 4 + ``LAGS`` - 1 written bits of each track
      -
-     - 300
    * - ``correlator``
      - ``core_clk``
      - 3 readers x 3 tracks x ``LAGS`` accumulators over 64-step windows,
        snapshot at the window end
      -
-     - 25,000
    * - ``history_bank`` (9)
      - ``core_clk``
      - the last 256 window sums of one reader-track pair, ``LAGS`` sliding
        sums, the projection
      - 9 x fakeram_256x128
-     - 9,000
    * - ``solver``
      - ``core_clk``
      - RLS turns for the three readers, offset and quality
      -
-     - 8,500
    * - ``servo_out``
      - ``core_clk``
      - 8-word output FIFO, estimates, read responses and status words
      -
-     - 800
    * - wrappers
      -
      - clock gates, synchronizers, SRAM wrappers
      -
-     - 1,200
 
-The cell figures are estimates before synthesis and add up to 52,000. The placed
-count also includes the clock-tree buffers and the hold buffers at about 2,100
-macro inputs (9 x 138 and 6 x 144 signal inputs). At most 28% of the placed
-cells may be SLVT.
+Size
+~~~~
+
+The requirements estimate the block at about 50,000 placed cells. An
+estimate by unit, made at the planned 8 lags before the first synthesis,
+came to 52,000. The planned figures below are the mapped cells of each unit
+at ``LAGS`` = 6, measured by ``make unit-cells`` on the RTL frozen at commit
+d3628a8. That target maps every unit alone, with the libraries and settings
+of the flat synthesis, and counts the clock gates, synchronizers, FIFOs and
+SRAM wrappers in the unit that holds them. Macros are not counted.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - planned
+     - reason for the difference
+   * - ``lane_rx`` (3)
+     - 3,400
+     - 7,940 (2,604 to 2,668 each)
+     - The 16-entry FIFO of 32-bit words takes 512 of the 598 flops of each
+       receiver, with its write decode and its 16-to-1 read multiplexer.
+   * - ``step_join``
+     - 300
+     - 415
+     - The 96-bit step register takes 96 of its 97 flops.
+   * - ``aligner``
+     - 1,500
+     - 1,667
+     - near the estimate
+   * - ``det_parser``, ``xtp_regs``, ``run_ctrl``
+     - 2,000
+     - 1,235 (440, 673 and 122)
+     - under the estimate
+   * - ``bit_history``
+     - 300
+     - 254
+     - under the estimate
+   * - ``correlator``
+     - 25,000
+     - 18,630
+     - 54 accumulators at 6 lags against 72 at 8. A lag costs about 3,100
+       cells, as estimated.
+   * - ``history_bank`` (9)
+     - 9,000
+     - 27,664 (3,072 to 3,088 each)
+     - Each bank keeps six 24-bit sliding sums with their adders, a
+       pipelined 24 x 8 bit Booth product and the 34-bit projection, 395
+       flops in all.
+   * - ``solver``
+     - 8,500
+     - 34,068
+     - The four pipelined multipliers (``solver_mul``) take 16,996 cells,
+       4,134 to 4,413 each. The rest holds 648 bits of state for each of the
+       three readers and the pipeline registers of the 5-cycle loop (2,981
+       flops in 16,372 cells), and the reciprocal seed table (700).
+   * - ``servo_out``
+     - 800
+     - 2,172
+     - The 8-entry FIFO of 32-bit words takes 256 of its 316 flops, with its
+       read multiplexer.
+   * - ``estimator`` logic, ``reset_sync`` (4), top level
+     - 1,200
+     - 657 (621, 20 and 16)
+     - The estimate counted the wrappers here. The estimator's own logic
+       schedules the turns and selects the projections.
+   * - total
+     - 52,000
+     - 94,702
+     -
+
+Mapped flat by ``make synth``, with the synthesis settings that followed run
+14, the same RTL gives 87,373 cells, and ``make unit-cells`` reports that count
+beside the sum of the units. The sum is 7,329 cells (8.4%) higher, because
+every unit is mapped alone. Run 14 synthesized 88,636 cells and placed 94,070.
+The placed count also includes the clock-tree buffers and the hold buffers at
+about 2,100 macro inputs (9 x 138 and 6 x 144 signal inputs). At most 28% of
+the placed cells may be SLVT.
+
+The block is 77% over the estimate when synthesized and 88% over when placed.
+The solver and the history banks take 61,732 of the planned
+cells against 17,500 estimated, which is more than the whole excess, while
+the correlator is 6,370 cells under its estimate. The solver's size follows
+from its four pipelined multipliers and the three reader contexts that keep
+three turns in flight (see Solver), and each bank's from its own sliding sums
+and projection product (see History banks). ``LAGS`` is already at its
+lowest accepted value, and no function can be removed, so the estimate is
+corrected to the planned figures. The outline is sized from the area
+measured at RTL freeze (see Floorplan), so it holds the corrected size.
 
 Correlator
 ~~~~~~~~~~
@@ -228,11 +304,11 @@ projection word. A window's sums take 16 x ``LAGS`` bits, which fills one
 Each lag adds about 3,100 correlator cells and nine 24-bit sliding sums. Above 8
 lags the nine extra macros add 12,640 um2, which at the utilization below grows
 the outline by about 24,900 um2, and the 18 macros of the history row (301 um)
-no longer fit east of the keep-out (202 um). That cost is counted whenever
-``LAGS`` is chosen. The first synthesis count is recorded with the choice, and
-``LAGS`` is the value that brings the placed count nearest 50,000 with that cost
-weighed. A change of ``LAGS`` changes the ``ID`` register, the ``TEMPLATE``
-addresses and the floorplan.
+no longer fit east of the keep-out (234.6 um on the outline under Floorplan).
+That cost is counted whenever ``LAGS`` is chosen. The first synthesis count is
+recorded with the choice, and ``LAGS`` is the value that brings the placed
+count nearest 50,000 with that cost weighed. A change of ``LAGS`` changes the
+``ID`` register, the ``TEMPLATE`` addresses and the floorplan.
 
 The first synthesis of the whole block at 8 lags gave 104,483 cells, about
 twice the planned 50,000. Most of the excess is in the solver, whose four
@@ -241,7 +317,8 @@ against the 8,500 estimated, and in the history banks, about 2,700 cells each
 against 1,000. Fewer lags is the only change that the sizing rule allows, so
 ``LAGS`` is 6, the lowest accepted value. It removes 18 accumulators, 54
 sliding sums and their share of the projection logic, keeps one macro per
-bank, and leaves the floorplan's macro rows as planned.
+bank, and leaves the floorplan's macro rows as planned. The cells of each unit
+at 6 lags are given under Size.
 
 Memories
 --------
@@ -585,42 +662,54 @@ the core area less the keep-out, measured after scan insertion. The project's
 floorplan check measures it that way, because the sign-off figure divides by the
 whole core (50.8% on the same outline).
 
-.. list-table:: Outline from the estimate
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - item
      - value
      - derivation
    * - standard cells
-     - 6,000 um2
-     - 52,000 cells at an average of 0.115 um2 (a NAND2 is 0.087 um2 and
-       a scan flop 0.365 um2 in the 7.5-track library)
+     - 12,460.05 um2
+     - the scan netlist of the RTL frozen at commit d3628a8
    * - macros
-     - 14,326 um2
+     - 14,325.70 um2
      - see Memories
-   * - core less keep-out
-     - 37,640 um2
-     - 20,326 / 0.54
+   * - core less keep-out, needed
+     - 49,603.2 um2
+     - 26,785.75 / 0.54
+   * - die
+     - 295.920 x 184.950 um, 54,730.4 um2
+     - 1.6:1, the height a whole number of 0.27 um rows (685) and the width
+       of 0.054 um sites (5,480)
    * - core
-     - 40,040 um2
-     - the keep-out takes 0.2 x 0.3 = 6% of the core
-   * - outline
-     - about 253 x 158 um
-     - 1.6:1
+     - 291.600 x 180.630 um, 52,671.7 um2
+     - the die less a 2.16 um margin on every side
    * - keep-out
-     - about 51 x 47 um
-     - 20% of the width by 30% of the height
+     - 59.184 x 55.620 um from the die corner
+     - 20% of the die width and 30% of its height, rounded up to whole
+       sites and rows inside the core
+   * - core less keep-out
+     - 49,623.2 um2
+     - the core less the 3,048.5 um2 of the keep-out inside it
+   * - starting utilization
+     - 53.98%
+     - 26,785.75 / 49,623.2
 
-The outline is fixed from the area measured at RTL freeze. The keep-out at the
-southwest corner holds the channel's sample PLL. It is a full placement and
-routing blockage on every layer, supply layers included.
+The cell and macro areas were measured by ``make floorplan`` on the scan
+netlist at RTL freeze, and the die was sized once from them. It is now a fixed
+setting of the flow (``die_size``), so a later netlist changes the starting
+utilization that ``make check`` reports but not the outline. The keep-out at
+the southwest corner holds the channel's sample PLL. It is a full placement
+and routing blockage on every layer, supply layers included.
 
-North of the keep-out the west side is 110.6 um tall. A column of three aligner
-macros is 100.8 um tall, which leaves about 10 um for halos and channels and
-fits while the outline is at least about 150 um tall. If the measured outline is
-lower, the aligner macros are placed in two rows of three at the northwest
-instead. East of the keep-out the south edge is 202 um long, and the nine
-history macros take 150.5 um of it, which leaves about 52 um for five channels.
+North of the keep-out the west side of the core is 127.2 um tall. A column of
+three aligner macros is 100.8 um tall, so both aligner columns fit with about
+26 um left for halos and grid gaps. A core too short for a column would take
+the aligner macros in two rows of three at the northwest instead. East of the
+keep-out the south edge of the core is 234.6 um long. The nine history macros
+take 150.5 um of it, which leaves 84.1 um for five halos of 2.16 um and five
+channels of 14.66 um. ``make macros`` reports the aligner layout (columns)
+and the channel width.
 
 .. list-table:: Regions
    :header-rows: 1

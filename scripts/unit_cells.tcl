@@ -9,7 +9,7 @@ foreach lib $libs {
 }
 
 # elaborate
-set slang_args [list --top $design --compat=vcs --ignore-assertions --keep-hierarchy --no-implicit-memories]
+set slang_args [list --top $design --compat=vcs --ignore-assertions --keep-hierarchy]
 foreach master $macro_masters {
   lappend slang_args --blackboxed-module $master
 }
@@ -32,8 +32,10 @@ synth -flatten -top $design -run :fine -booth -extra-map +/choices/kogge-stone.v
 synth -top $design -run fine: -noabc -booth -extra-map +/choices/kogge-stone.v
 chformal -remove
 opt -purge
+
+# register names
 splitnets
-yosys rename -wire t:*DFF*
+yosys rename -wire -move-to-cell t:*DFF*
 opt_clean
 
 # flops

@@ -48,6 +48,7 @@ module barwing_xtp_tb;
   localparam int STEP_TIMEOUT_CYCLES = 4096;
   localparam int TIMEOUT_MARGIN = 40;
   localparam int ESTIMATE_LATENCY = 250;
+  localparam int STEP_SETTLE_CYCLES = 16;
 
   // ports
 
@@ -109,6 +110,8 @@ module barwing_xtp_tb;
   bit response_skipped [RESPONSE_DEPTH];
   bit status_skipped [STATUS_DEPTH];
   longint taken_cycle [SCRIPT_DEPTH];
+  bit taken_settled [SCRIPT_DEPTH];
+  longint sent_cycle [LANE_DEPTH];
 
   string test_name;
   string folder;
@@ -135,6 +138,16 @@ module barwing_xtp_tb;
   logic [15:0] offer_word = '0;
   int offer_index = '0;
   longint srv_low_cycle = '0;
+  longint head_cycle = '0;
+  bit head_queued = '0;
+  bit servo_offered = '0;
+  bit servo_popped = '0;
+  int tracked_sent = '0;
+  int tracked_starts = '0;
+  longint turn_latency = '0;
+  longint queued_floor = '0;
+  int timed_estimates = '0;
+  int queued_estimates = '0;
   longint core_reset_cycle = '0;
   int latency = '0;
   int latency_mode = '0;
@@ -254,6 +267,12 @@ module barwing_xtp_tb;
     if (lane_sent[1] < low) low = lane_sent[1];
     if (lane_sent[2] < low) low = lane_sent[2];
     return low;
+  endfunction
+
+  // step in the aligner well before its decision word
+  function automatic bit step_settled(input int gate);
+    if (gate == NO_GATE || gate + 1 > tracked_sent) return 1'b0;
+    return cycle - sent_cycle[gate + 1] >= STEP_SETTLE_CYCLES;
   endfunction
 
   task automatic set_lane_data(input int lane, input logic [15:0] value);
@@ -498,6 +517,31 @@ module barwing_xtp_tb;
                      cycle - window_end));
   endtask
 
+  // an estimate queued behind other words leaves no earlier than the fixed latency
+  task automatic check_estimate_cycle(input int index, input logic [31:0] word);
+    int last_word;
+    longint window_end;
+    longint elapsed;
+    last_word = int'(estimates[index + 1][55:32]);
+    if (last_word == 0 || last_word >= SCRIPT_DEPTH || !taken_settled[last_word]) return;
+    window_end = taken_cycle[last_word];
+    if (window_end <= core_reset_cycle) return;
+    elapsed = head_cycle - window_end;
+    if (head_queued) begin
+      queued_estimates++;
+      if (queued_floor == 0 || elapsed < queued_floor) queued_floor = elapsed;
+    end else begin
+      timed_estimates++;
+      if (turn_latency == 0) turn_latency = elapsed;
+      if (elapsed != turn_latency)
+        fail($sformatf("estimate %0d (reader %0d) left %0d cycles after its window's last decision word, earlier ones %0d",
+                       index, word[29:28], elapsed, turn_latency));
+    end
+    if (turn_latency != 0 && queued_floor != 0 && queued_floor < turn_latency)
+      fail($sformatf("a queued estimate left %0d cycles after its window's last decision word, under the %0d of the others",
+                     queued_floor, turn_latency));
+  endtask
+
   task automatic check_estimate(input logic [31:0] word);
     int first;
     first = estimate_ptr;
@@ -512,6 +556,7 @@ module barwing_xtp_tb;
     end
     for (int i = first; i < estimate_ptr; i++) estimate_skipped[i] = 1'b1;
     check_estimate_latency(estimate_ptr);
+    check_estimate_cycle(estimate_ptr, word);
     estimate_ptr++;
     estimates_seen++;
   endtask
@@ -840,8 +885,27 @@ module barwing_xtp_tb;
       measure_done = 1'b1;
     end
 
+    // cycle in which each step was sent
+    if (!epoch_active || afe_starts != tracked_starts) begin
+      tracked_sent = 0;
+      tracked_starts = afe_starts;
+    end
+    while (tracked_sent < steps_sent() && tracked_sent + 1 < LANE_DEPTH) begin
+      tracked_sent++;
+      sent_cycle[tracked_sent] = cycle;
+    end
+
+    // first offer of each servo word
+    if (srv_valid === 1'b1 && !servo_offered) begin
+      head_cycle = cycle;
+      head_queued = servo_popped;
+    end
+    servo_offered = srv_valid === 1'b1 && !srv_taken;
+    servo_popped = srv_taken;
+
     if (det_taken) begin
       taken_cycle[offer_index] = cycle;
+      taken_settled[offer_index] = step_settled(int'(script[offer_index][55:32]));
       word_taken(det_data);
       offer_held = 1'b0;
       progress_age = 0;
@@ -910,7 +974,10 @@ module barwing_xtp_tb;
     for (int i = 0; i < ESTIMATE_DEPTH; i++) estimate_skipped[i] = 1'b0;
     for (int i = 0; i < RESPONSE_DEPTH; i++) response_skipped[i] = 1'b0;
     for (int i = 0; i < STATUS_DEPTH; i++) status_skipped[i] = 1'b0;
-    for (int i = 0; i < SCRIPT_DEPTH; i++) taken_cycle[i] = 0;
+    for (int i = 0; i < SCRIPT_DEPTH; i++) begin
+      taken_cycle[i] = 0;
+      taken_settled[i] = 1'b0;
+    end
     fork
       afe_controller();
       lane_process(0);
@@ -978,6 +1045,12 @@ module barwing_xtp_tb;
     $display("estimates %0d of %0d, read responses %0d of %0d, status words %0d of %0d, afe starts %0d, core resets %0d",
              estimates_seen, estimate_count, responses_seen, response_count, statuses_seen, status_count, afe_starts,
              core_resets);
+    if (estimates_seen > 0 && timed_estimates == 0) begin
+      fail("no estimate could be timed from its window's last decision word");
+      return;
+    end
+    $display("estimate timing: %0d estimates %0d cycles after their window's last decision word, %0d behind other words",
+             timed_estimates, turn_latency, queued_estimates);
     $display("FIGURE cycles %0d", cycle);
     finished = 1'b1;
     $display("BENCH PASS");
