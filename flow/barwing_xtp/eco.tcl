@@ -132,8 +132,38 @@ if {$needed} {
   }
   report_to eco.txt "$mode nets_rerouted $rerouted"
   global_route -end_incremental
+
+  # The router can still stop on a pin of an untouched net that it finds no
+  # access point for (DRT-1231). That net is cleared as well, read from
+  # this stage's log, and the route is tried again.
   set_thread_count 8
-  detailed_route -output_drc $build/reports/6_3_eco_${mode}_drc.rpt -verbose 1
+  set log $build/logs/6_3_eco_${mode}.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/6_3_eco_${mode}_drc.rpt -verbose 1} message]} {
+      break
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    set cleared_now 0
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared_now
+      }
+    }
+    report_to eco.txt "$mode route attempt $attempt stopped: $message, $cleared_now more nets cleared"
+    if {$attempt >= 4 || !$cleared_now} {
+      error "detailed routing of the ECO failed: $message"
+    }
+  }
   global_connect
 
   # figures after

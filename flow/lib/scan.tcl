@@ -65,8 +65,9 @@ proc clock_domain {inst} {
   return $domain
 }
 
-# Follows a data pin back through buffers to the register ({pin ITERM}) or
-# port ({port NAME}) that drives it.
+# Follows a data pin back through buffers and inverters to the register
+# ({pin ITERM}) or port ({port NAME}) that drives it. The flops have only
+# QN, so synthesis often feeds a register's copy through an inverter.
 proc data_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -75,7 +76,7 @@ proc data_source {iterm} {
       return $driver
     }
     set cell [[lindex $driver 1] getInst]
-    if {![string match BUF* [[$cell getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
       return $driver
     }
     set net [[iterm_of $cell A] getNet]
