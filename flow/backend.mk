@@ -59,18 +59,32 @@ $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
 
 # ECO on the routed block
 # Setup, hold and slew are repaired on extracted wires, func first and then
-# shift, and only the touched nets are routed again.
+# shift, and only the touched nets are routed again. Each route attempt is
+# a session of its own, since a router stopped by a pin without access
+# leaves its state behind. Four attempts are allowed.
+eco_round = rm -f $(BE)/$(3)_repaired.odb; \
+	ECO_MODE=$(1) ECO_PHASE=repair ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(BE_RUN) flow/barwing_xtp/eco.tcl \
+	  > $(BE)/logs/$(3).log 2>&1 || exit 1; \
+	if [ -f $(BE)/$(3)_repaired.odb ]; then \
+	  for attempt in 1 2 3 4; do \
+	    log=$(BE)/logs/$(3)_route$$attempt.log; \
+	    ECO_MODE=$(1) ECO_PHASE=route ECO_OUTPUT=$(3) ECO_LOG=$$log $(BE_RUN) flow/barwing_xtp/eco.tcl \
+	      > $$log 2>&1 && break; \
+	    if [ $$attempt = 4 ]; then echo "ECO routing failed four times, see $$log"; exit 1; fi; \
+	  done; \
+	fi
+
 eco_func_output := $(BE)/6_3_eco_func.odb
 eco_func_inputs := $(BE)/6_2_detail_route.odb flow/barwing_xtp/eco.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/eco_func.sha: $(BE)/6_2_detail_route.odb
 $(BE)/6_3_eco_func.odb: $(BE)/stamps/eco_func.sha | $(BE)/logs
-	ECO_MODE=func ECO_INPUT=6_2_detail_route ECO_OUTPUT=6_3_eco_func $(BE_RUN) flow/barwing_xtp/eco.tcl > $(BE)/logs/6_3_eco_func.log 2>&1
+	$(call eco_round,func,6_2_detail_route,6_3_eco_func)
 
 eco_output := $(BE)/6_3_eco.odb
 eco_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp/eco.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/eco.sha: $(BE)/6_3_eco_func.odb
 $(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
-	ECO_MODE=shift ECO_INPUT=6_3_eco_func ECO_OUTPUT=6_3_eco $(BE_RUN) flow/barwing_xtp/eco.tcl > $(BE)/logs/6_3_eco_shift.log 2>&1
+	$(call eco_round,shift,6_3_eco_func,6_3_eco)
 
 antenna_output := $(BE)/6_4_antenna.odb
 antenna_inputs := $(BE)/6_3_eco.odb flow/lib/antenna.tcl $(BE_LIB)

@@ -17,6 +17,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# arrays to flops, as in the flat synthesis
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # units kept as modules
 # The elaborator gives every instance its own module, named after the
 # instance path, so each kept module is exactly one unit instance. Clock

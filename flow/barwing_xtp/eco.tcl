@@ -2,9 +2,12 @@ source flow/lib/corners.tcl
 
 # One round a mode: func first, then shift on the result. A round that
 # finds nothing to repair on the extracted wires saves the database as it
-# came, without routing.
+# came. Otherwise the repair phase saves the repaired database and the route
+# phase routes it, in a session of its own for each attempt.
 set mode $::env(ECO_MODE)
-load_corners $::env(ECO_INPUT)
+set phase $::env(ECO_PHASE)
+set repaired $::env(ECO_OUTPUT)_repaired
+load_corners [expr {$phase eq "repair" ? $::env(ECO_INPUT) : $repaired}]
 set_backend_rc
 set ::clock_tree_built 1
 if {$mode eq "func"} {
@@ -57,6 +60,68 @@ proc eco_figures {label} {
   if {$free} {
     set_case_analysis 0 [get_ports scan_en]
   }
+}
+
+# route phase
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the repair did not touch, since the wires left
+# over the pin block every access point. A failed attempt adds the pins
+# from its log to a list, and the next attempt clears the nets of those
+# pins and of every cell within 1 um of them before routing.
+proc route_attempt {} {
+  global build mode block
+  set pins_file $build/reports/6_3_eco_${mode}_pins.txt
+  set pins {}
+  if {[file exists $pins_file]} {
+    set channel [open $pins_file]
+    set pins [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  set cleared 0
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "no pin $pin"
+    }
+    set near [[$iterm getInst] getBBox]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] > [$near xMax] + $margin || [$box xMax] < [$near xMin] - $margin ||
+          [$box yMin] > [$near yMax] + $margin || [$box yMax] < [$near yMin] - $margin} continue
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+  }
+  report_to eco.txt "$mode route attempt with [llength $pins] pins without access, $cleared more nets cleared"
+  set_thread_count 8
+  if {[catch {detailed_route -output_drc $build/reports/6_3_eco_${mode}_drc.rpt -verbose 1} message]} {
+    set channel [open $::env(ECO_LOG)]
+    set text [read $channel]
+    close $channel
+    set channel [open $pins_file a]
+    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
+      puts $channel $pin
+    }
+    close $channel
+    report_to eco.txt "$mode route attempt stopped: $message"
+    exit 1
+  }
+  global_connect
+}
+
+if {$phase eq "route"} {
+  route_attempt
+  extract
+  set needed 0
+  eco_figures after
+  save_stage $::env(ECO_OUTPUT)
+  exit 0
 }
 
 # figures on the routed wires
@@ -132,44 +197,10 @@ if {$needed} {
   }
   report_to eco.txt "$mode nets_rerouted $rerouted"
   global_route -end_incremental
-
-  # The router can still stop on a pin of an untouched net that it finds no
-  # access point for (DRT-1231). That net is cleared as well, read from
-  # this stage's log, and the route is tried again.
-  set_thread_count 8
-  set log $build/logs/6_3_eco_${mode}.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/reports/6_3_eco_${mode}_drc.rpt -verbose 1} message]} {
-      break
-    }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    set cleared_now 0
-    foreach net [lsort -unique $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared_now
-      }
-    }
-    report_to eco.txt "$mode route attempt $attempt stopped: $message, $cleared_now more nets cleared"
-    if {$attempt >= 4 || !$cleared_now} {
-      error "detailed routing of the ECO failed: $message"
-    }
-  }
-  global_connect
-
-  # figures after
-  extract
-  eco_figures after
+  file delete $build/reports/6_3_eco_${mode}_pins.txt
+  save_stage $repaired
 } else {
   report_to eco.txt "$mode nothing to repair"
+  file delete $build/$repaired.odb
+  save_stage $::env(ECO_OUTPUT)
 }
-save_stage $::env(ECO_OUTPUT)

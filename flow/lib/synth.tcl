@@ -17,6 +17,16 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Arrays are read as memories, so that their flops are named by word and
+# bit as in the RTL, and mapped to flops here, ahead of the coarse passes.
+# Their port sharing would merge the two head reads of the servo FIFO into
+# one read at a pointer that srv_ready selects, which put srv_ready ahead of
+# the whole entry select and missed setup by 42 ps after the tree.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # coarse
 synth -flatten -top $design -run :fine -booth -extra-map +/choices/kogge-stone.v
 synth -top $design -run fine: -noabc -booth -extra-map +/choices/kogge-stone.v
@@ -24,9 +34,7 @@ chformal -remove
 opt -purge
 
 # Each flop takes the name of the register bit that it drives, so that scan,
-# timing reports, constraints and equivalence name it as the RTL does. Arrays
-# are kept as memories until they are mapped to flops, so that their bits
-# are named by word and bit as in the RTL.
+# timing reports, constraints and equivalence name it as the RTL does.
 splitnets
 yosys rename -wire -move-to-cell t:*DFF*
 opt_clean
