@@ -59,19 +59,20 @@ $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
 
 # ECO on the routed block
 # Setup, hold and slew are repaired on extracted wires, func first and then
-# shift, and only the touched nets are routed again. Each route attempt is
-# a session of its own, since a router stopped by a pin without access
-# leaves its state behind. Four attempts are allowed.
-eco_round = rm -f $(BE)/$(3)_repaired.odb; \
-	ECO_MODE=$(1) ECO_PHASE=repair ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(BE_RUN) flow/barwing_xtp/eco.tcl \
-	  > $(BE)/logs/$(3).log 2>&1 || exit 1; \
+# shift, and only the touched nets are routed again. Each phase is a session
+# of its own (flow/barwing_xtp/eco.tcl), and so is each route attempt, since
+# a router stopped by a pin without access leaves its state behind.
+eco_phase = ECO_MODE=$(1) ECO_PHASE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(BE_RUN) flow/barwing_xtp/eco.tcl
+eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/6_3_eco_$(1)_pins.txt; \
+	$(call eco_phase,$(1),extract,$(2),$(3)) > $(BE)/logs/$(3)_extract.log 2>&1 || exit 1; \
+	$(call eco_phase,$(1),repair,$(2),$(3)) > $(BE)/logs/$(3)_repair.log 2>&1 || exit 1; \
 	if [ -f $(BE)/$(3)_repaired.odb ]; then \
-	  for attempt in 1 2 3 4; do \
+	  for attempt in 1 2 3; do \
 	    log=$(BE)/logs/$(3)_route$$attempt.log; \
-	    ECO_MODE=$(1) ECO_PHASE=route ECO_OUTPUT=$(3) ECO_LOG=$$log $(BE_RUN) flow/barwing_xtp/eco.tcl \
-	      > $$log 2>&1 && break; \
-	    if [ $$attempt = 4 ]; then echo "ECO routing failed four times, see $$log"; exit 1; fi; \
+	    ECO_LOG=$$log $(call eco_phase,$(1),route,$(2),$(3)) > $$log 2>&1 && break; \
+	    if [ $$attempt = 3 ]; then echo "ECO routing failed three times, see $$log"; exit 1; fi; \
 	  done; \
+	  $(call eco_phase,$(1),after,$(2),$(3)) > $(BE)/logs/$(3)_after.log 2>&1 || exit 1; \
 	fi
 
 eco_func_output := $(BE)/6_3_eco_func.odb

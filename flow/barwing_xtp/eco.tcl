@@ -1,13 +1,26 @@
 source flow/lib/corners.tcl
 
-# One round a mode: func first, then shift on the result. A round that
-# finds nothing to repair on the extracted wires saves the database as it
-# came. Otherwise the repair phase saves the repaired database and the route
-# phase routes it, in a session of its own for each attempt.
+# One round a mode, func first and then shift on its result, in phases of
+# their own sessions. Extraction drops the router's patches from the
+# database in memory, so no session that extracts saves a database.
+#   extract: the parasitics of the routed input
+#   repair:  figures on those parasitics and, if anything fails, the repair
+#   route:   one attempt at routing the repaired database
+#   after:   figures on the parasitics of the routed result
 set mode $::env(ECO_MODE)
 set phase $::env(ECO_PHASE)
-set repaired $::env(ECO_OUTPUT)_repaired
-load_corners [expr {$phase eq "repair" ? $::env(ECO_INPUT) : $repaired}]
+set output $::env(ECO_OUTPUT)
+switch $phase {
+  extract - repair {
+    load_corners $::env(ECO_INPUT)
+  }
+  route {
+    load_corners ${output}_repaired
+  }
+  after {
+    load_corners $output
+  }
+}
 set_backend_rc
 set ::clock_tree_built 1
 if {$mode eq "func"} {
@@ -19,15 +32,15 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  global build platform corners
+if {$phase in {extract after}} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
+  write_spef $build/${output}_parasitics.spef
+}
+if {$phase ne "route"} {
   foreach corner $corners {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $build/${output}_parasitics.spef
   }
-  file delete $build/eco.spef
 }
 
 # Hold and slew are read with scan_en free in func, as they are repaired.
@@ -64,10 +77,11 @@ proc eco_figures {label} {
 
 # route phase
 # The router can stop on a pin that it finds no access point for
-# (DRT-1231), on a net that the repair did not touch, since the wires left
-# over the pin block every access point. A failed attempt adds the pins
-# from its log to a list, and the next attempt clears the nets of those
-# pins and of every cell within 1 um of them before routing.
+# (DRT-1231), on a net that the repair did not touch. Clearing the nets
+# around that pin and routing again in a new session did not converge on
+# run 14's database (over a million violations in the first pass), so a
+# failed attempt lists the pins from its log and the next attempt clears
+# every signal wire and routes the whole block again from its guides.
 proc route_attempt {} {
   global build mode block
   set pins_file $build/reports/6_3_eco_${mode}_pins.txt
@@ -77,28 +91,16 @@ proc route_attempt {} {
     set pins [split [string trim [read $channel]] "\n"]
     close $channel
   }
-  set margin [expr {[$block getDbUnitsPerMicron]}]
   set cleared 0
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "no pin $pin"
-    }
-    set near [[$iterm getInst] getBBox]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMin] > [$near xMax] + $margin || [$box xMax] < [$near xMin] - $margin ||
-          [$box yMin] > [$near yMax] + $margin || [$box yMax] < [$near yMin] - $margin} continue
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
+  if {[llength $pins]} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
     }
   }
-  report_to eco.txt "$mode route attempt with [llength $pins] pins without access, $cleared more nets cleared"
+  report_to eco.txt "$mode route attempt after [llength $pins] pins without access, $cleared more nets cleared"
   set_thread_count 8
   if {[catch {detailed_route -output_drc $build/reports/6_3_eco_${mode}_drc.rpt -verbose 1} message]} {
     set channel [open $::env(ECO_LOG)]
@@ -115,92 +117,97 @@ proc route_attempt {} {
   global_connect
 }
 
-if {$phase eq "route"} {
-  route_attempt
-  extract
-  set needed 0
-  eco_figures after
-  save_stage $::env(ECO_OUTPUT)
-  exit 0
-}
 
-# figures on the routed wires
-if {$mode eq "func"} {
-  file delete $build/reports/eco.txt
-}
-extract
-set needed 0
-eco_figures before
-if {$needed} {
-  # repair
-  # Slew and hold are repaired with scan_en free in func, so that the shift
-  # paths are covered too. Hold repair keeps setup at SS.
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters $inst [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  if {$mode eq "func"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  repair_design -slew_margin 5 -cap_margin 5
-  if {$mode eq "func"} {
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  repair_timing -setup -repair_tns 0 -setup_margin 3
-  if {$mode eq "func"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  repair_timing -hold -hold_margin 3
-  if {$mode eq "func"} {
-    set_case_analysis 0 [get_ports scan_en]
-  }
-
-  # Only new and resized cells may move, so the rest of the placement is
-  # locked around the legalisation.
-  set added 0
-  set resized 0
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $masters $inst]} {
-      incr added
-    } elseif {[[$inst getMaster] getName] ne [dict get $masters $inst]} {
-      incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
+switch $phase {
+  extract {
+    if {$mode eq "func"} {
+      file delete $build/reports/eco.txt
     }
   }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
+  after {
+    eco_figures after
+    file delete $build/${output}_parasitics.spef
   }
-  report_to eco.txt "$mode cells_added $added cells_resized $resized"
+  route {
+    route_attempt
+    save_stage $output
+  }
+  repair {
+    set needed 0
+    eco_figures before
+    if {!$needed} {
+      report_to eco.txt "$mode nothing to repair"
+      file delete $build/${output}_parasitics.spef
+      file copy -force $build/$::env(ECO_INPUT).odb $build/$output.odb
+      exit 0
+    }
 
-  # The router keeps the old wires of a net whose pins moved, so those nets are
-  # cleared and routed again.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set touched 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $masters $inst] || [[$inst getMaster] getName] ne [dict get $masters $inst]} {
-        set touched 1
-        break
+    # repair
+    # Slew and hold are repaired with scan_en free in func, so that the shift
+    # paths are covered too. Hold repair keeps setup at SS.
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters $inst [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    if {$mode eq "func"} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    repair_design -slew_margin 5 -cap_margin 5
+    if {$mode eq "func"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+    repair_timing -setup -repair_tns 0 -setup_margin 3
+    if {$mode eq "func"} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    repair_timing -hold -hold_margin 3
+    if {$mode eq "func"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+
+    # Only new and resized cells may move, so the rest of the placement is
+    # locked around the legalisation.
+    set added 0
+    set resized 0
+    set unchanged {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $masters $inst]} {
+        incr added
+      } elseif {[[$inst getMaster] getName] ne [dict get $masters $inst]} {
+        incr resized
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
       }
     }
-    if {$touched && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    detailed_placement
+    foreach inst $unchanged {
+      $inst setPlacementStatus PLACED
     }
+    report_to eco.txt "$mode cells_added $added cells_resized $resized"
+
+    # The router keeps the old wires of a net whose pins moved, so those nets are
+    # cleared and routed again.
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set touched 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $masters $inst] || [[$inst getMaster] getName] ne [dict get $masters $inst]} {
+          set touched 1
+          break
+        }
+      }
+      if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    report_to eco.txt "$mode nets_rerouted $rerouted"
+    global_route -end_incremental
+    file delete $build/reports/6_3_eco_${mode}_pins.txt
+    save_stage $::env(ECO_OUTPUT)_repaired
   }
-  report_to eco.txt "$mode nets_rerouted $rerouted"
-  global_route -end_incremental
-  file delete $build/reports/6_3_eco_${mode}_pins.txt
-  save_stage $repaired
-} else {
-  report_to eco.txt "$mode nothing to repair"
-  file delete $build/$repaired.odb
-  save_stage $::env(ECO_OUTPUT)
 }
