@@ -191,5 +191,6 @@ ci:
 
 # make adopt-backend stamps a back end built before its content stamps, running no stage
 -include flow/backend.mk
+-include flow/views.mk
 -include tests/netlist/netlist.mk
 -include flow/units.mk

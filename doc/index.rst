@@ -11,3 +11,4 @@ controller SoC, a hard block in ASAP7 at 1.0 GHz.
    interface
    integration
    design_review
+   lane_report

@@ -2,63 +2,189 @@ Barwing-XTP integration notes
 =============================
 
 Barwing-XTP is a hard block with one instance in the SoC. It sits beside the
-read-channel AFE, takes three source-synchronous reader lanes on its west edge
-and the decision stream from the detector on its north edge, and sends offset
-estimates to the servo controller from its east edge. Resets and scan enter on
-its south edge. Its southwest corner is left empty for the channel's sample
-PLL. The outline is a 1.6:1 rectangle of about 253 x 158 um, fixed from the
-area measured at RTL freeze. The ports and their behavior are given in
-"Barwing-XTP interface", and the design in "Barwing-XTP specification".
+read-channel AFE, takes the three reader lanes on its west edge and the decision
+stream from the detector on its north edge, and sends offset estimates to the
+servo controller from its east edge. Resets and scan enter on its south edge,
+and its southwest corner is left empty for the channel's sample PLL. The ports
+and their behavior are given in "Barwing-XTP interface", and the design in
+"Barwing-XTP specification".
 
-Views
------
+Every figure below names the run whose routed, extracted database it was
+measured on.
+
+Outline and keep-out
+--------------------
+
+The outline was fixed at RTL freeze and is the same in every run. Coordinates
+are in um from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - routed layout on the ASAP7 layers up to M7. The kit has no layout for
-       the two SRAM macros, so they appear as references by name.
-   * - LEF
-     - outline, pins and obstructions, with the supply pins on M7
-   * - Liberty
-     - timing model of the routed, extracted block at SS (0.63 V, 100 C), TT
-       (0.70 V, 25 C) and FF (0.77 V, 0 C)
-   * - netlist
-     - gate-level Verilog after scan insertion and every ECO, with the SRAM
-       macros as instances
-   * - SPEF
-     - parasitics of the routed block, from the kit's one RC set
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
-   * - lane report
-     - worst capture setup and hold slack and clock-to-data skew of each
-       lane at SS and FF
+   * - region
+     - lower left
+     - upper right
+     - note
+   * - outline
+     - 0, 0
+     - 295.920, 184.950
+     - 54,730.4 um2, rectangle of 1.6:1
+   * - standard cell rows
+     - 2.160, 2.160
+     - 293.760, 182.790
+     - rows stop at the keep-out and at the macro halos
+   * - keep-out
+     - 0, 0
+     - 59.184, 55.620
+     - 20% of the width and 30% of the height, rounded up to the site and row
+       grid (run 14 database and floorplan report)
 
-The SRAM macros have only a typical Liberty view. They are timed at SS and FF
-with a 10% derate, so every figure of the timing model that rests on them is an
-estimate.
+The block has no cell, wire, pin or supply strap in the keep-out on any layer.
+Its database holds a placement blockage and an obstruction on every routing
+and cut layer there. The LEF leaves the keep-out unobstructed on every layer,
+so the SoC can place the sample PLL inside the block's rectangle, and its
+wiring leaves the keep-out to the west or the south. The block uses no layer
+above M7, and the LEF has no obstruction on M8 or M9, which are free over the
+whole block.
 
-AFE contract
-------------
+Pins
+----
 
-The contract with the AFE is given in "Barwing-XTP interface", Section AFE
-contract. In short, the block drives ``afe_run``, and the AFE holds the three
-lane clocks stopped low while it is low, apart from a stop time of 32
-``core_clk`` cycles. After ``afe_run`` rises the AFE waits at least 8 cycles and
-then starts the three clocks together, rising edge first, with their phases
-within one lane period. The block holds ``afe_run`` low for at least 64 cycles
-between a stop and the next start. A zone change is a stop and a new start.
+Signal pins are 0.288 um deep and 0.024 um wide, on M4 on the west and east
+edges and on M5 on the north and south edges. The positions are pin centers
+along the edge, from the LEF of run 14.
 
-A decision word that waits 4096 cycles for its step ends running with
-``STEP_TIMEOUT``. The first decision word of a run waits through the 64 cycles
-of the start and the AFE's start delay, so the AFE must start the lane clocks
-well within 4,000 cycles of ``afe_run`` rising.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - edge
+     - pins, in order
+     - layer
+     - from (um)
+     - to (um)
+   * - west, south to north (y)
+     - ``afe_run``
+     - M4
+     - 56.700
+     - 56.700
+   * - west
+     - ``rd2_data[0]`` to ``[7]``, ``rd2_clk`` at 80.844,
+       ``rd2_data[8]`` to ``[15]``
+     - M4
+     - 63.276
+     - 98.364
+   * - west
+     - ``rd1_data[0]`` to ``[7]``, ``rd1_clk`` at 122.508,
+       ``rd1_data[8]`` to ``[15]``
+     - M4
+     - 104.940
+     - 140.028
+   * - west
+     - ``rd0_data[0]`` to ``[7]``, ``rd0_clk`` at 164.172,
+       ``rd0_data[8]`` to ``[15]``
+     - M4
+     - 146.604
+     - 181.692
+   * - north, west to east (x)
+     - ``det_ready``, ``det_valid``, ``det_data[0]`` to ``[7]``,
+       ``core_clk`` at 153.084, ``det_data[8]`` to ``[15]``
+     - M5
+     - 101.916
+     - 193.980
+   * - east, south to north (y)
+     - ``srv_data[0]`` to ``[31]``, ``srv_valid``, ``srv_ready``
+     - M4
+     - 87.564
+     - 181.356
+   * - south, west to east (x)
+     - ``rd0_rst_n``, ``rd1_rst_n``, ``rd2_rst_n``, ``scan_in[8]``,
+       ``scan_out[8]``, ``scan_in[9]``
+     - M5
+     - 81.084
+     - 89.676
+   * - south
+     - ``scan_out[9]``, ``scan_in[10]``, ``scan_out[10]``, ``scan_mode``,
+       ``scan_en``, ``core_rst_n``
+     - M5
+     - 131.340
+     - 139.980
+   * - south
+     - ``scan_in[N]``, ``scan_out[N]`` for N = 0 to 2
+     - M5
+     - 181.596
+     - 190.236
+   * - south
+     - ``scan_in[N]``, ``scan_out[N]`` for N = 3 to 5
+     - M5
+     - 231.852
+     - 240.444
+   * - south
+     - ``scan_in[N]``, ``scan_out[N]`` for N = 6 and 7
+     - M5
+     - 282.540
+     - 290.316
+
+The south pins lie in the channels between the history macros. Each lane's 16
+data pins and its clock pin must be driven and routed as a matched group up to
+the block's pins, since the block matches clock and data only from its pins to
+its capture flops.
+
+Supply
+------
+
+The block has one supply. Its supply pins are vertical M7 straps, which the
+SoC grid meets from M8 with V7 vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - first strap at x (um)
+     - pitch (um)
+     - width (um)
+     - y (um)
+   * - ``VSS``
+     - M7
+     - 27
+     - 3.888
+     - 10.800
+     - 0.544
+     - 2.151 to 182.799
+   * - ``VDD``
+     - M7
+     - 27
+     - 4.688
+     - 10.800
+     - 0.544
+     - 2.151 to 182.799
+
+The six straps of each net west of x = 59.184 start at y = 55.692, north of the
+keep-out. Inside the block the grid has M1 and M2 rails on every row, M5
+straps 0.12 um wide every 2.7 um, M6 straps 0.288 um wide every 5.4 um and the
+M7 straps, and the macros are reached from the M5 straps over their M4 supply
+bars.
+
+.. list-table:: Power and static IR drop, run 14, TT (0.70 V)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at the sustained workload
+     - 148.6 mW
+   * - worst static drop on ``VDD``, from the M7 straps
+     - 7.05 mV (1.01%)
+   * - worst static drop on ``VSS``, from the M7 straps
+     - 6.75 mV (0.96%)
+
+The drop counts 4 mW for each of the nine fakeram_256x128 macros and 3 mW for
+each of the six fakeregfile_128x64 macros. The specification allows 3% on each
+rail, and that is the block's own share, measured from its M7 straps. The SoC's
+drop to those straps adds to it, so the SoC budget must hold the sum.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -67,29 +193,82 @@ Clocks and resets
      - requirement at the boundary
    * - ``core_clk``
      - 1.0 GHz from the SoC clock generator, and 100 MHz in ``shift``. It must
-       run whenever a reset is released and throughout every reset. The
-       block's insertion delay is at most 350 ps at SS, and the SoC balances
-       ``core_clk`` to the detector and servo blocks against it.
+       run whenever a reset is released and throughout every reset.
    * - ``rd0_clk`` to ``rd2_clk``
-     - forwarded by the AFE at 500 to 800 MHz with their data. In ``shift``
-       the SoC must drive each of them at 100 MHz from the tester.
-   * - ``core_rst_n``, ``rd0_rst_n`` to ``rd2_rst_n``
-     - active low, asserted at any time and in any phase, for at least 8
-       ``core_clk`` cycles. Released at any time, since each is synchronized
-       inside the block. The lane clocks need not run during a reset.
+     - forwarded by the AFE at 500 to 800 MHz with their data, and timed at
+       800 MHz. In ``shift`` the SoC must drive each of them at 100 MHz from
+       the tester.
 
-``core_rst_n`` reaches ``det_ready`` and ``srv_valid`` through one gate each,
-so that both fall within a gate delay of the reset. These are the only paths
-from an input to an output. They act only on assertion and are asynchronous, so
-the SoC must not time them as paths of ``core_clk``.
+The SoC balances ``core_clk`` to the detector and servo blocks against the
+block's insertion delay. The specification allows at most 350 ps at SS.
+
+.. list-table:: core_clk insertion, run 14
+   :header-rows: 1
+
+   * - corner
+     - earliest sink (ps)
+     - latest sink (ps)
+     - skew (ps)
+     - clock tree path of the timing model, min and max (ps)
+   * - SS
+     - 271.2
+     - 326.4
+     - 55.1
+     - 233.9, 296.5
+   * - TT
+     - not measured
+     - not measured
+     - not measured
+     - 187.5, 241.0
+   * - FF
+     - 185.4
+     - 230.2
+     - 44.8
+     - 163.1, 212.4
+
+The first three columns come from the clock tree check of the routed block,
+which runs at SS and FF only. It uses late analysis with 5% OCV over every
+register and SRAM clock pin (clock gates excluded), with the
+``BUFx2_ASAP7_75t_R`` driver of the constraints at the pin. The timing model
+counts from the pin itself, with an ideal edge and no derate, and its minimum is
+the earliest sink in early analysis. The driver adds 15.0 ps to the latest sink
+at SS and 7.2 ps at FF.
+
+Lane contract
+-------------
+
+Lane data at the pins is center-aligned on both edges of its forwarded clock,
+valid from 210 ps before to 210 ps after each edge (input delay 0.210 ns
+minimum and 0.415 ns maximum at 800 MHz). Each lane is captured by 32 flops
+beside its pins, one clock buffer from the lane clock pin, and the lane FIFOs
+absorb the skew between lanes. The clock-to-data skew at the capture flops is
+held within +/-60 ps. The figures of each lane at SS and FF are given in
+"Barwing-XTP lane capture report", which is generated from the routed block.
+
+.. list-table:: Lane capture, run 14, worst of the three lanes
+   :header-rows: 1
+
+   * - corner
+     - setup slack (ps)
+     - hold slack (ps)
+     - clock-to-data skew (ps)
+   * - SS
+     - 169.9
+     - 158.3
+     - 11.6 to 20.7
+   * - FF
+     - 178.1
+     - 173.5
+     - 8.8 to 14.6
 
 Port timing
 -----------
 
-The figures below are the time used outside the block. For the decision, servo
-and ``afe_run`` ports they count from the mean arrival of ``core_clk`` at the
-port registers, and for the lanes from the lane clock pin. Every port is timed
-with a ``BUFx2_ASAP7_75t_R`` driver and a 3 fF load.
+The figures below are the time used outside the block, as the constraints of
+each mode state them. For the decision, servo and ``afe_run`` ports they count
+from the mean arrival of ``core_clk`` at the port registers, and for the lanes
+from the lane clock pin. Every port is timed with a ``BUFx2_ASAP7_75t_R``
+driver and a 3 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +278,7 @@ with a ``BUFx2_ASAP7_75t_R`` driver and a 3 fF load.
      - outside the block
    * - ``rdN_data[15:0]``
      - ``rdN_clk``, both edges, against the clock pin
-     - data valid from 210 ps before to 210 ps after each edge (input delay
-       0.210 ns minimum, 0.415 ns maximum at 800 MHz)
+     - the data window of the lane contract
    * - ``det_data[15:0]``, ``det_valid`` in, ``det_ready`` out
      - ``core_clk``
      - 450 ps
@@ -110,71 +288,424 @@ with a ``BUFx2_ASAP7_75t_R`` driver and a 3 fF load.
    * - ``afe_run`` out
      - ``core_clk``
      - 40% of the period, 400 ps
-   * - ``scan_in[10:0]``, ``scan_out[10:0]``, ``scan_en``
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - the chain's own clock in ``shift``
      - 40% of the period, 4 ns
 
-Each lane's 16 data bits and its clock must reach the pins as a matched group,
-because the block matches clock and data only from its pins to its capture
-flops.
+``core_rst_n`` reaches ``det_ready`` and ``srv_valid`` through one gate each,
+so that both fall within a gate delay of the reset. These are the only paths
+from an input to an output. They act only on assertion and are asynchronous, so
+the SoC must not time them as paths of ``core_clk``.
 
-Floorplan edges and pins
-------------------------
+Timing model against the block
+------------------------------
+
+The Liberty models are written from the routed, extracted block, one corner in
+each session, in functional mode with ``scan_en`` left free so that they also
+carry the scan ports. Their arcs count from the pins, with an ideal input edge,
+no derate and no clock uncertainty, and each clock-to-output table is indexed by
+the load outside the block. The SoC applies its own uncertainty and derates to
+them.
+
+``make model-compare`` times the block itself at each corner and compares it
+with the model's worst arc of each port group. Timed in the model's own
+conditions, the block agrees with every arc within 1 ps (clock-to-output read at
+3 fF within 0.7 ps). The table gives the model's worst arc and, as the
+difference, what the block's own timing adds with the 5% OCV of the
+specification and the ``BUFx2_ASAP7_75t_R`` driver at the data pins, still
+counted from the pins. For an early clock-to-output row the difference is the
+block's early delay less the model's arc for the same output edge.
+
+.. list-table:: Model arcs (ps) and the block's difference (ps), run 14
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - clock
+     - SS
+     - difference
+     - TT
+     - difference
+     - FF
+     - difference
+   * - ``rd0_data``
+     - setup
+     - ``rd0_clk``
+     - 17.9
+     - +7.9
+     - 13.3
+     - +5.4
+     - 8.5
+     - +4.0
+   * - ``rd0_data``
+     - hold
+     - ``rd0_clk``
+     - 32.0
+     - -2.3
+     - 26.0
+     - -1.3
+     - 21.8
+     - -0.6
+   * - ``rd1_data``
+     - setup
+     - ``rd1_clk``
+     - 17.1
+     - +8.3
+     - 12.7
+     - +5.5
+     - 7.9
+     - +4.1
+   * - ``rd1_data``
+     - hold
+     - ``rd1_clk``
+     - 31.4
+     - -2.3
+     - 25.5
+     - -1.3
+     - 21.4
+     - -0.6
+   * - ``rd2_data``
+     - setup
+     - ``rd2_clk``
+     - 17.7
+     - +8.4
+     - 12.7
+     - +5.5
+     - 7.6
+     - +4.1
+   * - ``rd2_data``
+     - hold
+     - ``rd2_clk``
+     - 31.4
+     - -2.3
+     - 25.1
+     - -1.3
+     - 20.9
+     - -0.6
+   * - ``det_data``, ``det_valid``
+     - setup
+     - ``core_clk``
+     - 99.6
+     - +35.9
+     - 41.1
+     - +26.0
+     - 8.2
+     - +20.6
+   * - ``det_data``, ``det_valid``
+     - hold
+     - ``core_clk``
+     - 188.3
+     - +13.7
+     - 162.5
+     - +11.4
+     - 150.4
+     - +10.2
+   * - ``det_ready``
+     - clock to output, late
+     - ``core_clk``
+     - 493.1
+     - +25.2
+     - 374.1
+     - +19.2
+     - 306.6
+     - +15.7
+   * - ``det_ready``
+     - clock to output, early
+     - ``core_clk``
+     - 493.1
+     - -43.5
+     - 369.8
+     - -32.4
+     - 301.6
+     - -25.3
+   * - ``srv_ready``
+     - setup
+     - ``core_clk``
+     - 55.9
+     - +36.1
+     - 20.0
+     - +26.5
+     - 1.8
+     - +22.2
+   * - ``srv_ready``
+     - hold
+     - ``core_clk``
+     - 131.6
+     - +14.6
+     - 118.7
+     - +12.0
+     - 112.8
+     - +10.7
+   * - ``srv_data``, ``srv_valid``
+     - clock to output, late
+     - ``core_clk``
+     - 489.5
+     - +25.0
+     - 376.4
+     - +19.2
+     - 313.4
+     - +16.0
+   * - ``srv_data``, ``srv_valid``
+     - clock to output, early
+     - ``core_clk``
+     - 489.5
+     - -133.8
+     - 376.4
+     - -99.9
+     - 313.4
+     - -80.7
+   * - ``afe_run``
+     - clock to output, late
+     - ``core_clk``
+     - 622.5
+     - +31.9
+     - 471.7
+     - +24.1
+     - 389.4
+     - +19.9
+   * - ``afe_run``
+     - clock to output, early
+     - ``core_clk``
+     - 616.1
+     - -49.9
+     - 470.6
+     - -38.3
+     - 385.8
+     - -31.1
+   * - ``scan_in``
+     - setup
+     - ``rd0_clk``
+     - 157.9
+     - +14.4
+     - 129.3
+     - +10.8
+     - 110.2
+     - +8.7
+   * - ``scan_in``
+     - hold
+     - ``core_clk``
+     - 214.9
+     - +11.5
+     - 167.7
+     - +9.5
+     - 144.8
+     - +8.5
+   * - ``scan_en``
+     - setup
+     - ``core_clk``
+     - 2131.0
+     - +138.5
+     - 1748.2
+     - +112.2
+     - 1516.6
+     - +96.6
+   * - ``scan_en``
+     - hold
+     - ``core_clk``
+     - 218.8
+     - +8.9
+     - 174.2
+     - +7.4
+     - 149.2
+     - +6.9
+   * - ``scan_out``
+     - clock to output, late
+     - ``core_clk``
+     - 503.6
+     - +25.9
+     - 375.4
+     - +19.3
+     - 311.1
+     - +15.9
+   * - ``scan_out``
+     - clock to output, early
+     - ``core_clk``
+     - 503.6
+     - -88.4
+     - 375.4
+     - -61.6
+     - 311.1
+     - -51.7
+   * - ``core_clk``
+     - clock tree path, min
+     - from the pin
+     - 233.9
+     - -0.8
+     - 187.5
+     - -2.1
+     - 163.1
+     - -2.7
+   * - ``core_clk``
+     - clock tree path, max
+     - from the pin
+     - 296.5
+     - +29.9
+     - 241.0
+     - +21.9
+     - 212.4
+     - +17.8
+
+The model has these limits, which the SoC must allow for:
+
+- The model carries one clock-to-output arc, the late one, in every view, the
+  FF view too. The block's early clock-to-output is earlier by the negative
+  difference in the table, up to 134 ps for the servo stream at SS, so hold at
+  the receiving block must be checked against the early figure (the model's
+  arc plus that difference), not the model alone.
+- OCV is not in the arcs. A 5% late derate on the model's clock-to-output arcs
+  gives the block's own OCV (the positive difference), but a derate on the check
+  arcs does not, since they are data delay less clock latency. The SoC must
+  keep the setup and hold differences of the table as margin on the input
+  arcs.
+- The driver's share of the difference comes from the slower edge of the
+  ``BUFx2_ASAP7_75t_R`` at the data pins, 5 to 9 ps on setup and -4 to -7 ps
+  on hold at SS. The SoC's own drivers replace it.
+- The clock tree path rows include the driver at the clock pin, which adds 15.0
+  ps to the latest sink at SS, since sign-off times the block with it.
+- ``scan_en`` is a static mode pin, held by case analysis in both modes, so
+  the block times it in neither mode. Its arcs to the lane clocks cross
+  domains, and the model times them as plain checks.
+
+No port arc in run 14 passes an SRAM, and no SRAM clock pin is the earliest or
+latest sink of a clock tree path, so no figure of the model rests on the
+SRAMs' typical-only Liberty. The SRAMs are timed at SS and FF with a 10%
+derate, and any figure that rests on them is an estimate.
+
+Resets
+------
+
+Each reset is active low and asserted asynchronously, at any time and in any
+phase of any clock, for at least 8 ``core_clk`` cycles with ``core_clk``
+running. The lane clocks need not run during a reset. Each reset is
+synchronized inside the block, so it may be released at any time.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins, in order
-   * - west, north of the keep-out
-     - from north to south ``rd0_data[15:8]``, ``rd0_clk``,
-       ``rd0_data[7:0]``, then rd1 and rd2 likewise, then ``afe_run``
-   * - north
-     - from west to east ``det_valid``, ``det_data[15:0]``, ``det_ready``
-   * - east
-     - from north to south ``srv_valid``, ``srv_ready``, ``srv_data[31:0]``
-   * - south, east of the keep-out
-     - ``core_rst_n``, ``rd0_rst_n`` to ``rd2_rst_n``, ``scan_en``,
-       ``scan_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``, in the channels
-       between the history macros
+   * - reset
+     - what it does alone
+   * - ``core_rst_n``
+     - ``det_ready`` and ``srv_valid`` fall within a gate delay and stay low
+       until after the release. ``afe_run`` falls within 4 cycles, which holds
+       every lane clear. ``det_ready`` rises within 4 cycles of the release.
+   * - ``rdN_rst_n``
+     - lane N's write side is held clear and ``LANE_RESET[N]`` is set while
+       the reset is asserted, and a run in progress ends with a status word.
+       A start raises ``afe_run`` only once every lane reset is released. The
+       other lanes and the decision and servo ports carry on.
 
-The block uses no layer above M7, so M8 and M9 are free over it.
+No port takes a transfer while the logic behind it is in reset, and a transfer
+offered in the first cycle after ``det_ready`` rises again is taken. The
+minimum reset lengths and the behavior of each reset are specified in
+"Barwing-XTP interface", Section Resets.
 
-The keep-out takes the southwest corner, 20% of the width by 30% of the height
-(about 51 x 47 um on the estimated outline). The block has no cell, wire, pin
-or supply strap there on any layer. The channel's sample PLL is placed there by
-the SoC, and its wiring leaves the keep-out to the west or the south.
+AFE contract
+------------
 
-Power
------
+The contract with the AFE is given in "Barwing-XTP interface", Section AFE
+contract. The block drives ``afe_run``, and the AFE holds the three lane
+clocks stopped low while it is low, apart from a stop time of 32 ``core_clk``
+cycles. After ``afe_run`` rises the AFE waits at least 8 and at most 1024
+cycles and then starts the three clocks together, rising edge first, with
+their phases within one lane period. The block holds ``afe_run`` low for at
+least 64 cycles between a stop and the next start. A zone change is a stop and
+a new start.
 
-The block has one supply, VDD and VSS, with its supply pins on vertical M7
-straps across the outline, none of them over the keep-out. The SoC connects its
-own grid to those straps. Static IR drop within the block is at most 3% of the
-supply on each net, counting 4 mW for each of the nine fakeram_256x128 macros
-and 3 mW for each of the six fakeregfile_128x64 macros. That 3% is the block's
-own share, measured from its M7 pins. The SoC's drop to those pins adds to it,
-and the SoC budget must hold the sum.
+A decision word that waits 4096 cycles for its step ends running with
+``STEP_TIMEOUT``. The first decision word of a run waits through the 64 cycles
+of the start and the AFE's start delay, so the AFE must start the lane clocks
+well within 4,000 cycles of ``afe_run`` rising.
 
 Scan
 ----
 
+Shift mode is entered with ``scan_mode`` and ``scan_en`` high, and every chain
+then shifts at 100 MHz on its own domain's clock. With ``scan_mode`` high the
+reset synchronizers pass the reset pins straight through. In functional
+operation the SoC must hold both pins low, since the two modes are set by case
+analysis on them.
+
+.. list-table:: Chains, run 14
+   :header-rows: 1
+
+   * - chain (``scan_in``, ``scan_out`` bit)
+     - clock
+     - flops
+     - inverting
+   * - 0, 4, 6
+     - ``core_clk``
+     - 1,404
+     - no
+   * - 1, 3, 5, 7
+     - ``core_clk``
+     - 1,405
+     - yes
+   * - 2
+     - ``core_clk``
+     - 1,408
+     - no
+   * - 8, 9, 10
+     - ``rd0_clk``, ``rd1_clk``, ``rd2_clk``
+     - 554
+     - no
+
+Every scan flop drives its chain from QN, so a chain of odd length inverts. A
+lane chain starts with its 16 falling-edge capture flops, and its ``scan_in`` is
+timed from the falling edge. The chains never mix clock domains, so the block
+has no lockup latches, and a SoC that joins chains of different domains adds its
+own. The lane control flops, which are cleared asynchronously, are on no
+chain.
+
+Views
+-----
+
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - ``scan_in``, ``scan_out`` bits
-     - clock
-   * - 8 core chains
-     - 0 to 7
-     - ``core_clk``
-   * - one chain for each lane
-     - 8, 9, 10
-     - ``rd0_clk``, ``rd1_clk``, ``rd2_clk``
+   * - view
+     - file
+     - contents
+   * - LEF
+     - ``views/barwing_xtp.lef``
+     - outline, signal pins, ``VDD`` and ``VSS`` on M7, and obstructions on
+       M1 to M7 and the threshold-voltage layers, outside the keep-out
+   * - Liberty
+     - ``views/barwing_xtp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C)
+   * - SDC
+     - ``views/barwing_xtp_func.sdc``, ``views/barwing_xtp_shift.sdc``
+     - the constraints of each mode with every value resolved, reading no
+       other file
+   * - GDS
+     - ``build/backend/6_final.gds``
+     - routed layout on the ASAP7 layers up to M7. The kit has no layout for
+       the two SRAM macros, so they appear as references by name.
+   * - netlist
+     - ``build/backend/views/barwing_xtp.v``
+     - gate-level Verilog after scan insertion and every ECO, with the SRAM
+       macros as instances
+   * - SPEF
+     - ``build/backend/views/barwing_xtp.spef``
+     - parasitics of the routed block, from the kit's one RC set
+   * - lane report
+     - "Barwing-XTP lane capture report"
+     - capture slack and clock-to-data skew of each lane at SS and FF
 
-The 11 chains never mix clock domains, so the block has no lockup latches. A
-SoC that joins chains of different domains adds its own. Shift runs at 100 MHz
-on every clock, with ``scan_en`` and ``scan_mode`` high. The two modes are set
-by case analysis on these pins, so in functional operation the SoC must hold
-both low. With ``scan_mode`` high the reset synchronizers pass the reset pins
-straight through.
+``make views`` builds the LEF, Liberty, SDC, netlist and SPEF from the final
+database (``build/backend/6_final.odb`` and its SPEF), and ``make gds`` the
+GDS. ``make views-commit VIEW_RUN=...`` copies the LEF, the three Liberty files
+and the two SDC files into ``views/``, and the first line of each names the
+make target, the database and the run. ``make model-compare RUN=...`` writes the
+comparison above to ``build/backend/reports/model_compare.txt``, and ``make
+lane-doc RUN=...`` the lane capture report. GDS, netlist and SPEF are rebuilt,
+never committed.
+
+The SDC files keep the driver and load of the specification
+(``BUFx2_ASAP7_75t_R``, 3 fF). The Liberty models are written without them,
+since the model would count the driver into every arc. The reference pins of
+the port budgets are resolved once, for SS and FF together, while sign-off
+resolves them at each corner, so a port figure timed from these files can
+differ from sign-off's by about 1 ps. In run 14 the functional setup slack at
+SS is 7.2 ps from either, and the hold slack 12.0 ps from the SDC view against
+10.8 ps.

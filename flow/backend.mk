@@ -17,7 +17,6 @@ fill: $(BE)/6_5_fill.odb
 route: $(BE)/6_4_antenna.odb
 final: $(BE)/6_final.odb
 gds: $(BE)/6_final.gds
-views: $(BE)/views/barwing_xtp_SS.lib $(BE)/views/barwing_xtp_FF.lib
 
 # content stamps
 # As in the front stages, a stamp takes a new date only when the hash of what
@@ -126,14 +125,6 @@ $(BE)/6_final.gds: $(BE)/stamps/gds.sha | $(BE)/logs
 	  -rd in_files="$(foreach v,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BE)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BE)/logs/6_gds.log 2>&1
-
-# hand-off views, one corner a session
-views_output := $(BE)/views/barwing_xtp_SS.lib $(BE)/views/barwing_xtp_FF.lib
-views_inputs := $(addprefix $(BE)/6_final.,odb spef sdc) flow/lib/views.tcl $(SDC) $(BE_LIB)
-$(BE)/stamps/views.sha: $(addprefix $(BE)/6_final.,odb spef sdc)
-$(BE)/views/barwing_xtp_%.lib: $(BE)/stamps/views.sha | $(BE)/logs
-	mkdir -p $(BE)/views
-	VIEW_CORNER=$* $(BE_RUN) flow/lib/views.tcl > $(BE)/logs/views_$*.log 2>&1
 
 $(BE)/logs:
 	mkdir -p $(BE)/logs $(BE)/reports $(BE)/views
