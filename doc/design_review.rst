@@ -1,12 +1,11 @@
 Barwing-XTP design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it step by step, recomputed its budgets and reported only the
-faults that they could show with a failing case. A second review worked further
-cases through the starts, stops and resets in the same way (rows 14 to 17). The
-fixes are in "Barwing-XTP specification" and "Barwing-XTP interface".
+The review of the plan found the faults in rows 1 to 13, each shown with a
+failing case worked through the plan, and a second review worked further cases
+through the starts, stops and resets (rows 14 to 17). Rows 18 and 19 are the
+mutants that survived the bench in sign-off. The fixes are in "Barwing-XTP
+specification" and "Barwing-XTP interface".
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,14 @@ backend-checks: $(BE)/6_final.odb
 	  grep -E "^(core_clk|skew|insertion|FAIL|PASS)" $(BE)/logs/clock_tree_$$corner.log; \
 	done; \
 	CHECK_ODB=$(BE)/6_final.odb $(RUN_OPENROAD) scripts/check_vt.tcl > $(BE)/logs/check_vt.log 2>&1 || status=1; \
-	grep -E "^(slvt|FAIL|PASS)" $(BE)/logs/check_vt.log; exit $$status
+	grep -E "^(slvt|FAIL|PASS)" $(BE)/logs/check_vt.log; \
+	rm -f $(BE)/reports/capture_slew.txt; \
+	for corner in SS TT FF; do \
+	  $(CHECK_FINAL) CHECK_CORNER=$$corner $(RUN_OPENROAD) scripts/capture_slew.tcl > $(BE)/logs/capture_slew_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(lane|FAIL|PASS)" $(BE)/logs/capture_slew_$$corner.log | tee -a $(BE)/reports/capture_slew.txt; \
+	done; \
+	CHECK_ODB=$(BE)/6_final.odb $(RUN_OPENROAD) scripts/hold_buffers.tcl > $(BE)/logs/hold_buffers.log 2>&1 || status=1; \
+	grep -E "^(hold_buffers|FAIL)" $(BE)/logs/hold_buffers.log | tee $(BE)/reports/hold_buffers.txt; exit $$status
 
 # Each check must fail on a database spoiled for it, and by its own item.
 test-backend-checks: $(BE)/6_final.odb

@@ -28,3 +28,14 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 14,global route,8.9,0,11.9,0,,,94070
 14,detailed route,,,,0,0,,94070
 14,final (extracted; sign-off run),7.2,0,1.2,0,0,13398,94070
+15,detailed placement (stopped: lane chains ended on a first synchronizer stage),,,,,,,
+16,post-tree repair (stopped: srv_ready to srv_data),-42.7,-967.5,9.8,,,,
+E1,ECO route on run 14 (stopped: DRT-1231),7.2,0,1.2,,,,
+E2,ECO route on run 14 (stopped: DRT-1231),7.2,0,1.2,,,,
+E3,ECO second route in one session (stopped: 1.09 million violations),7.2,0,1.2,,,,
+E4,ECO second route in a new session (stopped: 1.72 million violations),7.2,0,1.2,,,,
+17,clock tree,-36.9,-373.9,-116.3,,,,
+17,post-tree repair,0.0,0,8.4,,,,
+17,global route,7.6,0,12.0,0,,,89051
+17,detailed route,,,,0,0,,89051
+17,ECO before repair (extracted),8.5,0,1.5,0,0,,89051
