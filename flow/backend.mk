@@ -60,7 +60,9 @@ $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
 # Setup, hold and slew are repaired on extracted wires, func first and then
 # shift, and only the touched nets are routed again. Each phase is a session
 # of its own (flow/barwing_xtp/eco.tcl), and so is each route attempt, since
-# a router stopped by a pin without access leaves its state behind.
+# a router stopped by a pin without access leaves its state behind. A round
+# with nothing to repair copies its input, which keeps the input's date, so
+# the output is touched.
 eco_phase = ECO_MODE=$(1) ECO_PHASE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(BE_RUN) flow/barwing_xtp/eco.tcl
 eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/6_3_eco_$(1)_pins.txt; \
 	$(call eco_phase,$(1),extract,$(2),$(3)) > $(BE)/logs/$(3)_extract.log 2>&1 || exit 1; \
@@ -72,7 +74,8 @@ eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/6_3_eco_$(1)_pins.txt; \
 	    if [ $$attempt = 3 ]; then echo "ECO routing failed three times, see $$log"; exit 1; fi; \
 	  done; \
 	  $(call eco_phase,$(1),after,$(2),$(3)) > $(BE)/logs/$(3)_after.log 2>&1 || exit 1; \
-	fi
+	fi; \
+	touch $(BE)/$(3).odb
 
 eco_func_output := $(BE)/6_3_eco_func.odb
 eco_func_inputs := $(BE)/6_2_detail_route.odb flow/barwing_xtp/eco.tcl $(SDC) $(BE_LIB)
