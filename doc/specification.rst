@@ -10,8 +10,8 @@ sensitivity to the three tracks. The offset of each reader from its track and
 the quality of the fit go to the servo controller.
 
 The block is one flat level, ``barwing_xtp``, built in ASAP7 for a 1.0 GHz core
-clock. It contains 15 SRAM macros and 94,070 placed cells (run 14), which is
-88% over the requirements' estimate of about 50,000 cells (see Size). Its ports,
+clock. It contains 15 SRAM macros and 89,056 placed cells (run 17), which is
+78% over the requirements' estimate of about 50,000 cells (see Size). Its ports,
 registers, packets, output words, resets and exact arithmetic are given in
 "Barwing-XTP interface" and are not repeated here. The sizing parameter
 ``LAGS`` is 6, chosen from the first synthesis count as described under
@@ -156,7 +156,7 @@ SRAM wrappers in the unit that holds them. Macros are not counted.
      - reason for the difference
    * - ``lane_rx`` (3)
      - 3,400
-     - 7,940 (2,604 to 2,668 each)
+     - 7,965 (2,502 to 2,867 each)
      - The 16-entry FIFO of 32-bit words takes 512 of the 598 flops of each
        receiver, with its write decode and its 16-to-1 read multiplexer.
    * - ``step_join``
@@ -165,11 +165,11 @@ SRAM wrappers in the unit that holds them. Macros are not counted.
      - The 96-bit step register takes 96 of its 97 flops.
    * - ``aligner``
      - 1,500
-     - 1,667
+     - 1,790
      - near the estimate
    * - ``det_parser``, ``xtp_regs``, ``run_ctrl``
      - 2,000
-     - 1,235 (440, 673 and 122)
+     - 1,216 (440, 654 and 122)
      - under the estimate
    * - ``bit_history``
      - 300
@@ -177,25 +177,25 @@ SRAM wrappers in the unit that holds them. Macros are not counted.
      - under the estimate
    * - ``correlator``
      - 25,000
-     - 18,630
+     - 19,413
      - 54 accumulators at 6 lags against 72 at 8. A lag costs about 3,100
        cells, as estimated.
    * - ``history_bank`` (9)
      - 9,000
-     - 27,664 (3,072 to 3,088 each)
+     - 27,322 (3,012 to 3,226 each)
      - Each bank keeps six 24-bit sliding sums with their adders, a
        pipelined 24 x 8 bit Booth product and the 34-bit projection, 395
        flops in all.
    * - ``solver``
      - 8,500
-     - 34,068
+     - 34,160
      - The four pipelined multipliers (``solver_mul``) take 16,996 cells,
        4,134 to 4,413 each. The rest holds 648 bits of state for each of the
        three readers and the pipeline registers of the 5-cycle loop (2,981
-       flops in 16,372 cells), and the reciprocal seed table (700).
+       flops in 16,441 cells), and the reciprocal seed table (723).
    * - ``servo_out``
      - 800
-     - 2,172
+     - 2,382
      - The 8-entry FIFO of 32-bit words takes 256 of its 316 flops, with its
        read multiplexer.
    * - ``estimator`` logic, ``reset_sync`` (4), top level
@@ -205,21 +205,21 @@ SRAM wrappers in the unit that holds them. Macros are not counted.
        schedules the turns and selects the projections.
    * - total
      - 52,000
-     - 94,702
+     - 95,574
      -
 
-Mapped flat by ``make synth``, with the synthesis settings that followed run
-14, the same RTL gives 87,373 cells, and ``make unit-cells`` reports that count
-beside the sum of the units. The sum is 7,329 cells (8.4%) higher, because
-every unit is mapped alone. Run 14 synthesized 88,636 cells and placed 94,070.
+Mapped flat by ``make synth``, the same RTL gives 87,751 standard cells and
+the 15 macros (run 17), and ``make unit-cells`` reports that count beside the
+sum of the units. The sum is 7,823 cells (8.9%) higher, because every unit is
+mapped alone. Run 17 placed 89,056 cells.
 The placed count also includes the clock-tree buffers and the hold buffers at
 about 2,100 macro inputs (9 x 138 and 6 x 144 signal inputs). At most 28% of
 the placed cells may be SLVT.
 
-The block is 77% over the estimate when synthesized and 88% over when placed.
-The solver and the history banks take 61,732 of the planned
+The block is 76% over the estimate when synthesized and 78% over when
+placed. The solver and the history banks take 61,482 of the planned
 cells against 17,500 estimated, which is more than the whole excess, while
-the correlator is 6,370 cells under its estimate. The solver's size follows
+the correlator is 5,587 cells under its estimate. The solver's size follows
 from its four pipelined multipliers and the three reader contexts that keep
 three turns in flight (see Solver), and each bank's from its own sliding sums
 and projection product (see History banks). ``LAGS`` is already at its

@@ -2,7 +2,7 @@ Closure preparation: register names, stitch, servo head and ECO
 ================================================================
 
 Runs 15 and 16 were stopped after placement and after the tree. Runs E1 to
-E4 are ECO experiments on run 14's routed database. Each found a fault that
+E5 are ECO experiments on run 14's routed database. Each found a fault that
 the flow now avoids. Run 17 is the closure run that follows them.
 
 Register names through synthesis

@@ -39,3 +39,5 @@ E4,ECO second route in a new session (stopped: 1.72 million violations),7.2,0,1.
 17,global route,7.6,0,12.0,0,,,89051
 17,detailed route,,,,0,0,,89051
 17,ECO before repair (extracted),8.5,0,1.5,0,0,,89051
+17,final (extracted; sign-off run),14.0,0,2.6,0,0,12906,89056
+E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,

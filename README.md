@@ -11,128 +11,153 @@ ASAP7 at a 1.0 GHz core clock, with 15 SRAM macros and `LAGS` = 6.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run 14, drawn from its GDS by
+The picture is the routed design of run 17, drawn from its GDS by
 `make routed-image`, with M3 to M7 shown (M3 green, M4 orange, M5 red, M6
 purple, M7 dark grey) and the row rails left out. The white regions are the
 nine history banks along the south edge and the six aligner memories in the
 west; the notch at the southwest corner is the keep-out for the channel's
 sample PLL.
 
-**Status: not signed off.** The block has been taken through routing,
-extraction, GDS, the hand-off views and the whole sign-off run, twice (runs
-13 and 14, `runs/signoff_run13.rst` and `runs/signoff_run14.rst`). In run 14
-sign-off passed 24 checks and left two open (`clocks` and `electrical`).
-The clocks check has since passed on run 14's database with a corrected
-entry, in a run of that check alone; the slew miss is listed under "Open"
-and in `signoff/pending`.
+**Status: not signed off.** Run 17 took the block from a clean checkout
+through synthesis, placement, the designed clock trees, routing, the ECO
+stage on extracted wires, GDS and the whole sign-off run. Sign-off passed 23
+checks and failed four: `parasitics`, `power` and `ir` on one SPEF name clash
+(the 32 `srv_data` flops carry their ports' names), and `clocks` on three
+clock pins at 65.4 ps against 60 ps at TT. Each is listed under "Open" and in
+`signoff/pending`. No release has been made.
 
 ## Targets and results
 
-Figures are from run 14: the flow of commit `b717095` (run before it was
-committed, from the same files), run by make from synthesis to sign-off, routed and extracted, with the
-project's own checks on the extracted SPEF and `signoff run --record` on the
-final database (`runs/signoff.csv`).
+Figures are from run 17 (`runs/closure_run17.rst`): the flow of commit
+`ae81e72`, built by make in an empty build folder from a clean checkout of
+that commit (synthesis to the final database and GDS), then `make signoff
+RECORD=1` in the same checkout moved to commit `5a94f31`, whose stage inputs
+equal those of `ae81e72` up to the views. The sign-off figures are in
+`runs/signoff.csv`; the project's own checks were run by their scripts on the
+same final database. The README's later commits change only documents and
+records.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
 | throughput | 12 samples per cycle | 12.00 | bench run `workload` | met |
-| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz | +7.2 ps (TT +141.8 ps, FF +178.1 ps; shift mode +164.1 ps at SS) | 14 | met |
-| hold at every corner | slack >= 0 | +1.2 ps at FF, +8.3 ps at TT, +10.8 ps at SS | 14 | met |
-| core_clk skew | 80 ps | 55.1 ps at SS, 44.8 ps at FF | 14 | met |
-| core_clk insertion at SS | at most 350 ps | 326.4 ps (230.2 ps at FF) | 14 | met |
-| lane capture setup and hold | slack >= 0 | setup 169.9 ps, hold 158.3 ps or more at both corners | 14 | met |
-| lane clock-to-data skew | within +/-60 ps | 11.6 to 20.7 ps at SS, 8.8 to 14.6 ps at FF | 14 | met |
-| data slew | 320 ps | 37 pins over at FF, 10 at SS, worst 347 ps, all scan enables of lane 0's capture flops | 14 | missed |
-| clock-pin slew | 60 ps at TT | 55.2 ps (`signoff run --only clocks` on run 14's database with the corrected capture flop entry: 28 of 28 items) | 14 | met |
-| SLVT share | at most 28% of cells | 6.38% | 14 | met |
-| static IR drop | 3% per rail | 1.01% (7.0 mV at 148.6 mW) | 14 | met |
-| routing | no violation, short or open | none | 14 | met |
-| DRC, LVS, antenna | clean | pass; the DRC deck ran on 114 of the die's 570 windows, LVS traced metal and vias to the cells' pins with no device extracted, and ASAP7 has no antenna rules | 14 | met as far as run |
-| starting utilization (core less keep-out) | 54% | 53.98% | 14 | met |
-| size | about 50,000 placed cells | 94,070 placed | 14 | over; see runs/first_synthesis.rst |
-| macros | 6 x 128x64, 9 x 256x128 | 6 and 9 | 14 | met |
-| scan | 11 chains by domain | 8 core chains of 1,404 to 1,408 flops, 3 lane chains of 554, SDFL first; shift simulation passes on the final netlist | 14 | met |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 14 | met |
-| coverage | 90% of lines and branches | 100% and 100% | 14 | met |
+| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz | +14.0 ps (TT +138.0 ps, FF +178.7 ps; shift mode +267.0 ps at SS) | 17 | met |
+| hold at every corner | slack >= 0 | +2.6 ps at FF, +11.3 ps at TT, +11.9 ps at SS, both modes | 17 | met |
+| core_clk skew | 80 ps | 54.9 ps at SS, 43.7 ps at FF | 17 | met |
+| core_clk insertion at SS | at most 350 ps | 316.5 ps (219.1 ps at FF) | 17 | met |
+| lane capture setup and hold | slack >= 0 | setup 170.5 ps, hold 157.8 ps or more at both corners | 17 | met |
+| lane clock-to-data skew | within +/-60 ps | 11.6 to 21.5 ps at SS, 8.9 to 14.9 ps at FF | 17 | met |
+| data slew | 320 ps | none over; worst 315.5 ps at FF; capture scan enables at most 164.5 ps | 17 | met |
+| clock-pin slew | 60 ps at TT | 65.4 ps on 3 of 12,944 pins | 17 | missed |
+| SLVT share | at most 28% of cells | 7.45% | 17 | met |
+| static IR drop | 3% per rail | not computed: the power and drop checks stop on the SPEF name clash (run 14: 1.01%) | 17 | open |
+| power at the workload | reported | not computed, same cause (run 14: 148.6 mW) | 17 | open |
+| parasitics | every loaded net extracted | 32 `srv_data` port nets read as partial (SPEF name clash) | 17 | missed |
+| routing | no violation, short or open | none | 17 | met |
+| DRC, LVS, antenna | clean | pass; the DRC deck ran on 114 of the die's 570 windows, LVS traced metal and vias to the cells' pins with no device extracted, and ASAP7 has no antenna rules | 17 | met as far as run |
+| outline | die_area_um2 at most 54,731 | 54,730.4 (295.920 x 184.950 um, fixed) | 17 | met |
+| starting utilization (core less keep-out) | 54% | 53.74% | 17 | met |
+| size | about 50,000 placed cells | 89,056 placed, 78% over; the specification's corrected plan is 95,574 cells by unit (87,751 flat) | 17 | over the estimate; plan corrected |
+| macros | 6 x 128x64, 9 x 256x128 | 6 and 9 | 17 | met |
+| scan | 11 chains by domain | 8 core chains and 3 lane chains of 554, SDFL first; shift simulation passes on all 11 chains of the final netlist | 17 | met |
+| RTL comparison | proved | 13,018 of 13,018 registers, 35 outputs and 2,127 macro inputs proved, no `[[retimed]]` group | 17 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 17 | met |
+| coverage | 90% of lines and branches | 100% and 100% | 17 | met |
 
 ## RTL freeze
 
 The RTL is frozen at commit `d3628a8`; no file under `rtl/` has changed since.
-From the measured areas of the scan netlist (12,460.05 um2 of cells and
-14,325.70 um2 of macros), 54% utilization of the core less the keep-out at an
-aspect ratio of 1.6:1 gives a die of 295.920 um by 184.950 um,
-die_area_um2 = 54,730.4, and the flow builds on that outline.
+The die is 295.920 um by 184.950 um (die_area_um2 = 54,730.4), sized once at
+RTL freeze for 54% starting utilization of the core less the keep-out at an
+aspect ratio of 1.6:1 from the scan netlist's measured areas (12,460.05 um2 of
+cells and 14,325.70 um2 of macros). The floorplan now takes these dimensions
+as fixed values, and the floorplan check reports each netlist's starting
+utilization against 54% (53.74% in run 17).
 
 ## Closed and open
 
-Closed: the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), integration
-notes (`doc/integration.rst`); the RTL of every unit at full size; the reference
-model and the self-checking bench with ten runs; mutants and coverage; the flow
-from synthesis to GDS and the hand-off views; the designed core clock tree and
-the lane capture branches; the scan shift and four-state reset simulations of
-the final netlist; the floorplan, clock tree, lane report and SLVT checks;
-setup and hold in both modes at every corner, routing, DRC, LVS, static drop,
-power and gate-level simulation of the final netlist in run 14.
+Closed: the specification with the planned cells by unit
+(`doc/specification.rst`), the interface, the review table, the integration
+notes and the lane report document; the RTL of every unit at full size; the
+reference model and the self-checking bench, which now times every estimate
+against its window's last decision word; mutants and coverage; the flow from
+synthesis to GDS, with flops named as their RTL register bits, the fixed
+outline, the designed core clock tree, the lane capture branches with their
+own scan enable buffers, a scan stitch that keeps each clock net's flops
+together, and the ECO stage on extracted wires in both modes; the hand-off
+views of both modes and three corners, with the model compared to the block;
+the scan shift and four-state reset simulations, the floorplan, clock tree,
+lane, SLVT and capture slew checks on run 17's final database; setup, hold
+and data slew in both modes at every corner, routing, DRC, LVS, the RTL
+comparison as a full proof, equivalence, crossings and gate-level simulation
+of the final netlist in run 17.
 
 Open:
 
-- Clock checks of sign-off in a whole run: the entry that lists the lane
-  capture flops as clocked apart from the lane tree named them by bus, which
-  matches no register (the flops keep only QN, and their instance names end
-  in `$_DFF_P_` or `$_DFF_N_`), so the recorded run 14 judged no clock item.
-  With the entry naming the instances, `signoff run --only clocks` on run
-  14's database passed 28 of 28 items (clock-pin slew 55.2 ps at TT); a whole
-  run with the corrected entry has not been made.
-- Slew: the scan enables of lane 0's capture flops reach 347 ps at FF against
-  320 ps. The flops are moved beside their data pins after placement, away
-  from the scan enable buffer placed for them, and the repair after global
-  routing did not see the miss on estimated wires.
-- The RTL comparison passes with nine [[retimed]] groups for registers that
-  synthesis merged, tied off or moved through the seed ROM, but 2,479 of
-  40,601 compare points rest on random cycles rather than proof, and 38
-  registers behind those groups never changed in the cycles. Keeping the
-  merged names through synthesis would return most of them to proof.
-- The size is about 94,000 placed cells against the estimated 50,000, with
-  `LAGS` at the lowest accepted value. The solver's four pipelined multipliers
-  and three reader contexts take about 32,500 cells against the 8,500 planned.
+- Parasitics, power and static drop: synthesis names each flop after the
+  register bit that it drives, and `srv_data` is both the output port and the
+  register, so the 32 flops are named exactly as their ports. The SPEF node
+  `srv_data[0]:12` of a port net then reads as a pin of the flop, 32 nets are
+  taken as partly extracted, and the power and drop checks stop. The flops
+  need names apart from their ports, which takes a new synthesis and a new
+  run.
+- Clock-pin slew: 3 of 12,944 clock pins reach 65.4 ps at TT against 60 ps
+  (55.2 ps in run 14). The cause is not yet traced; the ECO's second route
+  routed every net again, clock nets included, and the ECO repairs no clock
+  net.
+- The ECO's incremental route stops on DRT-1231 at a scan enable pin of an
+  untouched net (run 17 and the experiments of `runs/closure_preparation.rst`),
+  and its second attempt routes the whole block again from its guides (52
+  minutes, 38 GB).
+- Release 1.0: the committed views and their `[[rebuilt]]` entries, the
+  model comparison and lane report document on run 17's database, and the
+  release run from a clean checkout have not been made. The integration notes
+  and the lane report document still give run 14's figures.
+- The size is 89,056 placed cells against the estimated 50,000; the
+  specification plans 95,574 cells by unit, measured, with the reason for
+  each unit's excess, and `LAGS` is at its lowest accepted value.
 - Weak spots found and not yet closed: the 42 lane flops with asynchronous
-  clear are on no scan chain; two mutants survive because they only move the
-  fixed turn latency or affect a reset shorter than the specified minimum; the
-  ECO stage (`make eco`) exists but has not been run; detailed routing needs
-  38 GB, so it runs alone on a 48 GB machine.
+  clear are on no scan chain; mutant 32 survives and cannot be seen at the
+  ports (review row 19); the bench's rule for an estimate queued behind other
+  words has not been seen to fail on a bad input; the back-end checks'
+  failing-input tests were not run on run 17's database; detailed routing
+  needs 38 GB, so it runs alone on a 48 GB machine.
+- Limits: `signoff/barwing_xtp.limits.toml` sets cells = 100000 while the
+  requirements estimate about 50,000 placed cells, a looser figure than the
+  requirement.
 
 ## Building
 
-| command | what it does |
-|---|---|
-| `make ci` | the test command, also run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, and `signoff run --early` on the placed database |
-| `make place` | synthesis, scan insertion, floorplan, pins, macros, power grid, taps, global placement, scan stitching, repair and detailed placement, in `build/flow/barwing_xtp` |
-| `make check`, `make test-check` | floorplan and scan targets on the placed design (starting utilization among them), and the same check failing on a moved macro and on a netlist grown by two banks after the outline was sized |
-| `make test-constraints` | the stitch stage's constraint check failing on a constraint that names nothing and on lane data without input delay |
-| `make netlist-checks`, `make check-netlist-fails` | scan shift simulation through every chain, four-state reset simulation, and both failing on broken netlists |
-| `make cts repair global-route route final gds views` | the back end from the placed database, in `build/backend`, with each stage rebuilt by content as in the front stages |
-| `make adopt-backend` | content stamps for back-end outputs built before the stamps existed, without running any stage |
-| `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report and SLVT share, and the same checks failing on bad inputs |
-| `make signoff` | the GDS and views, then the whole `signoff` run (also logged in `build/backend/logs/signoff.log`), `make check`, the back-end checks and both netlist simulations on the final netlist, with PASS or FAIL for each and a failure at the end if any failed |
-| `make record` | the whole `signoff` run with `--record`, which writes its main figures to `runs/signoff.csv`; `make signoff RECORD=1` does the same within `make signoff` |
-| `make routed-image` | `runs/routed.png` from the final GDS |
-
-A stage reruns only when the content that it reads changes. Tools: the
-`signoff` command (the project's sign-off, required), OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-
-Only SIGNOFF PASS counts as signed off. Checks that the project writes itself:
-the floorplan and scan check, the constraint check in the flow, the scan shift
-and reset simulations, and (with the back end) the clock skew and insertion,
-lane clock-to-data, SLVT share and lane report scripts. The design is flat, so
-there is no timing across levels to check.
+BUILD_| target | required | measured | run | state |
+|---|---|---|---|---|
+| throughput | 12 samples per cycle | 12.00 | bench run `workload` | met |
+| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz | +14.0 ps (TT +138.0 ps, FF +178.7 ps; shift mode +267.0 ps at SS) | 17 | met |
+| hold at every corner | slack >= 0 | +2.6 ps at FF, +11.3 ps at TT, +11.9 ps at SS, both modes | 17 | met |
+| core_clk skew | 80 ps | 54.9 ps at SS, 43.7 ps at FF | 17 | met |
+| core_clk insertion at SS | at most 350 ps | 316.5 ps (219.1 ps at FF) | 17 | met |
+| lane capture setup and hold | slack >= 0 | setup 170.5 ps, hold 157.8 ps or more at both corners | 17 | met |
+| lane clock-to-data skew | within +/-60 ps | 11.6 to 21.5 ps at SS, 8.9 to 14.9 ps at FF | 17 | met |
+| data slew | 320 ps | none over; worst 315.5 ps at FF; capture scan enables at most 164.5 ps | 17 | met |
+| clock-pin slew | 60 ps at TT | 65.4 ps on 3 of 12,944 pins | 17 | missed |
+| SLVT share | at most 28% of cells | 7.45% | 17 | met |
+| static IR drop | 3% per rail | not computed: the power and drop checks stop on the SPEF name clash (run 14: 1.01%) | 17 | open |
+| power at the workload | reported | not computed, same cause (run 14: 148.6 mW) | 17 | open |
+| parasitics | every loaded net extracted | 32 `srv_data` port nets read as partial (SPEF name clash) | 17 | missed |
+| routing | no violation, short or open | none | 17 | met |
+| DRC, LVS, antenna | clean | pass; the DRC deck ran on 114 of the die's 570 windows, LVS traced metal and vias to the cells' pins with no device extracted, and ASAP7 has no antenna rules | 17 | met as far as run |
+| outline | die_area_um2 at most 54,731 | 54,730.4 (295.920 x 184.950 um, fixed) | 17 | met |
+| starting utilization (core less keep-out) | 54% | 53.74% | 17 | met |
+| size | about 50,000 placed cells | 89,056 placed, 78% over; the specification's corrected plan is 95,574 cells by unit (87,751 flat) | 17 | over the estimate; plan corrected |
+| macros | 6 x 128x64, 9 x 256x128 | 6 and 9 | 17 | met |
+| scan | 11 chains by domain | 8 core chains and 3 lane chains of 554, SDFL first; shift simulation passes on all 11 chains of the final netlist | 17 | met |
+| RTL comparison | proved | 13,018 of 13,018 registers, 35 outputs and 2,127 macro inputs proved, no `[[retimed]]` group | 17 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 17 | met |
+| coverage | 90% of lines and branches | 100% and 100% | 17 | met |
 
 ## Documents
 
-`doc/specification.rst` is the specification with its floorplan and clocking;
-`doc/interface.rst` states what is seen at the ports and registers;
-`doc/integration.rst` holds the integration notes; `doc/design_review.rst` the
-review findings and the runs that cover them; `runs/` the run table and a record
-of each run that decided something.
+`doc/specification.rst` is the specification with its floorplan, clocking and
+the planned cells by unit; `doc/interface.rst` states what is seen at the
+ports and registers; `doc/integration.rst` holds the integration notes;
+`doc/lane_report.rst` the lane capture report; `doc/design_review.rst` the
+review findings and the surviving mutants with the tests or runs that cover
+them; `runs/` the run table and a record of each run that decided something.
