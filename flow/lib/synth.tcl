@@ -39,6 +39,28 @@ splitnets
 yosys rename -wire -move-to-cell t:*DFF*
 opt_clean
 
+# A flop that drives an output port directly takes the port's own name, and
+# the SPEF node srv_data[0]:12 of the port net then reads as a pin of the
+# flop srv_data[0]. Such flops take the suffix _q.
+select -write $build/synth_ports.txt o:*
+select -write $build/synth_flops.txt t:*DFF*
+set channel [open $build/synth_ports.txt]
+set ports {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  dict set ports [string range $line [string length $design/] end] 1
+}
+close $channel
+set channel [open $build/synth_flops.txt]
+yosys cd $design
+foreach line [split [string trim [read $channel]] "\n"] {
+  set name [string range $line [string length $design/] end]
+  if {[regexp {^(.*?)(\[[0-9]+\])?$} $name -> base index] && [dict exists $ports $base]} {
+    yosys rename $name ${base}_q$index
+  }
+}
+yosys cd ..
+close $channel
+
 # flops
 set dont_use_args {}
 foreach pattern $dont_use {
