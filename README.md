@@ -98,8 +98,10 @@ Open:
   register, so the 32 flops are named exactly as their ports. The SPEF node
   `srv_data[0]:12` of a port net then reads as a pin of the flop, 32 nets are
   taken as partly extracted, and the power and drop checks stop. The flops
-  need names apart from their ports, which takes a new synthesis and a new
-  run.
+  need names apart from their ports. From commit `855b2ac` synthesis gives
+  them the suffix `_q` (`srv_data_q[0]`; 87,329 cells, and the RTL comparison
+  on that synthesized netlist alone proves all 13,018 registers), but no
+  routed run has been made with it, so the figures above are still run 17's.
 - Clock-pin slew: 3 of 12,944 clock pins reach 65.4 ps at TT against 60 ps
   (55.2 ps in run 14). The cause is not yet traced; the ECO's second route
   routed every net again, clock nets included, and the ECO repairs no clock
