@@ -185,13 +185,35 @@ foreach inst [$block getInsts] {
 # most 16, each group driven by a buffer at its middle, and the buffers are
 # grouped again by six under a stronger buffer until a net drives six or
 # fewer. Groups of 24 left routed clock pins at up to 92 ps of slew at TT,
-# against 60 ps.
+# against 60 ps. A leaf group is also halved while its sinks span more than
+# 40 um (half perimeter): in run 17 a group of 12 correlator registers
+# spanning 44 by 26 um took 96 um of wire, most of it on M2 and M3, and its
+# far pins reached 65.4 ps at TT.
 set group_size 16
+set group_span [expr {40 * $dbu}]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
-proc split_group {iterms size} {
-  if {[llength $iterms] <= $size} {
+# A span of 0 sets no limit on a group's extent.
+proc group_extent {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+proc split_group {iterms size span} {
+  if {[llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  lassign [group_extent $iterms] width height
+  if {[llength $iterms] <= $size && ($span == 0 || [llength $iterms] < 2 || $width + $height <= $span)} {
     return [list $iterms]
   }
   set points {}
@@ -199,14 +221,10 @@ proc split_group {iterms size} {
     lassign [$iterm getAvgXY] found x y
     lappend points [list $x $y $iterm]
   }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] [split_group [lrange $sorted $half end] $size]]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_group [lrange $sorted $half end] $size $span]]
 }
 
 proc centre {iterms} {
@@ -220,15 +238,16 @@ proc centre {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-proc cluster_tree {net sinks size master} {
+proc cluster_tree {net sinks size master {span 0}} {
   global block branch_master
-  if {[llength $sinks] <= $size} {
+  set groups [split_group $sinks $size $span]
+  if {[llength $groups] == 1} {
     return 0
   }
   set stem [string map {\\ "" [ _ ] _ . _} [$net getName]]
   set inputs {}
   set added 0
-  foreach group [split_group $sinks $size] {
+  foreach group $groups {
     set index 0
     while {[$block findNet ${stem}_$index] ne "NULL"} {
       incr index
@@ -269,7 +288,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm GCLK] getNet]
   set sinks [net_sinks $net]
   $inst setLocation {*}[centre $sinks]
-  incr gate_buffers [cluster_tree $net $sinks $group_size $leaf_master]
+  incr gate_buffers [cluster_tree $net $sinks $group_size $leaf_master $group_span]
 }
 
 # register trunk and gate tree
