@@ -194,3 +194,4 @@ ci:
 -include flow/views.mk
 -include tests/netlist/netlist.mk
 -include flow/units.mk
+-include tests/bench/bench.mk

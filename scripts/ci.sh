@@ -38,6 +38,7 @@ mkdir -p build/ci
 
 step function verdict build/ci/function.log \
     signoff run signoff/barwing_xtp.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/function
+step bench-rules-fail make test-bench-rules
 step place make place
 step constraints-fail make test-constraints
 step floorplan make check

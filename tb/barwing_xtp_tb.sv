@@ -146,6 +146,7 @@ module barwing_xtp_tb;
   int tracked_starts = '0;
   longint turn_latency = '0;
   longint queued_floor = '0;
+  longint queued_offer_shift = '0;
   int timed_estimates = '0;
   int queued_estimates = '0;
   longint core_reset_cycle = '0;
@@ -899,6 +900,7 @@ module barwing_xtp_tb;
     if (srv_valid === 1'b1 && !servo_offered) begin
       head_cycle = cycle;
       head_queued = servo_popped;
+      if (head_queued) head_cycle = cycle - queued_offer_shift;
     end
     servo_offered = srv_valid === 1'b1 && !srv_taken;
     servo_popped = srv_taken;
@@ -947,6 +949,9 @@ module barwing_xtp_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 400000;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+
+    // failing-input test of the queued-estimate rule: queued words are taken as offered this many cycles early
+    if (!$value$plusargs("queued_offer_shift=%d", queued_offer_shift)) queued_offer_shift = 0;
     period_ps = int'(period_ns * 1000.0);
     void'($urandom(seed));
     folder = {"tests/cases/", test_name};
@@ -1051,6 +1056,7 @@ module barwing_xtp_tb;
     end
     $display("estimate timing: %0d estimates %0d cycles after their window's last decision word, %0d behind other words",
              timed_estimates, turn_latency, queued_estimates);
+    if (queued_estimates > 0) $display("earliest estimate behind other words: %0d cycles", queued_floor);
     $display("FIGURE cycles %0d", cycle);
     finished = 1'b1;
     $display("BENCH PASS");

@@ -1,0 +1,77 @@
+import json
+import os
+import re
+import subprocess
+import sys
+from glob import glob
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+BUILD = ROOT / (os.environ.get("BENCH_BUILD") or "build/bench")
+os.environ.setdefault("NETLIST_BUILD", str(BUILD))
+sys.path.insert(0, str(ROOT / "tests/netlist"))
+import netlist_sim  # noqa: E402
+
+CASE = ["+test=backpressure", "+seed=5"]
+RULE = re.compile(r"a queued estimate left (\d+) cycles after its window's last decision word, under the (\d+) of the others")
+
+
+def fail(message):
+    print(f"FAIL test-bench-rules: {message}")
+    sys.exit(1)
+
+
+def build():
+    design = json.loads((ROOT / "design.json").read_text())
+    rtl = sorted(f for pattern in design["files"] for f in glob(str(ROOT / pattern)))
+    models = netlist_sim.write_models()
+    rams = [str(m) for m in models if m.name.startswith(("seq_q_delay", "fakeram", "fakeregfile"))]
+    bench = [str(ROOT / f) for f in design["bench"]["files"]]
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+               "--x-initial", "unique", "--x-assign", "unique", "-j", "4", "--Mdir", str(BUILD / "obj"),
+               "--top-module", design["bench"]["top"], "-o", "bench", f"-I{ROOT / 'rtl'}", f"-I{ROOT / 'tb'}",
+               *rams, *rtl, *bench]
+    with open(BUILD / "build.log", "w") as log:
+        if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            fail(f"the bench did not build, see {BUILD / 'build.log'}")
+    return BUILD / "obj/bench"
+
+
+def run(binary, name, extra):
+    log = BUILD / f"{name}.log"
+    with open(log, "w") as out:
+        status = subprocess.run([str(binary), *CASE, *extra], cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                timeout=300).returncode
+    return status, log.read_text()
+
+
+def main():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = build()
+
+    # clean run
+    status, text = run(binary, "clean", [])
+    if status != 0 or "BENCH PASS" not in text or "BENCH FAIL" in text:
+        fail("the backpressure run does not pass without the shift")
+    floor = re.search(r"earliest estimate behind other words: (\d+) cycles", text)
+    latency = re.search(r"estimate timing: \d+ estimates (\d+) cycles", text)
+    if not floor or not latency:
+        fail("the backpressure run reports no estimate behind other words")
+    floor, latency = int(floor.group(1)), int(latency.group(1))
+    print(f"clean run: estimates {latency} cycles after their window's last decision word, earliest queued {floor}")
+
+    # the earliest queued estimate taken as offered at exactly the fixed latency, then one cycle under it
+    status, text = run(binary, "boundary", [f"+queued_offer_shift={floor - latency}"])
+    if status != 0 or "BENCH PASS" not in text or "BENCH FAIL" in text:
+        fail(f"a queued estimate at exactly {latency} cycles was failed")
+    status, text = run(binary, "early", [f"+queued_offer_shift={floor - latency + 1}"])
+    found = RULE.search(text)
+    if "BENCH PASS" in text or not found or int(found.group(1)) != latency - 1:
+        fail(f"a queued estimate at {latency - 1} cycles was not failed by the queued-estimate rule")
+    print(f"early run: {found.group(0)}")
+    print("test-bench-rules: the queued-estimate rule failed one cycle early and passed at the boundary")
+
+
+if __name__ == "__main__":
+    main()
