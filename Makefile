@@ -151,7 +151,8 @@ early: $(B)/4_4_detail_place.odb
 
 # sign-off of the routed block
 # Every item runs even when an earlier one has failed. RECORD=1 also writes
-# the run's figures to runs/signoff.csv. The items call make
+# the run's figures to runs/signoff.csv, and RELEASE=1 holds the run to the
+# release bars, with nothing open. The items call make
 # through SIGNOFF_MAKE, because make -n runs each line that names $(MAKE)
 # and would start the whole sign-off run.
 SIGNOFF_JOBS ?= 8
@@ -164,7 +165,7 @@ signoff: gds views final
 	@grep -q '^odb = "$(BE)/6_final.odb"' signoff/barwing_xtp.toml || \
 	  { echo "signoff/barwing_xtp.toml does not read $(BE)/6_final.odb"; exit 1; }
 	@rm -f $(SIGNOFF_ITEMS)
-	signoff run signoff/barwing_xtp.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) 2>&1 | tee $(BE)/logs/signoff.log; \
+	signoff run signoff/barwing_xtp.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) 2>&1 | tee $(BE)/logs/signoff.log; \
 	  tail -n 1 $(BE)/logs/signoff.log | grep -q "^SIGNOFF PASS" $(call signoff_item,signoff)
 	$(SIGNOFF_MAKE) check $(call signoff_item,check)
 	$(SIGNOFF_MAKE) backend-checks $(call signoff_item,backend-checks)

@@ -5,17 +5,19 @@ The review of the plan found the faults in rows 1 to 13, each shown with a
 failing case worked through the plan, and a second review worked further cases
 through the starts, stops and resets (rows 14 to 17). Rows 18 and 19 are the
 mutants that survived the bench in sign-off. The fixes are in "Barwing-XTP
-specification" and "Barwing-XTP interface".
+specification" and "Barwing-XTP interface". The last column gives each
+row's state in run 18, the signed-off run, from the run or check beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 34 8 35 20
+   :widths: 3 30 7 31 16 13
 
    * - row
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - state in run 18
    * - 1
      - A turn of one reader had about 15 dependent products at up to 5 cycles
        each, about 82 cycles against a window every 64 cycles, so a backlog
@@ -25,6 +27,7 @@ specification" and "Barwing-XTP interface".
        The datapath is interleaved three ways and latches the projections at
        the start of each turn.
      - bench run workload, placed timing
+     - closed: 12.00 samples per cycle, setup +18.9 ps at SS
    * - 2
      - With the lane clocks already running, the lanes could take the run bit
        on different words and pair readers 4 samples apart. With the clocks
@@ -34,6 +37,7 @@ specification" and "Barwing-XTP interface".
        lane control flops are cleared while it is low, and ``BAD_START``
        reports a clock that runs when it must not.
      - bench run starts
+     - closed: passes
    * - 3
      - After a lane reset the next decision word never got its step, so
        ``det_ready`` stayed low and the packet that would restart the block
@@ -42,6 +46,7 @@ specification" and "Barwing-XTP interface".
      - While the block is not running, decision words are taken and
        discarded. The start packet defines decision word 0.
      - bench runs errors (lane reset in mid-traffic, restart by packet) and lane500 (packets between decision words)
+     - closed: both pass
    * - 4
      - With the servo stalled and the output FIFO full, a read request held
        ``det_ready`` low until the aligner overran at a detector latency of
@@ -51,6 +56,7 @@ specification" and "Barwing-XTP interface".
        of the eight entries, and a response that finds no room is dropped and
        counted. An overrun ends running until the next start.
      - bench runs backpressure and errors (aligner overrun)
+     - closed: both pass
    * - 5
      - A core reset alone cleared the FIFO read pointers while the lanes kept
        writing, and a lane reset alone did the reverse, which left the two
@@ -59,12 +65,14 @@ specification" and "Barwing-XTP interface".
      - Both sides of every FIFO are cleared while ``afe_run`` is low. A core
        reset drops ``afe_run``, and a lane reset ends running and drops it.
      - bench run resets
+     - closed: passes
    * - 6
      - ``det_ready`` fell one edge after ``core_rst_n``, so a word could be
        counted as sent by the detector and lost by the parser in reset.
      - serious
      - ``det_ready`` is gated at the port by the raw ``core_rst_n``.
      - bench run resets
+     - closed: passes
    * - 7
      - ``det_ready`` decoded from ``det_data`` had 1000 - 450 - 450 - 30 =
        70 ps for a decode, a gate and a port buffer, which take about 100 ps
@@ -73,6 +81,7 @@ specification" and "Barwing-XTP interface".
      - A two-entry skid buffer at the input, with ``det_ready`` from a
        register.
      - placed timing, routed timing
+     - closed: setup +18.9 ps at SS over every path
    * - 8
      - One balanced tree per lane put the capture flops 70 to 105 ps behind
        their data at SS, against the +/-60 ps limit.
@@ -80,6 +89,7 @@ specification" and "Barwing-XTP interface".
      - The 32 capture flops of each lane have their own branch at most one
        buffer from the pin, and their data paths are matched to it.
      - lane report
+     - closed: skew 9.1 to 23.1 ps
    * - 9
      - Raising ``LAGS`` above 8 to reach 50,000 cells needs 144 bits per
        window (not 192 as planned), so two macros per bank, nine more macros
@@ -89,6 +99,7 @@ specification" and "Barwing-XTP interface".
        and recorded with any choice of ``LAGS``. The rule stays, because more
        lags widen the correlation and are function, not padding.
      - first synthesis count
+     - closed: ``LAGS`` = 6, one macro a bank; the size over the estimate is in the specification's plan
    * - 10
      - Utilization over the whole core is 50.8% on the planned outline, not
        54%. A short outline cannot hold a column of three aligner macros
@@ -98,6 +109,7 @@ specification" and "Barwing-XTP interface".
        the project's own script. The aligner macros fall back to two rows of
        three at the northwest.
      - floorplan check
+     - closed: 53.73%
    * - 11
      - The falling-edge capture flops had no scan flop in the plan, although
        the kit has SDFL flops.
@@ -105,18 +117,21 @@ specification" and "Barwing-XTP interface".
      - SDFL flops at the head of each lane chain, so no bit is lost where the
        edge changes.
      - scan shift simulation
+     - closed: all 11 chains pass on the final netlist
    * - 12
      - At a detector latency under two steps the aligner reads the word that
        is being written.
      - minor
      - The wrapper forwards the half just written.
      - bench run latencies (0, 1, 2 and 504 steps)
+     - closed: passes
    * - 13
      - The hold buffers needed at about 2,100 macro inputs were counted
        neither in the size estimate nor in the channel room.
      - minor
      - Counted in both.
      - placed cell count
+     - closed: counted; 929 of the 2,753 hold buffers are on SRAM inputs
    * - 14
      - A run synchronizer clocked by the stopped lane clock needed two edges,
        so every normal start lost the first two words of each lane and set
@@ -127,6 +142,7 @@ specification" and "Barwing-XTP interface".
        rising edge captures lane word 0. Stray edges are checked only from the
        AFE's stop time to the next start.
      - bench run starts
+     - closed: passes
    * - 15
      - Words left in the lane FIFOs at a stop were read in the next run and
        put one reader a word behind the others.
@@ -135,6 +151,7 @@ specification" and "Barwing-XTP interface".
        AFE's stop time, which clears both sides of every FIFO and the word
        assembly. A new start waits for it.
      - bench run starts (zone changes with words left in the FIFOs)
+     - closed: passes
    * - 16
      - A reset pin asserted at any phase reached synchronous logic directly,
        so flops could take the reset in different cycles while their
@@ -144,6 +161,7 @@ specification" and "Barwing-XTP interface".
        on assertion as well as release. Only the port gates of ``det_ready``
        and ``srv_valid`` and the lane clears use the raw level.
      - bench runs resets and errors
+     - closed: both pass
    * - 17
      - With all three lane clocks stopped while running, a decision word
        waited for its step forever and the decision port hung.
@@ -151,6 +169,7 @@ specification" and "Barwing-XTP interface".
      - A decision word that waits 4096 cycles for its step ends running with
        ``STEP_TIMEOUT``. Decision words are then discarded and packets parsed.
      - bench run errors (all lane clocks halt, STEP_TIMEOUT, restart)
+     - closed: passes
    * - 18
      - Sign-off mutant 31 (bit 1 of ``turn_reader + 2'd3`` stuck at 0 in
        the solver's ``start_delay``) survived the bench. It holds reader
@@ -165,8 +184,11 @@ specification" and "Barwing-XTP interface".
        exactly as many cycles after that word as the others of the run (165
        in every run), and one queued behind other words no earlier. The
        mutant now fails with "estimate 7 (reader 0) left 167 cycles after
-       its window's last decision word, earlier ones 165".
+       its window's last decision word, earlier ones 165". The rule for
+       queued estimates is seen to fail in ``make test-bench-rules``, one
+       cycle under the fixed latency.
      - every bench run, nine of which catch the mutant
+     - closed: the mutant is caught
    * - 19
      - Sign-off mutant 32 (bit 0 of a constant inverted in a ``memwr_v2``
        cell of the solver's ``mul_valid``) survives the bench. The core
@@ -185,3 +207,4 @@ specification" and "Barwing-XTP interface".
        proof does not settle within its minute because it needs that order
        across a whole turn.
      - bench run resets (core resets in mid-turn at the 8-cycle minimum)
+     - open: the mutant survives

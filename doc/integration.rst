@@ -37,7 +37,7 @@ are in um from the block's lower left corner.
      - 0, 0
      - 59.184, 55.620
      - 20% of the width and 30% of the height, rounded up to the site and row
-       grid (run 14 database and floorplan report)
+       grid (run 18 database and floorplan report)
 
 The block has no cell, wire, pin or supply strap in the keep-out on any layer.
 Its database holds a placement blockage and an obstruction on every routing
@@ -52,7 +52,7 @@ Pins
 
 Signal pins are 0.288 um deep and 0.024 um wide, on M4 on the west and east
 edges and on M5 on the north and south edges. The positions are pin centers
-along the edge, from the LEF of run 14.
+along the edge, from the LEF of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +166,13 @@ straps 0.12 um wide every 2.7 um, M6 straps 0.288 um wide every 5.4 um and the
 M7 straps, and the macros are reached from the M5 straps over their M4 supply
 bars.
 
-.. list-table:: Power and static IR drop, run 14, TT (0.70 V)
+.. list-table:: Power and static IR drop, run 18, TT (0.70 V)
    :header-rows: 1
 
    * - figure
      - value
    * - power at the sustained workload
-     - 148.6 mW
+     - 147.4 mW
    * - worst static drop on ``VDD``, from the M7 straps
      - 7.05 mV (1.01%)
    * - worst static drop on ``VSS``, from the M7 straps
@@ -202,7 +202,7 @@ Clocks
 The SoC balances ``core_clk`` to the detector and servo blocks against the
 block's insertion delay. The specification allows at most 350 ps at SS.
 
-.. list-table:: core_clk insertion, run 14
+.. list-table:: core_clk insertion, run 18
    :header-rows: 1
 
    * - corner
@@ -211,9 +211,9 @@ block's insertion delay. The specification allows at most 350 ps at SS.
      - skew (ps)
      - clock tree path of the timing model, min and max (ps)
    * - SS
-     - 271.2
-     - 326.4
-     - 55.1
+     - 272.5
+     - 331.6
+     - 59.1
      - 233.9, 296.5
    * - TT
      - not measured
@@ -221,9 +221,9 @@ block's insertion delay. The specification allows at most 350 ps at SS.
      - not measured
      - 187.5, 241.0
    * - FF
-     - 185.4
-     - 230.2
-     - 44.8
+     - 183.7
+     - 230.9
+     - 47.2
      - 163.1, 212.4
 
 The first three columns come from the clock tree check of the routed block,
@@ -245,7 +245,7 @@ absorb the skew between lanes. The clock-to-data skew at the capture flops is
 held within +/-60 ps. The figures of each lane at SS and FF are given in
 "Barwing-XTP lane capture report", which is generated from the routed block.
 
-.. list-table:: Lane capture, run 14, worst of the three lanes
+.. list-table:: Lane capture, run 18, worst of the three lanes
    :header-rows: 1
 
    * - corner
@@ -253,13 +253,13 @@ held within +/-60 ps. The figures of each lane at SS and FF are given in
      - hold slack (ps)
      - clock-to-data skew (ps)
    * - SS
-     - 169.9
-     - 158.3
-     - 11.6 to 20.7
+     - 170.5
+     - 156.7
+     - 11.8 to 23.1
    * - FF
-     - 178.1
-     - 173.5
-     - 8.8 to 14.6
+     - 178.7
+     - 173.4
+     - 9.1 to 15.2
 
 Port timing
 -----------
@@ -316,7 +316,7 @@ specification and the ``BUFx2_ASAP7_75t_R`` driver at the data pins, still
 counted from the pins. For an early clock-to-output row the difference is the
 block's early delay less the model's arc for the same output edge.
 
-.. list-table:: Model arcs (ps) and the block's difference (ps), run 14
+.. list-table:: Model arcs (ps) and the block's difference (ps), run 18
    :header-rows: 1
 
    * - ports
@@ -331,225 +331,225 @@ block's early delay less the model's arc for the same output edge.
    * - ``rd0_data``
      - setup
      - ``rd0_clk``
-     - 17.9
-     - +7.9
-     - 13.3
+     - 17.3
+     - +8.3
+     - 12.7
      - +5.4
-     - 8.5
+     - 7.9
      - +4.0
    * - ``rd0_data``
      - hold
      - ``rd0_clk``
-     - 32.0
+     - 32.2
      - -2.3
-     - 26.0
+     - 26.1
      - -1.3
      - 21.8
      - -0.6
    * - ``rd1_data``
      - setup
      - ``rd1_clk``
-     - 17.1
-     - +8.3
-     - 12.7
-     - +5.5
-     - 7.9
+     - 17.0
+     - +8.4
+     - 12.5
+     - +5.4
+     - 7.8
      - +4.1
    * - ``rd1_data``
      - hold
      - ``rd1_clk``
-     - 31.4
-     - -2.3
-     - 25.5
-     - -1.3
-     - 21.4
-     - -0.6
-   * - ``rd2_data``
-     - setup
-     - ``rd2_clk``
-     - 17.7
-     - +8.4
-     - 12.7
-     - +5.5
-     - 7.6
-     - +4.1
-   * - ``rd2_data``
-     - hold
-     - ``rd2_clk``
-     - 31.4
+     - 31.1
      - -2.3
      - 25.1
      - -1.3
      - 20.9
      - -0.6
+   * - ``rd2_data``
+     - setup
+     - ``rd2_clk``
+     - 16.4
+     - +8.4
+     - 12.1
+     - +5.5
+     - 7.4
+     - +4.1
+   * - ``rd2_data``
+     - hold
+     - ``rd2_clk``
+     - 31.7
+     - -2.3
+     - 25.4
+     - -1.3
+     - 21.1
+     - -0.6
    * - ``det_data``, ``det_valid``
      - setup
      - ``core_clk``
-     - 99.6
-     - +35.9
-     - 41.1
+     - 124.1
+     - +36.9
+     - 58.5
+     - +26.8
+     - 23.4
+     - +21.2
+   * - ``det_data``, ``det_valid``
+     - hold
+     - ``core_clk``
+     - 180.9
+     - +13.3
+     - 154.1
+     - +11.0
+     - 141.6
+     - +9.8
+   * - ``det_ready``
+     - clock to output, late
+     - ``core_clk``
+     - 514.8
+     - +26.3
+     - 396.2
+     - +20.3
+     - 328.2
+     - +16.8
+   * - ``det_ready``
+     - clock to output, early
+     - ``core_clk``
+     - 514.8
+     - -46.7
+     - 396.2
+     - -35.3
+     - 328.2
+     - -28.0
+   * - ``srv_ready``
+     - setup
+     - ``core_clk``
+     - 55.0
+     - +43.4
+     - 22.8
+     - +32.1
+     - 7.0
      - +26.0
-     - 8.2
-     - +20.6
-   * - ``det_data``, ``det_valid``
-     - hold
-     - ``core_clk``
-     - 188.3
-     - +13.7
-     - 162.5
-     - +11.4
-     - 150.4
-     - +10.2
-   * - ``det_ready``
-     - clock to output, late
-     - ``core_clk``
-     - 493.1
-     - +25.2
-     - 374.1
-     - +19.2
-     - 306.6
-     - +15.7
-   * - ``det_ready``
-     - clock to output, early
-     - ``core_clk``
-     - 493.1
-     - -43.5
-     - 369.8
-     - -32.4
-     - 301.6
-     - -25.3
-   * - ``srv_ready``
-     - setup
-     - ``core_clk``
-     - 55.9
-     - +36.1
-     - 20.0
-     - +26.5
-     - 1.8
-     - +22.2
    * - ``srv_ready``
      - hold
      - ``core_clk``
-     - 131.6
-     - +14.6
-     - 118.7
-     - +12.0
-     - 112.8
-     - +10.7
+     - 112.2
+     - +10.6
+     - 102.6
+     - +9.7
+     - 100.0
+     - +9.4
    * - ``srv_data``, ``srv_valid``
      - clock to output, late
      - ``core_clk``
-     - 489.5
-     - +25.0
-     - 376.4
-     - +19.2
-     - 313.4
-     - +16.0
-   * - ``srv_data``, ``srv_valid``
-     - clock to output, early
-     - ``core_clk``
-     - 489.5
-     - -133.8
-     - 376.4
-     - -99.9
-     - 313.4
-     - -80.7
-   * - ``afe_run``
-     - clock to output, late
-     - ``core_clk``
-     - 622.5
-     - +31.9
-     - 471.7
-     - +24.1
-     - 389.4
+     - 522.2
+     - +26.8
+     - 388.5
      - +19.9
+     - 316.5
+     - +16.2
+   * - ``srv_data``, ``srv_valid``
+     - clock to output, early
+     - ``core_clk``
+     - 522.2
+     - -153.0
+     - 388.5
+     - -102.6
+     - 316.5
+     - -76.7
+   * - ``afe_run``
+     - clock to output, late
+     - ``core_clk``
+     - 602.8
+     - +30.9
+     - 451.1
+     - +23.1
+     - 368.4
+     - +18.9
    * - ``afe_run``
      - clock to output, early
      - ``core_clk``
-     - 616.1
-     - -49.9
-     - 470.6
-     - -38.3
-     - 385.8
-     - -31.1
+     - 598.1
+     - -49.8
+     - 450.8
+     - -37.4
+     - 368.4
+     - -30.1
    * - ``scan_in``
      - setup
      - ``rd0_clk``
-     - 157.9
-     - +14.4
-     - 129.3
-     - +10.8
-     - 110.2
-     - +8.7
+     - 123.7
+     - +13.2
+     - 95.5
+     - +9.6
+     - 78.4
+     - +7.6
    * - ``scan_in``
      - hold
      - ``core_clk``
-     - 214.9
-     - +11.5
-     - 167.7
-     - +9.5
-     - 144.8
-     - +8.5
+     - 200.8
+     - +13.0
+     - 156.5
+     - +11.0
+     - 136.6
+     - +10.1
    * - ``scan_en``
      - setup
      - ``core_clk``
-     - 2131.0
-     - +138.5
-     - 1748.2
-     - +112.2
-     - 1516.6
-     - +96.6
+     - 2068.0
+     - +135.0
+     - 1715.3
+     - +110.3
+     - 1500.4
+     - +95.4
    * - ``scan_en``
      - hold
      - ``core_clk``
-     - 218.8
-     - +8.9
-     - 174.2
-     - +7.4
-     - 149.2
-     - +6.9
+     - 195.2
+     - +11.5
+     - 163.8
+     - +9.0
+     - 145.3
+     - +8.2
    * - ``scan_out``
      - clock to output, late
      - ``core_clk``
-     - 503.6
-     - +25.9
-     - 375.4
+     - 497.2
+     - +25.5
+     - 377.8
      - +19.3
-     - 311.1
-     - +15.9
+     - 311.5
+     - +16.0
    * - ``scan_out``
      - clock to output, early
      - ``core_clk``
-     - 503.6
-     - -88.4
-     - 375.4
-     - -61.6
-     - 311.1
-     - -51.7
+     - 496.6
+     - -104.0
+     - 377.8
+     - -78.9
+     - 311.5
+     - -64.4
    * - ``core_clk``
      - clock tree path, min
      - from the pin
-     - 233.9
-     - -0.8
-     - 187.5
-     - -2.1
-     - 163.1
+     - 236.1
+     - -0.9
+     - 188.1
+     - -2.2
+     - 161.8
      - -2.7
    * - ``core_clk``
      - clock tree path, max
      - from the pin
-     - 296.5
-     - +29.9
-     - 241.0
-     - +21.9
-     - 212.4
+     - 301.5
+     - +30.1
+     - 243.4
+     - +22.0
+     - 213.0
      - +17.8
 
 The model has these limits, which the SoC must allow for:
 
 - The model carries one clock-to-output arc, the late one, in every view, the
   FF view too. The block's early clock-to-output is earlier by the negative
-  difference in the table, up to 134 ps for the servo stream at SS, so hold at
+  difference in the table, up to 153 ps for the servo stream at SS, so hold at
   the receiving block must be checked against the early figure (the model's
   arc plus that difference), not the model alone.
 - OCV is not in the arcs. A 5% late derate on the model's clock-to-output arcs
@@ -558,17 +558,19 @@ The model has these limits, which the SoC must allow for:
   keep the setup and hold differences of the table as margin on the input
   arcs.
 - The driver's share of the difference comes from the slower edge of the
-  ``BUFx2_ASAP7_75t_R`` at the data pins, 5 to 9 ps on setup and -4 to -7 ps
-  on hold at SS. The SoC's own drivers replace it.
+  ``BUFx2_ASAP7_75t_R`` at the data pins, 5 to 15 ps on setup and -4 to -12
+  ps on hold at SS. The SoC's own drivers replace it.
 - The clock tree path rows include the driver at the clock pin, which adds 15.0
   ps to the latest sink at SS, since sign-off times the block with it.
 - ``scan_en`` is a static mode pin, held by case analysis in both modes, so
   the block times it in neither mode. Its arcs to the lane clocks cross
   domains, and the model times them as plain checks.
 
-No port arc in run 14 passes an SRAM, and no SRAM clock pin is the earliest or
-latest sink of a clock tree path, so no figure of the model rests on the
-SRAMs' typical-only Liberty. The SRAMs are timed at SS and FF with a 10%
+In run 18's final netlist no input other than a clock reaches an SRAM pin,
+and no SRAM output reaches an output port, without a flop between, so no
+port arc passes an SRAM. The earliest and latest sinks of ``core_clk`` are
+flops at both corners, so no figure of the model rests on the SRAMs'
+typical-only Liberty. The SRAMs are timed at SS and FF with a 10%
 derate, and any figure that rests on them is an estimate.
 
 Resets
@@ -625,25 +627,33 @@ reset synchronizers pass the reset pins straight through. In functional
 operation the SoC must hold both pins low, since the two modes are set by case
 analysis on them.
 
-.. list-table:: Chains, run 14
+.. list-table:: Chains, run 18
    :header-rows: 1
 
    * - chain (``scan_in``, ``scan_out`` bit)
      - clock
      - flops
      - inverting
-   * - 0, 4, 6
+   * - 0
      - ``core_clk``
-     - 1,404
+     - 1,430
      - no
-   * - 1, 3, 5, 7
+   * - 1, 4, 6, 7
      - ``core_clk``
-     - 1,405
-     - yes
+     - 1,400
+     - no
    * - 2
      - ``core_clk``
-     - 1,408
+     - 1,409
+     - yes
+   * - 3
+     - ``core_clk``
+     - 1,402
      - no
+   * - 5
+     - ``core_clk``
+     - 1,399
+     - yes
    * - 8, 9, 10
      - ``rd0_clk``, ``rd1_clk``, ``rd2_clk``
      - 554
@@ -694,9 +704,10 @@ Views
 
 ``make views`` builds the LEF, Liberty, SDC, netlist and SPEF from the final
 database (``build/backend/6_final.odb`` and its SPEF), and ``make gds`` the
-GDS. ``make views-commit VIEW_RUN=...`` copies the LEF, the three Liberty files
-and the two SDC files into ``views/``, and the first line of each names the
-make target, the database and the run. ``make model-compare RUN=...`` writes the
+GDS. ``make views-commit`` copies the LEF, the three Liberty files and the
+two SDC files into ``views/``, and the first line of each names the make
+target, the database and the run (``VIEW_RUN``, run 18 for the committed
+views). ``make model-compare RUN=...`` writes the
 comparison above to ``build/backend/reports/model_compare.txt``, and ``make
 lane-doc RUN=...`` the lane capture report. GDS, netlist and SPEF are rebuilt,
 never committed.

@@ -4,9 +4,9 @@ VIEW_MODES := func shift
 comma := ,
 
 # VIEW_RUN names the run of the database, and goes into the first line of
-# every view. The rebuilt check compares the whole file, so a rebuild must be
-# given the same VIEW_RUN as the committed views.
-VIEW_RUN ?=
+# every view. The rebuilt check compares the whole file, so it names the run
+# that wrote the committed views, and a rebuild must reproduce that run.
+VIEW_RUN ?= run 18
 RUN ?=
 COMMIT ?= $(shell git rev-parse --short HEAD)
 

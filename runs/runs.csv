@@ -41,3 +41,9 @@ E4,ECO second route in a new session (stopped: 1.72 million violations),7.2,0,1.
 17,ECO before repair (extracted),8.5,0,1.5,0,0,,89051
 17,final (extracted; sign-off run),14.0,0,2.6,0,0,12906,89056
 E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
+18,clock tree,-38.0,-160.7,-95.1,,,,
+18,post-tree repair,-0.4,-0.4,9.7,,,,
+18,global route,10.3,0,12.0,0,,,
+18,detailed route,,,,0,0,,88549
+18,ECO before repair (extracted),18.8,0,-0.6,0,0,,88549
+18,final (extracted; sign-off run),18.9,0,3.1,0,0,12861,88562

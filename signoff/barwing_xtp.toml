@@ -7,6 +7,18 @@ synth = "build/flow/barwing_xtp/1_synth.v"
 odb = "build/backend/6_final.odb"
 gds = "build/backend/6_final.gds"
 
+[[rebuilt]]
+committed = "views/barwing_xtp.lef"
+built = "build/backend/views/barwing_xtp.lef"
+
+[[rebuilt]]
+committed = "views/barwing_xtp_*.lib"
+built = "build/backend/views/barwing_xtp_*.lib"
+
+[[rebuilt]]
+committed = "views/barwing_xtp_*.sdc"
+built = "build/backend/views/barwing_xtp_*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/barwing_xtp_func.sdc"]
