@@ -162,6 +162,22 @@ and 9.1 to 15.2 ps at FF. The worst scan enable slew at a capture flop is
 scan shift simulation passed all 11 chains of the final netlist, and the
 four-state reset simulation passed.
 
+The failing-input tests of the back-end checks (``make test-backend-checks``)
+ran on run 18's final database. The clock tree check failed the tree with a
+weak root buffer and the SLVT check the block with every cell on SLVT, but
+the lane report passed lane 1 with its capture buffer swapped to a BUFx2
+(skew 26.2 to 39.2 ps at FF), so that case did not test the report. The case
+now swaps it to an HB1xp67 delay cell, and with it the lane report fails on
+the same database:
+
+.. code-block:: text
+
+   rd1    FF     32        246.7         78.7       69.0      102.4
+   FAIL lane 1 clock-to-data skew at FF beyond +/-60.0 ps
+
+That rerun used the recipe's commands on run 18's database in place of
+``make``, since the run's checkout held the old case.
+
 Not checked here: the DRC deck ran on 114 of the die's 570 windows, LVS
 traced metal and vias to the cells' pins without extracting devices, and
 ASAP7 has no antenna rules.
