@@ -47,3 +47,4 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 18,detailed route,,,,0,0,,88549
 18,ECO before repair (extracted),18.8,0,-0.6,0,0,,88549
 18,final (extracted; sign-off run),18.9,0,3.1,0,0,12861,88562
+19,post-tree repair (release run of 31a9fbd; stopped in global route: clock stage not repeatable),,,,,,,87941

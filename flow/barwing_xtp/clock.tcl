@@ -5,6 +5,16 @@ proc port_net {name} {
   [[ord::get_db_block] findBTerm $name] getNet
 }
 
+# Objects are ordered by name, never by their handles, whose text follows
+# the addresses of the run and so changes from one run to the next.
+proc by_name {objects} {
+  set named {}
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  lmap name [lsort [dict keys $named]] {dict get $named $name}
+}
+
 proc clock_pins_on {net instances} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -63,7 +73,7 @@ foreach lane $lanes {
   set flops {}
   foreach bterm [$block getBTerms] {
     if {[string match "rd${lane}_data*" [$bterm getName]]} {
-      set bit_flops [lsort -unique [data_loads [$bterm getNet]]]
+      set bit_flops [by_name [data_loads [$bterm getNet]]]
       set pin_y [[lindex [$bterm getBPins] 0] getBBox]
       set pin_y [expr {([$pin_y yMin] + [$pin_y yMax]) / 2}]
       set column 0
@@ -74,12 +84,12 @@ foreach lane $lanes {
       lappend flops {*}$bit_flops
     }
   }
-  set pins [clock_pins_on [port_net rd${lane}_clk] [lsort -unique $flops]]
+  set pins [clock_pins_on [port_net rd${lane}_clk] [by_name $flops]]
   if {[llength $pins] != 32} {
     error "lane $lane has [llength $pins] capture flops on rd${lane}_clk, expected 32"
   }
   dict set capture_pins $lane $pins
-  dict set capture_flops $lane [lsort -unique $flops]
+  dict set capture_flops $lane [by_name $flops]
   foreach iterm $pins {
     $iterm disconnect
   }

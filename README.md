@@ -71,9 +71,16 @@ never committed. The integration notes (`doc/integration.rst`) and the lane
 report (`doc/lane_report.rst`) give run 18's figures, and the timing models
 agree with the block as shown there.
 
-The release run, `make signoff RELEASE=1` from a clean checkout of the
-release commit in an empty build folder, is recorded in `runs/` when it has
-run; until then release 1.0 is not made.
+Release 1.0 is not made. Its first release run (run 19, commit `31a9fbd`)
+built the same synthesized netlist and placed database as run 18, byte for
+byte, but a different clock tree database: the clock stage ordered each
+bit's capture flops by the text of their object handles, which changes from
+run to run (`runs/release_run19_stopped.rst`). The stage now orders them by
+name, and two clock stages run side by side on run 18's placement wrote
+equal databases. The change moves capture flops, so the committed views of
+run 18 can no longer be rebuilt, and `rebuilt` is on the pending list until
+the views of a run of the corrected flow are committed. The release run
+then follows from a clean checkout of that commit.
 
 ## Closed and open
 
@@ -89,7 +96,9 @@ with every check passing.
 
 Open:
 
-- The release run of release 1.0 (see above).
+- Release 1.0 and the committed views of a run of the corrected clock
+  stage (see above); `rebuilt` is pending until then. The figures above are
+  run 18's, on commit `12e246e`, before that correction.
 - The size is 88,562 placed cells against the estimated 50,000, 77% over;
   the specification plans 95,574 cells by unit, measured, with the reason for
   each unit's excess, and `LAGS` is at its lowest accepted value.
