@@ -23,8 +23,11 @@ an order that changed from run to run. Everything after the move differed
 with it, and the views of such a run would not have equalled the committed
 ones. The run was stopped during global routing.
 
-The clock stage now orders the flops by name. Two clock stages run side by
-side on run 18's placed database with that change wrote equal databases.
+The clock stage now orders the flops by name. Two runs side by side of the
+clock stage, the post-tree repair and global routing, on run 18's placed
+database and with that change, wrote equal databases at each stage (eight
+threads each). Detailed routing and the later stages have not been
+compared, since two routers at once do not fit in the machine's memory.
 The change moves some capture flops, so the views of run 18 can no longer
 be rebuilt: the next run of the corrected flow writes the views to commit,
 and the release run follows from a clean checkout of that commit.

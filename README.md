@@ -18,12 +18,17 @@ nine history banks along the south edge and the six aligner memories in the
 west; the notch at the southwest corner is the keep-out for the channel's
 sample PLL.
 
-**Status: signed off.** Run 18 built commit `12e246e` with make from a clean
-checkout in an empty build folder, from synthesis through placement, the
-designed clock trees, routing, the ECO stage on extracted wires, GDS and the
-views, and `make signoff RECORD=1` ended in SIGNOFF PASS (27 checks passed,
-none open) with every project check passing. The record is
-`runs/closure_run18.rst`, and the sign-off figures are in `runs/signoff.csv`.
+**Status: signed off at commit `12e246e` (run 18); release 1.0 not made.**
+Run 18 built that commit with make from a clean checkout in an empty build
+folder, from synthesis through placement, the designed clock trees, routing,
+the ECO stage on extracted wires, GDS and the views, and `make signoff
+RECORD=1` ended in SIGNOFF PASS (27 checks passed, none open) with every
+project check passing. The record is `runs/closure_run18.rst`, and the
+sign-off figures are in `runs/signoff.csv`. Since then the clock stage orders
+the lane capture flops by name, so that a rebuild can repeat (see
+"Release"). No routed run of that flow has finished yet. It moves capture
+flops, so its views are not expected to equal the committed views of run 18,
+and `rebuilt` is on the pending list until new views are committed.
 
 ## Targets and results
 
@@ -76,8 +81,9 @@ built the same synthesized netlist and placed database as run 18, byte for
 byte, but a different clock tree database: the clock stage ordered each
 bit's capture flops by the text of their object handles, which changes from
 run to run (`runs/release_run19_stopped.rst`). The stage now orders them by
-name, and two clock stages run side by side on run 18's placement wrote
-equal databases. The change moves capture flops, so the committed views of
+name. Two runs side by side of the clock stage, the post-tree repair and
+global routing on run 18's placement wrote equal databases at each stage;
+detailed routing and the later stages have not been compared. The change moves capture flops, so the committed views of
 run 18 can no longer be rebuilt, and `rebuilt` is on the pending list until
 the views of a run of the corrected flow are committed. The release run
 then follows from a clean checkout of that commit.
