@@ -48,3 +48,8 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 18,ECO before repair (extracted),18.8,0,-0.6,0,0,,88549
 18,final (extracted; sign-off run),18.9,0,3.1,0,0,12861,88562
 19,post-tree repair (release run of 31a9fbd; stopped in global route: clock stage not repeatable),,,,,,,87941
+20,clock tree,-38.0,-160.7,-94.8,,,,
+20,post-tree repair,-0.4,-0.4,9.7,,,,
+20,global route,10.3,0,12.0,0,,,88554
+20,ECO before repair (extracted),4.7,0,-1.7,0,0,,
+20,ECO after repair (extracted),4.7,0,3.0,0,0,,

@@ -86,7 +86,12 @@ global routing on run 18's placement wrote equal databases at each stage;
 detailed routing and the later stages have not been compared. The change moves capture flops, so the committed views of
 run 18 can no longer be rebuilt, and `rebuilt` is on the pending list until
 the views of a run of the corrected flow are committed. The release run
-then follows from a clean checkout of that commit.
+then follows from a clean checkout of that commit. Run 20, the first routed
+run of the corrected flow (commit `29beff3`, `runs/run20_in_progress.rst`),
+repeated the earlier databases exactly through global routing, and its
+sign-off run ended in SIGNOFF OPEN with 28 checks passed and only `rebuilt`
+open (setup +4.7 ps at SS, hold +3.0 ps at FF). Its project checks had not
+finished, and its views are not yet committed.
 
 ## Closed and open
 
