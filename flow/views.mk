@@ -10,7 +10,7 @@ VIEW_RUN ?= run 20
 RUN ?=
 COMMIT ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: views views-commit model-compare lane-doc
+.PHONY: views views-commit model-compare lane-doc sram-trace test-sram-trace
 
 # first line of each view
 # A back end outside the checkout is named by its file alone, so that no
@@ -67,6 +67,24 @@ model-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/barwing_xtp_$(corner).l
 	  grep -E "^(group|row|note|FAIL|PASS)" $(BE)/logs/model_compare_$$corner.log >> $(BE)/reports/model_compare.txt || status=1; \
 	done; \
 	cat $(BE)/reports/model_compare.txt; exit $$status
+
+# port paths through the SRAM macros
+# The macros have typical views only, so a port arc of the timing model that
+# passed one with no flop between would rest on them.
+sram-trace: $(BE)/6_final.odb | $(BE)/logs
+	@mkdir -p $(BE)/reports
+	CHECK_ODB=$(BE)/6_final.odb $(RUN_OPENROAD) scripts/sram_ports.tcl > $(BE)/logs/sram_ports.log 2>&1; \
+	  status=$$?; grep -E "^(macros|input_to|macro_pins|  |FAIL|PASS)" $(BE)/logs/sram_ports.log | tee $(BE)/reports/sram_ports.txt; exit $$status
+
+# The trace must fail on a database with an input port joined to an SRAM
+# write pin and an SRAM read pin driving an output port.
+test-sram-trace: $(BE)/6_final.odb | $(BE)/logs
+	CASE_ODB=$(BE)/6_final.odb FLOW_BUILD=$(BE) $(RUN_OPENROAD) tests/cases/port_to_sram.tcl > $(BE)/logs/case_port_to_sram.log 2>&1
+	@if CHECK_ODB=$(BE)/tests/port_to_sram.odb $(RUN_OPENROAD) scripts/sram_ports.tcl > $(BE)/logs/check_port_to_sram.log 2>&1; then \
+	  echo "the SRAM port trace passed a port path through a macro"; exit 1; \
+	fi
+	grep "^input_to_macro_pins 1$$" $(BE)/logs/check_port_to_sram.log
+	grep "^macro_pins_to_output 1$$" $(BE)/logs/check_port_to_sram.log
 
 # lane report document
 # A lane that misses its target still gives its figures, and the document
