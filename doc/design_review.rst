@@ -6,7 +6,8 @@ failing case worked through the plan, and a second review worked further cases
 through the starts, stops and resets (rows 14 to 17). Rows 18 and 19 are the
 mutants that survived the bench in sign-off. The fixes are in "Barwing-XTP
 specification" and "Barwing-XTP interface". The last column gives each
-row's state in run 18, the signed-off run, from the run or check beside it.
+row's state in run 20 (commit ``29beff3``), the run whose views are
+committed, from the run or check beside it.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,7 @@ row's state in run 18, the signed-off run, from the run or check beside it.
      - severity
      - fix, or reason for none
      - covered by
-     - state in run 18
+     - state in run 20
    * - 1
      - A turn of one reader had about 15 dependent products at up to 5 cycles
        each, about 82 cycles against a window every 64 cycles, so a backlog
@@ -27,7 +28,7 @@ row's state in run 18, the signed-off run, from the run or check beside it.
        The datapath is interleaved three ways and latches the projections at
        the start of each turn.
      - bench run workload, placed timing
-     - closed: 12.00 samples per cycle, setup +18.9 ps at SS
+     - closed: 12.00 samples per cycle, setup +4.7 ps at SS
    * - 2
      - With the lane clocks already running, the lanes could take the run bit
        on different words and pair readers 4 samples apart. With the clocks
@@ -81,7 +82,7 @@ row's state in run 18, the signed-off run, from the run or check beside it.
      - A two-entry skid buffer at the input, with ``det_ready`` from a
        register.
      - placed timing, routed timing
-     - closed: setup +18.9 ps at SS over every path
+     - closed: setup +4.7 ps at SS over every path
    * - 8
      - One balanced tree per lane put the capture flops 70 to 105 ps behind
        their data at SS, against the +/-60 ps limit.
@@ -89,7 +90,7 @@ row's state in run 18, the signed-off run, from the run or check beside it.
      - The 32 capture flops of each lane have their own branch at most one
        buffer from the pin, and their data paths are matched to it.
      - lane report
-     - closed: skew 9.1 to 23.1 ps
+     - closed: skew 8.9 to 22.7 ps
    * - 9
      - Raising ``LAGS`` above 8 to reach 50,000 cells needs 144 bits per
        window (not 192 as planned), so two macros per bank, nine more macros
@@ -131,7 +132,7 @@ row's state in run 18, the signed-off run, from the run or check beside it.
      - minor
      - Counted in both.
      - placed cell count
-     - closed: counted; 929 of the 2,753 hold buffers are on SRAM inputs
+     - closed: counted; 930 of the 2,757 hold buffers are on SRAM inputs
    * - 14
      - A run synchronizer clocked by the stopped lane clock needed two edges,
        so every normal start lost the first two words of each lane and set

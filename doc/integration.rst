@@ -10,7 +10,9 @@ and their behavior are given in "Barwing-XTP interface", and the design in
 "Barwing-XTP specification".
 
 Every figure below names the run whose routed, extracted database it was
-measured on.
+measured on. Run 20 built commit ``29beff3`` from a clean checkout; the
+committed views are its views, and release 1.0 (commit ``f7c47b3``) keeps
+every input of its build.
 
 Outline and keep-out
 --------------------
@@ -37,7 +39,7 @@ are in um from the block's lower left corner.
      - 0, 0
      - 59.184, 55.620
      - 20% of the width and 30% of the height, rounded up to the site and row
-       grid (run 18 database and floorplan report)
+       grid (run 20 database and floorplan report)
 
 The block has no cell, wire, pin or supply strap in the keep-out on any layer.
 Its database holds a placement blockage and an obstruction on every routing
@@ -52,7 +54,7 @@ Pins
 
 Signal pins are 0.288 um deep and 0.024 um wide, on M4 on the west and east
 edges and on M5 on the north and south edges. The positions are pin centers
-along the edge, from the LEF of run 18.
+along the edge, from the LEF of run 20.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +168,7 @@ straps 0.12 um wide every 2.7 um, M6 straps 0.288 um wide every 5.4 um and the
 M7 straps, and the macros are reached from the M5 straps over their M4 supply
 bars.
 
-.. list-table:: Power and static IR drop, run 18, TT (0.70 V)
+.. list-table:: Power and static IR drop, run 20, TT (0.70 V)
    :header-rows: 1
 
    * - figure
@@ -202,7 +204,7 @@ Clocks
 The SoC balances ``core_clk`` to the detector and servo blocks against the
 block's insertion delay. The specification allows at most 350 ps at SS.
 
-.. list-table:: core_clk insertion, run 18
+.. list-table:: core_clk insertion, run 20
    :header-rows: 1
 
    * - corner
@@ -211,20 +213,20 @@ block's insertion delay. The specification allows at most 350 ps at SS.
      - skew (ps)
      - clock tree path of the timing model, min and max (ps)
    * - SS
-     - 272.5
-     - 331.6
-     - 59.1
-     - 233.9, 296.5
+     - 271.7
+     - 331.1
+     - 59.4
+     - 235.2, 301.0
    * - TT
      - not measured
      - not measured
      - not measured
-     - 187.5, 241.0
+     - 187.7, 243.0
    * - FF
-     - 183.7
-     - 230.9
-     - 47.2
-     - 163.1, 212.4
+     - 183.2
+     - 230.5
+     - 47.3
+     - 161.4, 212.7
 
 The first three columns come from the clock tree check of the routed block,
 which runs at SS and FF only. It uses late analysis with 5% OCV over every
@@ -245,7 +247,7 @@ absorb the skew between lanes. The clock-to-data skew at the capture flops is
 held within +/-60 ps. The figures of each lane at SS and FF are given in
 "Barwing-XTP lane capture report", which is generated from the routed block.
 
-.. list-table:: Lane capture, run 18, worst of the three lanes
+.. list-table:: Lane capture, run 20, worst of the three lanes
    :header-rows: 1
 
    * - corner
@@ -253,13 +255,13 @@ held within +/-60 ps. The figures of each lane at SS and FF are given in
      - hold slack (ps)
      - clock-to-data skew (ps)
    * - SS
-     - 170.5
-     - 156.7
-     - 11.8 to 23.1
+     - 170.3
+     - 157.1
+     - 11.8 to 22.7
    * - FF
-     - 178.7
-     - 173.4
-     - 9.1 to 15.2
+     - 178.3
+     - 173.5
+     - 8.9 to 14.9
 
 Port timing
 -----------
@@ -316,7 +318,7 @@ specification and the ``BUFx2_ASAP7_75t_R`` driver at the data pins, still
 counted from the pins. For an early clock-to-output row the difference is the
 block's early delay less the model's arc for the same output edge.
 
-.. list-table:: Model arcs (ps) and the block's difference (ps), run 18
+.. list-table:: Model arcs (ps) and the block's difference (ps), run 20
    :header-rows: 1
 
    * - ports
@@ -331,16 +333,16 @@ block's early delay less the model's arc for the same output edge.
    * - ``rd0_data``
      - setup
      - ``rd0_clk``
-     - 17.3
-     - +8.3
-     - 12.7
+     - 17.4
+     - +7.9
+     - 13.0
      - +5.4
-     - 7.9
+     - 8.3
      - +4.0
    * - ``rd0_data``
      - hold
      - ``rd0_clk``
-     - 32.2
+     - 32.1
      - -2.3
      - 26.1
      - -1.3
@@ -349,207 +351,207 @@ block's early delay less the model's arc for the same output edge.
    * - ``rd1_data``
      - setup
      - ``rd1_clk``
-     - 17.0
+     - 17.4
      - +8.4
-     - 12.5
-     - +5.4
-     - 7.8
+     - 12.1
+     - +5.5
+     - 7.2
      - +4.1
    * - ``rd1_data``
      - hold
      - ``rd1_clk``
-     - 31.1
+     - 31.2
      - -2.3
-     - 25.1
+     - 25.3
      - -1.3
-     - 20.9
+     - 21.1
      - -0.6
    * - ``rd2_data``
      - setup
      - ``rd2_clk``
-     - 16.4
-     - +8.4
-     - 12.1
+     - 16.6
+     - +8.5
+     - 11.9
      - +5.5
-     - 7.4
+     - 7.3
      - +4.1
    * - ``rd2_data``
      - hold
      - ``rd2_clk``
-     - 31.7
+     - 31.6
      - -2.3
-     - 25.4
+     - 25.5
      - -1.3
-     - 21.1
+     - 21.2
      - -0.6
    * - ``det_data``, ``det_valid``
      - setup
      - ``core_clk``
-     - 124.1
-     - +36.9
-     - 58.5
+     - 122.5
+     - +36.8
+     - 57.1
      - +26.8
-     - 23.4
-     - +21.2
+     - 22.0
+     - +21.1
    * - ``det_data``, ``det_valid``
      - hold
      - ``core_clk``
-     - 180.9
+     - 180.3
      - +13.3
-     - 154.1
+     - 153.6
      - +11.0
-     - 141.6
+     - 141.4
      - +9.8
    * - ``det_ready``
      - clock to output, late
      - ``core_clk``
-     - 514.8
+     - 514.0
      - +26.3
-     - 396.2
-     - +20.3
-     - 328.2
+     - 395.2
+     - +20.2
+     - 327.3
      - +16.8
    * - ``det_ready``
      - clock to output, early
      - ``core_clk``
-     - 514.8
-     - -46.7
-     - 396.2
-     - -35.3
-     - 328.2
+     - 514.0
+     - -46.5
+     - 395.2
+     - -35.2
+     - 327.3
      - -28.0
    * - ``srv_ready``
      - setup
      - ``core_clk``
-     - 55.0
-     - +43.4
-     - 22.8
-     - +32.1
-     - 7.0
-     - +26.0
+     - 56.3
+     - +43.5
+     - 25.2
+     - +32.2
+     - 10.5
+     - +26.2
    * - ``srv_ready``
      - hold
      - ``core_clk``
-     - 112.2
-     - +10.6
-     - 102.6
-     - +9.7
-     - 100.0
+     - 110.0
+     - +10.7
+     - 100.8
+     - +9.8
+     - 98.6
      - +9.4
    * - ``srv_data``, ``srv_valid``
      - clock to output, late
      - ``core_clk``
-     - 522.2
-     - +26.8
-     - 388.5
-     - +19.9
-     - 316.5
-     - +16.2
+     - 515.6
+     - +26.4
+     - 384.7
+     - +19.7
+     - 315.6
+     - +16.1
    * - ``srv_data``, ``srv_valid``
      - clock to output, early
      - ``core_clk``
-     - 522.2
-     - -153.0
-     - 388.5
-     - -102.6
-     - 316.5
-     - -76.7
+     - 515.6
+     - -146.7
+     - 384.7
+     - -99.1
+     - 315.6
+     - -76.0
    * - ``afe_run``
      - clock to output, late
      - ``core_clk``
-     - 602.8
+     - 603.5
      - +30.9
-     - 451.1
+     - 451.5
      - +23.1
-     - 368.4
+     - 368.6
      - +18.9
    * - ``afe_run``
      - clock to output, early
      - ``core_clk``
-     - 598.1
+     - 598.7
      - -49.8
-     - 450.8
+     - 451.1
      - -37.4
-     - 368.4
-     - -30.1
+     - 368.6
+     - -30.2
    * - ``scan_in``
      - setup
      - ``rd0_clk``
-     - 123.7
+     - 125.6
      - +13.2
-     - 95.5
-     - +9.6
-     - 78.4
-     - +7.6
+     - 97.1
+     - +9.7
+     - 79.8
+     - +7.7
    * - ``scan_in``
      - hold
      - ``core_clk``
-     - 200.8
-     - +13.0
-     - 156.5
-     - +11.0
-     - 136.6
-     - +10.1
+     - 200.3
+     - +12.9
+     - 156.0
+     - +10.9
+     - 137.3
+     - +9.7
    * - ``scan_en``
      - setup
      - ``core_clk``
-     - 2068.0
-     - +135.0
-     - 1715.3
-     - +110.3
-     - 1500.4
-     - +95.4
+     - 2034.1
+     - +133.5
+     - 1680.4
+     - +108.6
+     - 1468.9
+     - +93.9
    * - ``scan_en``
      - hold
      - ``core_clk``
-     - 195.2
-     - +11.5
-     - 163.8
-     - +9.0
-     - 145.3
-     - +8.2
+     - 193.3
+     - +11.6
+     - 161.4
+     - +9.4
+     - 142.8
+     - +8.5
    * - ``scan_out``
      - clock to output, late
      - ``core_clk``
-     - 497.2
-     - +25.5
-     - 377.8
-     - +19.3
-     - 311.5
-     - +16.0
+     - 493.9
+     - +25.4
+     - 375.9
+     - +19.2
+     - 310.3
+     - +15.9
    * - ``scan_out``
      - clock to output, early
      - ``core_clk``
-     - 496.6
-     - -104.0
-     - 377.8
-     - -78.9
-     - 311.5
-     - -64.4
+     - 493.5
+     - -101.8
+     - 375.9
+     - -77.5
+     - 310.3
+     - -63.6
    * - ``core_clk``
      - clock tree path, min
      - from the pin
-     - 236.1
+     - 235.2
      - -0.9
-     - 188.1
+     - 187.7
      - -2.2
-     - 161.8
+     - 161.4
      - -2.7
    * - ``core_clk``
      - clock tree path, max
      - from the pin
-     - 301.5
+     - 301.0
      - +30.1
-     - 243.4
+     - 243.0
      - +22.0
-     - 213.0
+     - 212.7
      - +17.8
 
 The model has these limits, which the SoC must allow for:
 
 - The model carries one clock-to-output arc, the late one, in every view, the
   FF view too. The block's early clock-to-output is earlier by the negative
-  difference in the table, up to 153 ps for the servo stream at SS, so hold at
+  difference in the table, up to 147 ps for the servo stream at SS, so hold at
   the receiving block must be checked against the early figure (the model's
   arc plus that difference), not the model alone.
 - OCV is not in the arcs. A 5% late derate on the model's clock-to-output arcs
@@ -565,10 +567,15 @@ The model has these limits, which the SoC must allow for:
 - ``scan_en`` is a static mode pin, held by case analysis in both modes, so
   the block times it in neither mode. Its arcs to the lane clocks cross
   domains, and the model times them as plain checks.
+- The model holds the port arcs only. The block's own worst hold slack is
+  +3.0 ps at FF (run 20), on paths inside the block, so an SoC that times
+  the block flat, with its own clock arrival at ``core_clk`` and its own
+  extraction, has that margin and no more for the block's inside.
 
-In run 18's final netlist no input other than a clock reaches an SRAM pin,
+In run 20's final netlist no input other than a clock reaches an SRAM pin,
 and no SRAM output reaches an output port, without a flop between, so no
-port arc passes an SRAM. The earliest and latest sinks of ``core_clk`` are
+port arc passes an SRAM (``make sram-trace``, which fails on a database with
+such a path, ``make test-sram-trace``). The earliest and latest sinks of ``core_clk`` are
 flops at both corners, so no figure of the model rests on the SRAMs'
 typical-only Liberty. The SRAMs are timed at SS and FF with a 10%
 derate, and any figure that rests on them is an estimate.
@@ -627,7 +634,7 @@ reset synchronizers pass the reset pins straight through. In functional
 operation the SoC must hold both pins low, since the two modes are set by case
 analysis on them.
 
-.. list-table:: Chains, run 18
+.. list-table:: Chains, run 20
    :header-rows: 1
 
    * - chain (``scan_in``, ``scan_out`` bit)
@@ -706,7 +713,7 @@ Views
 database (``build/backend/6_final.odb`` and its SPEF), and ``make gds`` the
 GDS. ``make views-commit`` copies the LEF, the three Liberty files and the
 two SDC files into ``views/``, and the first line of each names the make
-target, the database and the run (``VIEW_RUN``, run 18 for the committed
+target, the database and the run (``VIEW_RUN``, run 20 for the committed
 views). ``make model-compare RUN=...`` writes the
 comparison above to ``build/backend/reports/model_compare.txt``, and ``make
 lane-doc RUN=...`` the lane capture report. GDS, netlist and SPEF are rebuilt,

@@ -10,7 +10,7 @@ sensitivity to the three tracks. The offset of each reader from its track and
 the quality of the fit go to the servo controller.
 
 The block is one flat level, ``barwing_xtp``, built in ASAP7 for a 1.0 GHz core
-clock. It contains 15 SRAM macros and 88,562 placed cells (run 18), which is
+clock. It contains 15 SRAM macros and 88,566 placed cells (run 20), which is
 77% over the requirements' estimate of about 50,000 cells (see Size). Its ports,
 registers, packets, output words, resets and exact arithmetic are given in
 "Barwing-XTP interface" and are not repeated here. The sizing parameter
@@ -211,7 +211,7 @@ SRAM wrappers in the unit that holds them. Macros are not counted.
 Mapped flat by ``make synth``, the same RTL gives 87,751 standard cells and
 the 15 macros (run 17), and ``make unit-cells`` reports that count beside the
 sum of the units. The sum is 7,823 cells (8.9%) higher, because every unit is
-mapped alone. Run 17 placed 89,056 cells and run 18 88,562.
+mapped alone. Run 17 placed 89,056 cells, run 18 88,562 and run 20 88,566.
 The placed count also includes the clock-tree buffers and the hold buffers at
 about 2,100 macro inputs (9 x 138 and 6 x 144 signal inputs). At most 28% of
 the placed cells may be SLVT.

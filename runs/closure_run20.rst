@@ -1,10 +1,10 @@
 Run 20: the corrected clock stage, from a clean checkout
-=======================================================
+========================================================
 
 Run 20 is ``make place`` through ``make views`` and ``make signoff RECORD=1``
 from a clean checkout of commit ``29beff3`` in an empty build folder, the
 first routed run with the capture flops ordered by name. Its views are the
-ones to commit for the release run.
+committed views of release 1.0.
 
 Its placed, clock tree and global route databases are equal, byte for
 byte, to those of the two side-by-side runs of ``runs/release_run19_stopped.rst``,
@@ -44,7 +44,43 @@ Liberty entries a corner and in both SDC files, and the LEF is equal.
    SIGNOFF OPEN barwing_xtp (not signed off): 28 passed; open: rebuilt; not applicable: frozen, antenna, levels, faults, record
    figures: ... setup_slack_ns=0.004729 hold_slack_ns=0.003007 ... power_mw=147.43
 
-The project's own checks in ``make signoff`` were still running when the
-session's work stopped, so they are not judged here, and the run's
-``runs/signoff.csv`` was not taken into the repository, whose record stays
-run 18's. The views of run 20 are not committed yet.
+Project checks
+--------------
+
+The project's checks of ``make signoff`` that had been stopped before they
+finished were run again in the same checkout on the same final database
+(``make backend-checks``, and ``make scan-shift`` and ``make reset-x`` on the
+final netlist); ``make check`` had passed in the sign-off run. All passed:
+
+.. code-block:: text
+
+   rd0    SS     32        170.3        158.2       11.8       20.3
+   rd1    SS     32        171.2        158.8       12.1       19.9
+   rd2    SS     32        172.8        157.1       14.3       22.7
+   rd0    FF     32        178.3        173.5        8.9       14.3
+   rd1    FF     32        179.5        174.1        9.2       13.8
+   rd2    FF     32        179.9        173.5       10.2       14.9
+   skew_ps 59.4 limit 80.0        insertion_ps 331.1 limit 350.0   (SS)
+   skew_ps 47.3 limit 80.0        insertion_ps 230.5 limit 350.0   (FF)
+   slvt_cells 6689 of 88566, 7.55% limit 28.0%
+   hold_buffers 2757 (scan 865, sram 930, data 159, mixed 803)
+   scan_shift: 11 passed, 0 failed  (chains of 1,399 to 1,430 and 3 x 554)
+   PASS 6_final: 0 failures in 24 s  (four-state reset)
+
+The lane columns are setup and hold slack and the least and greatest
+clock-to-data skew (ps). Sign-off's worst clock-pin slew is 57.5 ps at TT
+(``u_aligner.even_step[14]/CLK``, at most 60), against 44.7 ps in run 18,
+and its worst data slew 301.4 ps at FF.
+
+Views
+-----
+
+``make views VIEW_RUN="run 20"`` then wrote the views again from the same
+final database with the run in their first line; they are the committed
+views. ``make model-compare RUN="run 20"`` passed at every corner (the block
+agrees with each model arc in the model's own conditions within 0.7 ps), and
+``make lane-doc RUN="run 20"`` wrote the lane capture report. ``make
+sram-trace`` found no port path through an SRAM macro (15 macros, 83 inputs
+and 46 outputs traced), and ``make test-sram-trace`` saw it fail on a
+database with such a path in each direction. The record of this run,
+``runs/signoff.csv``, is its ``--record``.

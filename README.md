@@ -11,41 +11,39 @@ ASAP7 at a 1.0 GHz core clock, with 15 SRAM macros and `LAGS` = 6.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run 18, drawn from its GDS by
+The picture is the routed design of run 20, drawn from its GDS by
 `make routed-image`, with M3 to M7 shown (M3 green, M4 orange, M5 red, M6
 purple, M7 dark grey) and the row rails left out. The white regions are the
 nine history banks along the south edge and the six aligner memories in the
 west; the notch at the southwest corner is the keep-out for the channel's
 sample PLL.
 
-**Status: signed off at commit `12e246e` (run 18); release 1.0 not made.**
-Run 18 built that commit with make from a clean checkout in an empty build
-folder, from synthesis through placement, the designed clock trees, routing,
-the ECO stage on extracted wires, GDS and the views, and `make signoff
-RECORD=1` ended in SIGNOFF PASS (27 checks passed, none open) with every
-project check passing. The record is `runs/closure_run18.rst`, and the
-sign-off figures are in `runs/signoff.csv`. Since then the clock stage orders
-the lane capture flops by name, so that a rebuild can repeat (see
-"Release"). No routed run of that flow has finished yet. It moves capture
-flops, so its views are not expected to equal the committed views of run 18,
-and `rebuilt` is on the pending list until new views are committed.
+**Status: release 1.0 is commit `f7c47b3`; its release run (run 21, a clean
+checkout in an empty build folder) is in progress.** The figures below are
+from run 20, which built commit `29beff3` the same way. Commit `f7c47b3`
+keeps every input of that build and adds run 20's views, so the release run
+must rebuild them exactly. Run 20's sign-off run passed every check but
+`rebuilt`, which then compared against the views of run 18, and every
+project check passed (`runs/closure_run20.rst`). Run 18 (commit `12e246e`)
+was signed off with SIGNOFF PASS before the clock stage's correction
+(`runs/closure_run18.rst`).
 
 ## Targets and results
 
-Every figure is from run 18 on commit `12e246e`, sign-off's own or, where
+Every figure is from run 20 on commit `29beff3`, sign-off's own or, where
 sign-off does not measure it, the project's check named in the record.
 
 | target | required | measured | state |
 |---|---|---|---|
 | throughput | 12 samples per cycle | 12.00 (bench run `workload`) | met |
-| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz | +18.9 ps (TT +133.5 ps, FF +178.7 ps; shift mode +220.3 ps at SS) | met |
-| hold at every corner | slack >= 0 | +3.1 ps at FF, +13.6 ps at TT, +18.7 ps at SS, both modes | met |
-| core_clk skew | 80 ps | 59.1 ps at SS, 47.2 ps at FF | met |
-| core_clk insertion at SS | at most 350 ps | 331.6 ps (230.9 ps at FF) | met |
-| lane capture setup and hold | slack >= 0 | setup 170.5 ps, hold 156.7 ps or more at both corners | met |
-| lane clock-to-data skew | within +/-60 ps | 11.8 to 23.1 ps at SS, 9.1 to 15.2 ps at FF | met |
-| data slew | 320 ps | none over; worst 301.9 ps at FF; capture scan enables at most 165.0 ps | met |
-| clock-pin slew | 60 ps at TT | 44.7 ps, none over | met |
+| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz | +4.7 ps (TT +131.4 ps, FF +178.3 ps; shift mode +221.9 ps at SS) | met |
+| hold at every corner | slack >= 0 | +3.0 ps at FF, +14.3 ps at TT, +19.5 ps at SS, both modes | met |
+| core_clk skew | 80 ps | 59.4 ps at SS, 47.3 ps at FF | met |
+| core_clk insertion at SS | at most 350 ps | 331.1 ps (230.5 ps at FF) | met |
+| lane capture setup and hold | slack >= 0 | setup 170.3 ps, hold 157.1 ps or more at both corners | met |
+| lane clock-to-data skew | within +/-60 ps | 11.8 to 22.7 ps at SS, 8.9 to 14.9 ps at FF | met |
+| data slew | 320 ps | none over; worst 301.4 ps at FF; capture scan enables at most 158.3 ps | met |
+| clock-pin slew | 60 ps at TT | 57.5 ps, none over | met |
 | SLVT share | at most 28% of cells | 7.55% | met |
 | static IR drop | 3% per rail | 1.01% on VDD, 0.96% on VSS (SRAM power from `power.macro_mw`, an estimate) | met |
 | power at the workload | reported | 147.4 mW at TT (estimate: SRAM power from `power.macro_mw`, no glitch power) | reported |
@@ -54,44 +52,37 @@ sign-off does not measure it, the project's check named in the record.
 | DRC, LVS, antenna | clean | pass; the DRC deck ran on 114 of the die's 570 windows, LVS traced metal and vias to the cells' pins with no device extracted, and ASAP7 has no antenna rules | met as far as run |
 | outline | die_area_um2 at most 54,731 | 54,730.4 (295.920 x 184.950 um, fixed) | met |
 | starting utilization (core less keep-out) | 54% | 53.73% | met |
-| size | about 50,000 placed cells | 88,562 placed, 77% over; the specification's corrected plan is 95,574 cells by unit (87,751 flat) | over the estimate; plan corrected |
+| size | about 50,000 placed cells | 88,566 placed, 77% over; the specification's corrected plan is 95,574 cells by unit (87,751 flat) | over the estimate; plan corrected |
 | macros | 6 x 128x64, 9 x 256x128 | 6 and 9 | met |
 | scan | 11 chains by domain | 8 core chains and 3 lane chains of 554, SDFL first; shift simulation passes on all 11 chains of the final netlist | met |
 | RTL comparison | proved | 13,018 of 13,018 registers, 35 outputs and 2,127 macro inputs proved, no `[[retimed]]` group | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
+| hand-off views | LEF, Liberty at SS/TT/FF, SDC of both modes | committed from run 20; the models agree with the block within 0.7 ps in the model's conditions (`make model-compare`) | rebuilt in the release run |
 
 The SRAM macros have typical views only and are timed at every corner with
 10% of derate in place of the 5% OCV of the cells, so slacks on paths through
-them, and the power and drop figures, are estimates.
+them, and the power and drop figures, are estimates. No port arc of the
+timing models passes an SRAM (`make sram-trace`).
 
 ## Release
 
-Release 1.0 is the design of run 18 with its hand-off views. `views/` holds
-the LEF abstract, the Liberty models at SS, TT and FF and the SDC of both
-modes, written by `make views` from run 18's final database and copied by
-`make views-commit`; `[[rebuilt]]` entries hold them equal to the views that
-each sign-off run builds. GDS, netlist and SPEF are built by `make views`,
-never committed. The integration notes (`doc/integration.rst`) and the lane
-report (`doc/lane_report.rst`) give run 18's figures, and the timing models
-agree with the block as shown there.
+Release 1.0 is commit `f7c47b3`. `views/` holds the LEF abstract, the
+Liberty models at SS, TT and FF and the SDC of both modes, written by
+`make views` from run 20's final database and copied by `make
+views-commit`; `[[rebuilt]]` entries hold them equal to the views that each
+sign-off run builds. GDS, netlist and SPEF are built by `make views`, never
+committed. The integration notes (`doc/integration.rst`) and the lane report
+(`doc/lane_report.rst`) give run 20's figures, and the timing models agree
+with the block as shown there.
 
-Release 1.0 is not made. Its first release run (run 19, commit `31a9fbd`)
-built the same synthesized netlist and placed database as run 18, byte for
-byte, but a different clock tree database: the clock stage ordered each
-bit's capture flops by the text of their object handles, which changes from
-run to run (`runs/release_run19_stopped.rst`). The stage now orders them by
-name. Two runs side by side of the clock stage, the post-tree repair and
-global routing on run 18's placement wrote equal databases at each stage;
-detailed routing and the later stages have not been compared. The change moves capture flops, so the committed views of
-run 18 can no longer be rebuilt, and `rebuilt` is on the pending list until
-the views of a run of the corrected flow are committed. The release run
-then follows from a clean checkout of that commit. Run 20, the first routed
-run of the corrected flow (commit `29beff3`, `runs/run20_in_progress.rst`),
-repeated the earlier databases exactly through global routing, and its
-sign-off run ended in SIGNOFF OPEN with 28 checks passed and only `rebuilt`
-open (setup +4.7 ps at SS, hold +3.0 ps at FF). Its project checks had not
-finished, and its views are not yet committed.
+The release run (run 21) is `make place`, `global-route`, `detail-route`,
+`eco`, `final`, `gds`, `views` and `make signoff RELEASE=1` from a clean
+checkout of `f7c47b3` in an empty build folder. It has not finished, so
+release 1.0 is not yet signed off. The flow was shown to repeat exactly
+through global routing (run 20 against two earlier runs); detailed routing
+and the later stages have not been compared between runs, and the release
+run is the first such comparison.
 
 ## Closed and open
 
@@ -102,24 +93,27 @@ self-checking bench, which times every estimate against its window's last
 decision word; mutants and coverage; the flow from synthesis to GDS with the
 fixed outline, the designed core clock tree, the lane capture branches, the
 scan stitch by clock net and the ECO stage on extracted wires in both modes;
-the hand-off views and their comparison with the block; sign-off of run 18
-with every check passing.
+the hand-off views of run 20 and their comparison with the block; sign-off
+of run 18 with every check passing, and of run 20 with every check but the
+comparison with run 18's views.
 
 Open:
 
-- Release 1.0 and the committed views of a run of the corrected clock
-  stage (see above); `rebuilt` is pending until then. The figures above are
-  run 18's, on commit `12e246e`, before that correction.
-- The size is 88,562 placed cells against the estimated 50,000, 77% over;
+- The release run of `f7c47b3` (see "Release").
+- The size is 88,566 placed cells against the estimated 50,000, 77% over;
   the specification plans 95,574 cells by unit, measured, with the reason for
   each unit's excess, and `LAGS` is at its lowest accepted value.
 - Mutant 32 survives and cannot be seen at the ports with a reset of any
   length (review row 19).
-- Hold margin at FF is +3.1 ps. The ECO repairs hold with a 3 ps margin on
-  the flow's extraction, and sign-off read the same figure.
+- Margins are thin: setup +4.7 ps at SS, hold +3.0 ps at FF and clock-pin
+  slew 57.5 ps against 60 at TT in run 20. Run 18, with the same global-route
+  figures, had +18.9 ps of setup and 44.7 ps of clock-pin slew, so detailed
+  routing sets them. The ECO repairs hold with a 3 ps margin on the flow's
+  extraction, and sign-off read the same figure. An SoC that times the block
+  flat has that hold margin for the block's inside and no more.
 - When the ECO's incremental route stops on DRT-1231 (run 17), the second
   attempt routes every net again from its guides, which took 52 minutes;
-  run 18's ECO routed in its first attempt.
+  the ECOs of runs 18 and 20 routed in their first attempt.
 - Detailed routing holds about 34 GB at eight threads, so it runs alone on a
   48 GB machine.
 - The 42 lane flops with asynchronous clear (the Gray write pointer, the
@@ -137,7 +131,7 @@ RTL freeze for 54% starting utilization of the core less the keep-out at an
 aspect ratio of 1.6:1 from the scan netlist's measured areas (12,460.05 um2 of
 cells and 14,325.70 um2 of macros). The floorplan now takes these dimensions
 as fixed values, and the floorplan check reports each netlist's starting
-utilization against 54% (53.73% in run 18).
+utilization against 54% (53.73% in runs 18 and 20).
 
 ## Building
 
@@ -154,6 +148,7 @@ utilization against 54% (53.73% in run 18).
 | `make views` | the LEF abstract, the Liberty models at SS, TT and FF, the netlist, the SPEF and the SDC of each mode, in `build/backend/views` |
 | `make views-commit` | copies the LEF, the Liberty models and the SDC files to `views/` |
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
+| `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew and hold buffers by class, and the same checks failing on bad inputs |
 | `make signoff` | the GDS and views, then the whole `signoff` run (logged in `build/backend/logs/signoff.log`), `make check`, the back-end checks and both netlist simulations on the final netlist, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open |
 | `make routed-image` | `runs/routed.png` from the final GDS |
@@ -162,7 +157,7 @@ A stage reruns only when the content that it reads changes. Tools: the
 `signoff` command (the project's sign-off, required), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Detailed routing
-holds about 38 GB at eight threads.
+holds about 34 GB at eight threads.
 
 Only SIGNOFF PASS counts as signed off. The project's own checks are the
 floorplan and scan check, the constraint check in the flow, the bench, the
@@ -175,6 +170,6 @@ design is flat, so there is no timing across levels to check.
 `doc/specification.rst` is the specification with its floorplan, clocking and
 the planned cells by unit; `doc/interface.rst` states what is seen at the
 ports and registers; `doc/integration.rst` holds the integration notes;
-`doc/lane_report.rst` the lane capture report of run 18; `doc/design_review.rst` the
+`doc/lane_report.rst` the lane capture report of run 20; `doc/design_review.rst` the
 review findings and the surviving mutants with the tests or runs that cover
 them; `runs/` the run table and a record of each run that decided something.
