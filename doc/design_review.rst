@@ -6,8 +6,9 @@ failing case worked through the plan, and a second review worked further cases
 through the starts, stops and resets (rows 14 to 17). Rows 18 and 19 are the
 mutants that survived the bench in sign-off. The fixes are in "Barwing-XTP
 specification" and "Barwing-XTP interface". The last column gives each
-row's state in run 20 (commit ``29beff3``), the run whose views are
-committed, from the run or check beside it.
+row's state at release 1.0: run 21, the release run of commit ``f7c47b3``,
+whose databases equal those of run 20 (commit ``29beff3``) byte for byte,
+from the run or check beside it.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +19,7 @@ committed, from the run or check beside it.
      - severity
      - fix, or reason for none
      - covered by
-     - state in run 20
+     - state at release 1.0 (run 21)
    * - 1
      - A turn of one reader had about 15 dependent products at up to 5 cycles
        each, about 82 cycles against a window every 64 cycles, so a backlog

@@ -11,8 +11,9 @@ and their behavior are given in "Barwing-XTP interface", and the design in
 
 Every figure below names the run whose routed, extracted database it was
 measured on. Run 20 built commit ``29beff3`` from a clean checkout; the
-committed views are its views, and release 1.0 (commit ``f7c47b3``) keeps
-every input of its build.
+committed views are its views. Release 1.0 (commit ``f7c47b3``) keeps every
+input of that build, and its release run, run 21, rebuilt every database and
+view of run 20 exactly, so each figure of run 20 is also run 21's.
 
 Outline and keep-out
 --------------------

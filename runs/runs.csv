@@ -53,3 +53,6 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 20,global route,10.3,0,12.0,0,,,88554
 20,ECO before repair (extracted),4.7,0,-1.7,0,0,,
 20,ECO after repair (extracted),4.7,0,3.0,0,0,,
+20,final (extracted; sign-off run),4.7,0,3.0,0,0,12861,88566
+21,global route (release run of f7c47b3; database equal to run 20's),10.3,0,12.0,0,,,88554
+21,final (extracted; sign-off run with --release; databases equal to run 20's),4.7,0,3.0,0,0,12861,88566

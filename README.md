@@ -18,20 +18,21 @@ nine history banks along the south edge and the six aligner memories in the
 west; the notch at the southwest corner is the keep-out for the channel's
 sample PLL.
 
-**Status: release 1.0 is commit `f7c47b3`; its release run (run 21, a clean
-checkout in an empty build folder) is in progress.** The figures below are
-from run 20, which built commit `29beff3` the same way. Commit `f7c47b3`
-keeps every input of that build and adds run 20's views, so the release run
-must rebuild them exactly. Run 20's sign-off run passed every check but
-`rebuilt`, which then compared against the views of run 18, and every
-project check passed (`runs/closure_run20.rst`). Run 18 (commit `12e246e`)
-was signed off with SIGNOFF PASS before the clock stage's correction
-(`runs/closure_run18.rst`).
+**Status: release 1.0, commit `f7c47b3`, signed off.** Its release run
+(run 21) built that commit with make from a clean checkout in an empty build
+folder, from synthesis through placement, the designed clock trees, routing,
+the ECO stage on extracted wires, GDS and the views, and `make signoff
+RELEASE=1` ended in SIGNOFF PASS with `--release` (30 checks passed, none
+open, nothing pending) and every project check passing
+(`runs/release_run21.rst`). Every database of run 21 equals, byte for byte,
+that of run 20 (commit `29beff3`, the same build inputs), whose views are
+the committed ones, so the figures below are both runs' figures.
 
 ## Targets and results
 
-Every figure is from run 20 on commit `29beff3`, sign-off's own or, where
-sign-off does not measure it, the project's check named in the record.
+Every figure is from run 21 on commit `f7c47b3`, the release run, and equal
+to run 20's on commit `29beff3`: sign-off's own or, where sign-off does not
+measure it, the project's check named in the records.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -58,7 +59,7 @@ sign-off does not measure it, the project's check named in the record.
 | RTL comparison | proved | 13,018 of 13,018 registers, 35 outputs and 2,127 macro inputs proved, no `[[retimed]]` group | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
-| hand-off views | LEF, Liberty at SS/TT/FF, SDC of both modes | committed from run 20; the models agree with the block within 0.7 ps in the model's conditions (`make model-compare`) | rebuilt in the release run |
+| hand-off views | LEF, Liberty at SS/TT/FF, SDC of both modes | committed from run 20 and rebuilt equal in run 21; the models agree with the block within 0.7 ps in the model's conditions (`make model-compare`, run 20) | met |
 
 The SRAM macros have typical views only and are timed at every corner with
 10% of derate in place of the 5% OCV of the cells, so slacks on paths through
@@ -67,22 +68,22 @@ timing models passes an SRAM (`make sram-trace`).
 
 ## Release
 
-Release 1.0 is commit `f7c47b3`. `views/` holds the LEF abstract, the
-Liberty models at SS, TT and FF and the SDC of both modes, written by
-`make views` from run 20's final database and copied by `make
+Release 1.0 is commit `f7c47b3`, tagged `1.0`. `views/` holds the LEF
+abstract, the Liberty models at SS, TT and FF and the SDC of both modes,
+written by `make views` from run 20's final database and copied by `make
 views-commit`; `[[rebuilt]]` entries hold them equal to the views that each
-sign-off run builds. GDS, netlist and SPEF are built by `make views`, never
-committed. The integration notes (`doc/integration.rst`) and the lane report
-(`doc/lane_report.rst`) give run 20's figures, and the timing models agree
-with the block as shown there.
+sign-off run builds, and run 21 rebuilt all six equal. GDS, netlist and SPEF
+are built by `make views`, never committed. The integration notes
+(`doc/integration.rst`) and the lane report (`doc/lane_report.rst`) give run
+20's figures, which are run 21's too, and the timing models agree with the
+block as shown there.
 
 The release run (run 21) is `make place`, `global-route`, `detail-route`,
 `eco`, `final`, `gds`, `views` and `make signoff RELEASE=1` from a clean
-checkout of `f7c47b3` in an empty build folder. It has not finished, so
-release 1.0 is not yet signed off. The flow was shown to repeat exactly
-through global routing (run 20 against two earlier runs); detailed routing
-and the later stages have not been compared between runs, and the release
-run is the first such comparison.
+checkout of `f7c47b3` in an empty build folder, at eight threads; it took 2
+hours 25 minutes with the project checks, and detailed routing and the ECO
+held 34 GB. The commits after the tag change documents, records and the
+SRAM port trace (`make sram-trace`), and no input of the build.
 
 ## Closed and open
 
@@ -93,27 +94,28 @@ self-checking bench, which times every estimate against its window's last
 decision word; mutants and coverage; the flow from synthesis to GDS with the
 fixed outline, the designed core clock tree, the lane capture branches, the
 scan stitch by clock net and the ECO stage on extracted wires in both modes;
-the hand-off views of run 20 and their comparison with the block; sign-off
-of run 18 with every check passing, and of run 20 with every check but the
-comparison with run 18's views.
+the hand-off views and their comparison with the block; release 1.0, signed
+off in run 21 with `--release` and every project check passing, and the
+flow shown to repeat exactly from synthesis to the final database.
 
 Open:
 
-- The release run of `f7c47b3` (see "Release").
 - The size is 88,566 placed cells against the estimated 50,000, 77% over;
   the specification plans 95,574 cells by unit, measured, with the reason for
   each unit's excess, and `LAGS` is at its lowest accepted value.
 - Mutant 32 survives and cannot be seen at the ports with a reset of any
   length (review row 19).
 - Margins are thin: setup +4.7 ps at SS, hold +3.0 ps at FF and clock-pin
-  slew 57.5 ps against 60 at TT in run 20. Run 18, with the same global-route
-  figures, had +18.9 ps of setup and 44.7 ps of clock-pin slew, so detailed
-  routing sets them. The ECO repairs hold with a 3 ps margin on the flow's
+  slew 57.5 ps against 60 at TT in runs 20 and 21. Run 18, whose clock
+  stage ordered the capture flops differently and whose global route read
+  the same setup figure (+10.3 ps), had +18.9 ps of setup and 44.7 ps of
+  clock-pin slew; the cause of the difference has not been traced to a
+  path or net. The ECO repairs hold with a 3 ps margin on the flow's
   extraction, and sign-off read the same figure. An SoC that times the block
   flat has that hold margin for the block's inside and no more.
 - When the ECO's incremental route stops on DRT-1231 (run 17), the second
   attempt routes every net again from its guides, which took 52 minutes;
-  the ECOs of runs 18 and 20 routed in their first attempt.
+  the ECOs of runs 18, 20 and 21 routed in their first attempt.
 - Detailed routing holds about 34 GB at eight threads, so it runs alone on a
   48 GB machine.
 - The 42 lane flops with asynchronous clear (the Gray write pointer, the
