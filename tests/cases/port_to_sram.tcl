@@ -1,7 +1,7 @@
-# Joins the first history bank macro's first write data pin to the det_data[0] input
-# port, and lets the macro's first read data pin drive the afe_run output port
-# in place of its flop, to show that the SRAM port trace fails on a port path
-# through a macro in each direction.
+# Joins the first history bank macro's first write data pin to the
+# det_data[0] input port, and lets the macro's first read data pin drive the
+# afe_run output port in place of its flop, to show that the SRAM port trace
+# fails on a port path through a macro in each direction.
 read_db $::env(CASE_ODB)
 set block [ord::get_db_block]
 
