@@ -120,3 +120,40 @@ beside it during the ECO stage.
 The model comparison, the lane capture document and the SRAM port trace
 were run on run 20's final database (``runs/closure_run20.rst``), which
 equals run 21's byte for byte, and were not repeated.
+
+Clock-pin slew
+--------------
+
+Sign-off's worst clock-pin slew at TT, 57.5 ps against 60, is at
+``u_aligner.even_step[14]/CLK`` on the register tree leaf
+``clknet_leaf_26_core_clk_registers``: one ``BUFx12_ASAP7_75t_SL`` at
+(75, 164) driving 20 flops from x = 30 to x = 102 um. Timed at TT with
+each run's SPEF, the same leaf, with the same driver and loads at the same
+places, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 18
+     - run 21
+   * - slew at ``u_aligner.even_step[14]/CLK`` (ps)
+     - 36.9
+     - 57.5
+   * - wire capacitance of the leaf (fF)
+     - 14.5
+     - 16.7
+   * - resistance from the driver to the farthest flop (ohm)
+     - 1,342
+     - 2,561
+   * - total resistance of the leaf (ohm)
+     - 3,895
+     - 4,936
+
+The wire to the two aligner flops at x = 30 um carries twice the resistance
+of run 18's, so the routing of that branch, not the tree, sets the figure.
+The tree builder's register leaves are not split by span as the gated leaves
+are, and this one spans 72 um. The figures come from a scratch OpenROAD
+session on each run's final database and SPEF (``report_net`` and a
+shortest-resistance walk of the leaf's SPEF resistors), which is not part
+of the flow.

@@ -109,8 +109,14 @@ Open:
   slew 57.5 ps against 60 at TT in runs 20 and 21. Run 18, whose clock
   stage ordered the capture flops differently and whose global route read
   the same setup figure (+10.3 ps), had +18.9 ps of setup and 44.7 ps of
-  clock-pin slew; the cause of the difference has not been traced to a
-  path or net. The ECO repairs hold with a 3 ps margin on the flow's
+  clock-pin slew. The slew is at `u_aligner.even_step[14]/CLK`, the far end
+  of the register tree leaf `clknet_leaf_26_core_clk_registers` (one
+  BUFx12 driving 20 flops spread over 72 um). The leaf has the same driver
+  and loads at the same places in both runs, but its routed wire to that
+  flop has 2.56 kOhm in the SPEF of run 21 against 1.34 kOhm in run 18's,
+  where the pin read 36.9 ps, so routing sets the figure
+  (`runs/release_run21.rst`). The setup difference has not been
+  traced to a path. The ECO repairs hold with a 3 ps margin on the flow's
   extraction, and sign-off read the same figure. An SoC that times the block
   flat has that hold margin for the block's inside and no more.
 - When the ECO's incremental route stops on DRT-1231 (run 17), the second
