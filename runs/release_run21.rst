@@ -157,3 +157,29 @@ are, and this one spans 72 um. The figures come from a scratch OpenROAD
 session on each run's final database and SPEF (``report_net`` and a
 shortest-resistance walk of the leaf's SPEF resistors), which is not part
 of the flow.
+
+Setup
+-----
+
+The worst setup path at SS, from ``u_estimator.u_solver.multiplier0.b_padded[8]``
+to ``u_estimator.u_solver.multiplier0.sum_q[10]``, is the same in run 18
+(+23.4 ps on this path, +18.9 ps overall) and run 21 (+4.7 ps). Timed at SS
+with each run's SPEF, its clocks agree within 1 ps, and the data arrives
+17.8 ps later in run 21. Nearly all of that is one wire of the net of
+``place5543``, a ``BUFx8_ASAP7_75t_L`` that drives 85 loads (65 fF):
+
+.. code-block:: text
+
+   run 18   place5543/Y   85  65.1 fF  121.4  74.6  521.6 ^
+            _142338_/A              201.3  57.9  579.4 ^
+            _142338_/Y     2   1.1 fF   54.6  57.5  637.0 v
+   run 21   place5543/Y   85  65.4 fF  121.1  68.8  514.4 ^
+            _142338_/A              243.6  75.8  590.2 ^
+            _142338_/Y     2   1.1 fF   60.7  63.1  653.3 v
+
+The columns are fanout, load, slew, delay and arrival (ps). The routed
+branch to the ``NOR2x1`` input is 17.9 ps slower, and its slew 42 ps
+higher, which the gate adds another 5.6 ps to. The net was buffered in
+placement and is the same in both runs, so routing sets the difference.
+These figures come from ``report_checks`` in the same scratch sessions as
+the slew figures above.

@@ -115,8 +115,11 @@ Open:
   and loads at the same places in both runs, but its routed wire to that
   flop has 2.56 kOhm in the SPEF of run 21 against 1.34 kOhm in run 18's,
   where the pin read 36.9 ps, so routing sets the figure
-  (`runs/release_run21.rst`). The setup difference has not been
-  traced to a path. The ECO repairs hold with a 3 ps margin on the flow's
+  (`runs/release_run21.rst`). The worst setup path is the same in both
+  runs, and its difference comes from the routing of one net, a BUFx8
+  driving 85 loads (65 fF), whose wire to the path's NOR2 input takes 75.8
+  ps at a slew of 243.6 ps in run 21 against 57.9 ps and 201.3 ps in run 18.
+  The ECO repairs hold with a 3 ps margin on the flow's
   extraction, and sign-off read the same figure. An SoC that times the block
   flat has that hold margin for the block's inside and no more.
 - When the ECO's incremental route stops on DRT-1231 (run 17), the second
