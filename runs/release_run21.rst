@@ -165,8 +165,9 @@ The worst setup path at SS, from ``u_estimator.u_solver.multiplier0.b_padded[8]`
 to ``u_estimator.u_solver.multiplier0.sum_q[10]``, is the same in run 18
 (+23.4 ps on this path, +18.9 ps overall) and run 21 (+4.7 ps). Timed at SS
 with each run's SPEF, its clocks agree within 1 ps, and the data arrives
-17.8 ps later in run 21. Nearly all of that is one wire of the net of
-``place5543``, a ``BUFx8_ASAP7_75t_L`` that drives 85 loads (65 fF):
+17.8 ps later in run 21. One wire of the net of ``place5543``, a
+``BUFx8_ASAP7_75t_L`` that drives 85 loads (65 fF), accounts for more than
+that, since the stages before it are 7 ps faster in run 21:
 
 .. code-block:: text
 
