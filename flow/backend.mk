@@ -86,11 +86,41 @@ $(BE)/stamps/eco_func.sha: $(BE)/6_2_detail_route.odb
 $(BE)/6_3_eco_func.odb: $(BE)/stamps/eco_func.sha | $(BE)/logs
 	$(call eco_round,func,6_2_detail_route,6_3_eco_func)
 
+# closing rounds
+# A func round whose incremental route stops on DRT-1231 routes the whole
+# block again from its guides, and the new routes can take back what the
+# repair gained: in run 24 the repair reached +25.1 ps at SS on the
+# extracted routes, and the block routed again read -1.7 ps. So func rounds
+# follow on the func result, each extracting it again and repairing, routing
+# and timing it when anything is under the floors, until one has nothing
+# under them or two have run. The ECO's figures stay in eco.txt, and each
+# closing round's follow as "close1" and "close2". eco_short reads a round's
+# figures after routing against the floors of eco.tcl (setup 15 ps, hold 6
+# ps, no slew or load violation); a round without such figures repaired
+# nothing.
+eco_short = awk '$$1 == "func" && $$2 == "after" && $$4 == "setup_wns_ps" && ($$5 < 15 || $$7 < 6) { short = 1 } \
+	$$1 == "func" && $$2 == "after" && $$3 == "slew_violations" && $$4 + $$6 > 0 { short = 1 } \
+	END { exit !short }' $(BE)/reports/eco.txt
+eco_close_output := $(BE)/6_3_eco_close.odb
+eco_close_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp/eco.tcl flow/barwing_xtp/leakage.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco_close.sha: $(BE)/6_3_eco_func.odb
+$(BE)/6_3_eco_close.odb: $(BE)/stamps/eco_close.sha | $(BE)/logs
+	cp $(BE)/reports/eco.txt $(BE)/reports/eco_rounds.txt
+	input=6_3_eco_func; \
+	for round in 1 2; do \
+	  ($(call eco_round,func,$$input,6_3_eco_close$$round)) || exit 1; \
+	  sed "s/^func /close$$round /" $(BE)/reports/eco.txt >> $(BE)/reports/eco_rounds.txt; \
+	  input=6_3_eco_close$$round; \
+	  $(eco_short) || break; \
+	done; \
+	cp $(BE)/reports/eco_rounds.txt $(BE)/reports/eco.txt; \
+	cp $(BE)/$$input.odb $@
+
 eco_output := $(BE)/6_3_eco.odb
-eco_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp/eco.tcl flow/barwing_xtp/leakage.tcl $(SDC) $(BE_LIB)
-$(BE)/stamps/eco.sha: $(BE)/6_3_eco_func.odb
+eco_inputs := $(BE)/6_3_eco_close.odb flow/barwing_xtp/eco.tcl flow/barwing_xtp/leakage.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco.sha: $(BE)/6_3_eco_close.odb
 $(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
-	$(call eco_round,shift,6_3_eco_func,6_3_eco)
+	$(call eco_round,shift,6_3_eco_close,6_3_eco)
 
 antenna_output := $(BE)/6_4_antenna.odb
 antenna_inputs := $(BE)/6_3_eco.odb flow/lib/antenna.tcl $(BE_LIB)
@@ -203,7 +233,7 @@ runs/routed.png: $(BE)/stamps/routed_image.sha
 # A stage is adopted when its outputs and inputs all exist, in stage order, so
 # that each output ends up newer than its stamp. The copy of the placed
 # database is adopted only while it still equals the front end's.
-BE_STAGES := cts repair global_route detail_route eco_func eco antenna fill final klayout gds views routed_image
+BE_STAGES := cts repair global_route detail_route eco_func eco_close eco antenna fill final klayout gds views routed_image
 adopt = if ls $($(1)_output) $($(1)_inputs) > /dev/null 2>&1; then \
 	  $(STAMP) $(BE)/stamps/$(1).sha "libraries placement" $($(1)_inputs); \
 	  touch $($(1)_output); echo "adopted $(1)"; \
