@@ -108,9 +108,9 @@ $(BE)/6_3_eco_close.odb: $(BE)/stamps/eco_close.sha | $(BE)/logs
 	cp $(BE)/reports/eco.txt $(BE)/reports/eco_rounds.txt
 	input=6_3_eco_func; \
 	for round in 1 2; do \
-	  ($(call eco_round,func,$$input,6_3_eco_close$$round)) || exit 1; \
+	  ($(call eco_round,func,$$input,6_3_eco_close$${round})) || exit 1; \
 	  sed "s/^func /close$$round /" $(BE)/reports/eco.txt >> $(BE)/reports/eco_rounds.txt; \
-	  input=6_3_eco_close$$round; \
+	  input=6_3_eco_close$${round}; \
 	  $(eco_short) || break; \
 	done; \
 	cp $(BE)/reports/eco_rounds.txt $(BE)/reports/eco.txt; \
