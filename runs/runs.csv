@@ -75,3 +75,8 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 23,final (extracted; sign-off run with --record),24.8,0,8.2,0,0,12548,83770
 23,clock tree trial on run 23's placement (SRAM advance 50 ps; skew 80.0 ps at SS on placement parasitics),,,,,,,
 23,clock tree trial on run 23's placement (SRAM advance 40 ps; skew 69.0 ps at SS and 54.7 ps at FF on placement parasitics),,,,,,,
+24,clock tree (placement parasitics; skew 69.0 ps at SS and 54.7 ps at FF),,,,,,,
+24,global route (estimate after repair),20.5,0,12.0,0,,,
+24,detailed route (extracted in the ECO's func round),12.3,0,3.8,,0,,
+24,ECO func round (routed again from the guides after DRT-1231),-1.7,-1.7,8.0,,,,
+24,ECO closing round 1 (routed again from the guides after DRT-1231),10.6,0,7.5,,,,

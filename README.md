@@ -24,9 +24,14 @@ from a clean checkout in an empty build folder and ended in SIGNOFF PASS
 with `--release` and every project check passing (`runs/release_run21.rst`).
 Release 1.1 is the same block with clock gates on the SRAMs and the FIFO
 entries, spare cells and a reworked back end, for less power, fewer cells and
-more timing margin. Its routed candidate, run 23 (flow of commit `18b8059`),
-is described under Release 1.1 below; its views are not committed yet and it
-has had no release run, so release 1.1 is not made.
+more timing margin. Its first routed candidate, run 23 (flow of commit
+`18b8059`), met every goal but missed the core_clk skew by 0.9 ps; the
+second, run 24 (clone of `69ca0cc`, with the later flow commits taken in
+before the stages that read them), has its tree at 69.0 ps of skew on
+placement parasitics and was stopped in the ECO, whose incremental routes
+stopped on DRT-1231 and whose full routes from the guides lost up to 27 ps
+of setup (`runs/closure_run24.rst`). No 1.1 views are committed and there
+has been no 1.1 release run, so release 1.1 is not made.
 
 ## Targets and results
 
@@ -170,16 +175,31 @@ route and the leakage swaps in the ECO, all taken through run 23.
 Open:
 
 - Release 1.1 is not made. Run 23 misses the 80 ps core_clk skew at SS in
-  the project's clock tree check (80.9 ps, review row 25); the flow's 40 ps
-  SRAM advance is judged at the clock stage only and not yet routed. The
-  views are release 1.0's (`barwing_xtp:rebuilt` stays pending), and the model comparison,
-  the lane document, the interface figures and a release run are still to
-  come. The repair after run 23's global route stopped at +0.9 ps at SS,
-  since it repairs the worst endpoint alone; a repair of every endpoint under
-  the margin reached +18.8 ps on the same database, and the ECO stage does
-  so from `cdad90c`, but the global route of the flow is unchanged.
-- The lanes' clock-to-data skew in run 23 (-38.2 to 30.5 ps at SS) is within
-  its +/-60 ps but wider than release 1.0's, and has not been traced.
+  the project's clock tree check (80.9 ps, review row 25). Run 24 takes the
+  40 ps SRAM advance (69.0 ps at SS and 54.7 ps at FF on placement
+  parasitics), but its ECO was not finished: every incremental route of its
+  func and closing rounds stopped on DRT-1231 at a scan enable pin of an
+  untouched net, and each full route from the guides that followed read
+  -1.7 and +10.6 ps of setup at SS after repairs to +25.1 and +18.4 ps. The
+  closing rounds (`make eco`, from `f78018b`) repair and route again while
+  the result is under the floors, but two full routes in a row can still end
+  under 15 ps; the router's stop itself is not understood (runs 18 to 23
+  routed every ECO in the first attempt). The views are release 1.0's
+  (`barwing_xtp:rebuilt` stays pending), and the model comparison, the lane
+  document, the interface figures and a release run are still to come.
+- The lanes' clock-to-data skew of run 23 (-38.2 to 30.5 ps at SS, within
+  +/-60 ps) came from 60 hold buffers that the ECO's shift round put on the
+  data inputs of lanes 0 and 1: with scan_en held, OpenSTA passes no edge
+  through a clock gate, so the flow took the shift ports' reference from a
+  lane capture flop, 50 ps ahead of the FIFO entry that sign-off takes. The
+  shift round now holds the gates' SE pins at 0 before it reads the
+  constraints and then equals sign-off's shift figures on run 23
+  (`runs/shift_reference_trace.rst`, `92d2024`); no routed run has finished
+  with it. The views' shift constraints still take their reference pins
+  from a session with scan_en held.
+- The repair after global routing repairs the worst endpoint alone; it
+  stopped at +0.9 ps at SS in run 23 and reached +20.5 ps in run 24. The
+  ECO repairs every endpoint under its margin.
 - The reordered scan chains add 28.8 mm of wire (65.9 to 94.7 mm between
   chained flops, `build/backend/reports/scan_order.txt`), which the total
   wire of run 23 shows (527 to 555 mm).
@@ -190,10 +210,11 @@ Open:
   estimated 50,000; the specification plans the cells by unit.
 - Mutant 32 survives and cannot be seen at the ports with a reset of any
   length (review row 19).
-- When the ECO's incremental route stops on DRT-1231 (run 17), the second
-  attempt routes every net again from its guides; the ECOs of runs 18 to 23
-  routed in their first attempt. Run 23's ECO took 73 minutes, both rounds
-  routed.
+- When the ECO's incremental route stops on DRT-1231 (runs 17 and 24), the
+  second attempt routes every net again from its guides, which takes about
+  50 minutes and moves the worst setup path by up to 27 ps (run 24); the
+  ECOs of runs 18 to 23 routed in their first attempt. Run 23's ECO took 73
+  minutes, both rounds routed.
 - Detailed routing and the ECO hold about 34 GB at eight threads, so they run
   alone on a 48 GB machine.
 - The 42 lane flops with asynchronous clear (the Gray write pointer, the
@@ -225,7 +246,7 @@ reports each netlist's starting utilization against 54% within 2 points
 | `make test-constraints` | the stitch stage's constraint check failing on a constraint that names nothing and on lane data without input delay |
 | `make test-bench-rules` | the bench's queued-estimate rule passing at the fixed latency and failing one cycle under it |
 | `make netlist-checks`, `make check-netlist-fails` | scan shift simulation through every chain, four-state reset simulation, and both failing on broken netlists |
-| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/backend`; `eco` swaps data cells to slower threshold flavours where their slack allows (func only), repairs slew, setup and hold on the extracted routed block in both modes and routes it again |
+| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/backend`; `eco` swaps data cells to slower threshold flavours where their slack allows (func only), repairs slew, setup and hold on the extracted routed block in both modes and routes it again, with up to two closing func rounds while the func result is under the setup or hold floor |
 | `make views` | the LEF abstract, the Liberty models at SS, TT and FF, the netlist, the SPEF and the SDC of each mode, in `build/backend/views` |
 | `make views-commit` | copies the LEF, the Liberty models and the SDC files to `views/` |
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
