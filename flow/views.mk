@@ -6,7 +6,7 @@ comma := ,
 # VIEW_RUN names the run of the database, and goes into the first line of
 # every view. The rebuilt check compares the whole file, so it names the run
 # that wrote the committed views, and a rebuild must reproduce that run.
-VIEW_RUN ?= run 20
+VIEW_RUN ?= run 24
 RUN ?=
 COMMIT ?= $(shell git rev-parse --short HEAD)
 

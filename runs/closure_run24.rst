@@ -1,5 +1,5 @@
-Run 24: the second routed 1.1 candidate, stopped in the ECO's closing rounds
-=============================================================================
+Run 24: the second routed 1.1 candidate
+=======================================
 
 Run 24 is a clean clone of ``69ca0cc`` (the SRAM gates balanced 40 ps ahead
 of the flops at SS, from 60 ps in run 23) in an empty build folder, at the
@@ -39,9 +39,9 @@ Stages
    * - ECO, func round
      - 69 min
      - see below
-   * - ECO, closing rounds
-     - from 16:45, see below
-     -
+   * - ECO, closing rounds and shift round
+     - 2 h 32 min, 34.4 GB
+     - see below
 
 ECO
 ---
@@ -67,7 +67,9 @@ block again from its guides, which took 50 minutes. The new routes read
 so the block routed again lost 26.8 ps of setup against the repair's
 estimate and missed even the requirement. The ECO had no step that looked
 at these figures: its shift round would have read the func result as it
-stood. The run was stopped in the shift round.
+stood. The run was stopped in the shift round, and the ECO was started again
+once the closing stage below was committed; the func round's database was
+kept, since nothing that it reads had changed.
 
 The cause of the loss is the full reroute, not the repair: the repair's
 estimate holds the old routes of every untouched net, and the router built
@@ -85,10 +87,60 @@ the func round already built stayed as it was. The closing rounds of run
    close1 route: DRT-1231 on u_estimator.u_solver.scaled_qm\[1\]\[6\]/SE, every wire cleared and routed again
    close1 after SS setup_wns_ps 10.6 hold_wns_ps 18.1 (FF hold 7.5)
    close2 repaired SS setup_wns_ps 18.1 (2 cells added, 2 resized)
-   close2 route: DRT-1231 again, every wire cleared and routed again
+   close2 route: DRT-1231 on the same pin, every wire cleared and routed again
+   close2 after SS setup_wns_ps 15.4 hold_wns_ps 18.0 (FF hold 8.1, TT setup 136.3)
+   shift before SS setup_wns_ps 67.7, FF hold_wns_ps 8.1
+   shift nothing to repair
 
 Each incremental route of run 24 stopped on DRT-1231 at a flop's scan enable
 pin on a net that the repair had not touched, where the ECOs of runs 18 to
 23 routed in their first attempt; each full route from the guides moved the
 worst setup path by 7 to 27 ps against the repair's estimate. The setup
-floor of 15 ps is then met only by chance.
+floor of 15 ps is then met only by chance: the second closing round ended
+0.4 ps over it. The shift round, with the gates' SE pins held at 0, had
+nothing to repair and added no buffer on the lane inputs.
+
+The pin of the closing rounds' stops, ``scaled_qm[1][6]``, is a core scan
+flop inside the spare group ``spare_x4y4``; the func round's
+(``accumulator[7]``) has no spare cell near it. Pin access reported no pin
+without an access point (``#stdCellPinNoAp = 0``) before each stop, which came
+at 80% of the first routing iteration; the cause is not found.
+
+Sign-off
+--------
+
+After the ECO, ``make final gds`` and ``make views VIEW_RUN="run 24"`` ran in
+the checkout; sign-off then ran as ``make signoff RECORD=1`` runs it, with
+``signoff run signoff/barwing_xtp.toml -j 8 --record`` and the project checks
+(``make check``, ``make backend-checks``, ``make scan-shift`` and ``make
+reset-x`` on the final netlist) started side by side in one script:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   OPEN  rebuilt      0 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=12547 wire_length_um=5.5109e+05 power_mw=104.51 setup_slack_ns=0.015382 hold_slack_ns=0.008053 ... cells_power_mw=30.415
+   SIGNOFF OPEN barwing_xtp (not signed off): 28 passed; open: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+   PASS check
+   PASS backend-checks
+   PASS scan-shift
+   PASS reset-x
+
+   skew_ps 72.4 limit 80.0     (SS; earliest 234.2 ps at an aligner SRAM clock pin, latest 306.6 ps)
+   skew_ps 50.2 limit 80.0     (FF; insertion 203.0 ps)
+   rd0 SS setup 172.4 hold 156.7 skew 13.5 to 22.3 ps; rd2 SS skew 20.6 to 30.6 ps
+   hold_buffers 610 (scan 201, SRAM 73, data 188, mixed 148)
+   slvt_cells 3304 of 83761, 3.94%
+
+``rebuilt`` was open only because the checkout still held release 1.0's
+views; the views of this run are committed after it. Placed cells: 83,761 in
+sign-off's count, 83,272 without the 489 spares and ties (goal at most
+84,000). Power 104.5 mW at TT (cells 8.5 clock, 9.8 registers, 12.1
+combinational), clock-pin slew 36.4 ps, IR drop 0.69%, hold +8.1 ps at FF in
+both modes, +22.8 ps at SS, setup +180.0 ps at FF and +67.7 ps in shift at
+SS.
+
+Not done in this run: the model comparison and lane document into the
+documents, and the power record of run 24.

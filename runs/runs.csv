@@ -80,3 +80,5 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 24,detailed route (extracted in the ECO's func round),12.3,0,3.8,,0,,
 24,ECO func round (routed again from the guides after DRT-1231),-1.7,-1.7,8.0,,,,
 24,ECO closing round 1 (routed again from the guides after DRT-1231),10.6,0,7.5,,,,
+24,ECO closing round 2 (routed again from the guides after DRT-1231),15.4,0,8.1,,,,
+24,ECO shift round (nothing to repair),67.7,0,8.1,,,,

@@ -18,20 +18,21 @@ nine history banks along the south edge and the six aligner memories in the
 west; the notch at the southwest corner is the keep-out for the channel's
 sample PLL.
 
-**Status: release 1.0, commit `f7c47b3`, signed off; release 1.1 in
-progress.** Release 1.0's release run (run 21) built that commit with make
-from a clean checkout in an empty build folder and ended in SIGNOFF PASS
-with `--release` and every project check passing (`runs/release_run21.rst`).
-Release 1.1 is the same block with clock gates on the SRAMs and the FIFO
-entries, spare cells and a reworked back end, for less power, fewer cells and
-more timing margin. Its first routed candidate, run 23 (flow of commit
-`18b8059`), met every goal but missed the core_clk skew by 0.9 ps; the
-second, run 24 (clone of `69ca0cc`, with the later flow commits taken in
-before the stages that read them), has its tree at 69.0 ps of skew on
-placement parasitics and was stopped in the ECO, whose incremental routes
-stopped on DRT-1231 and whose full routes from the guides lost up to 27 ps
-of setup (`runs/closure_run24.rst`). No 1.1 views are committed and there
-has been no 1.1 release run, so release 1.1 is not made.
+**Status: release 1.0, commit `f7c47b3`, signed off; release 1.1 candidate
+run 24 signed off but for its views, release run not yet made.** Release
+1.0's release run (run 21) built that commit with make from a clean checkout
+in an empty build folder and ended in SIGNOFF PASS with `--release` and every
+project check passing (`runs/release_run21.rst`). Release 1.1 is the same
+block with clock gates on the SRAMs and the FIFO entries, spare cells and a
+reworked back end, for less power, fewer cells and more timing margin. Its
+second routed candidate, run 24 (clean clone of `69ca0cc`, with the flow
+commits up to `da10720` taken in before the stages that read them), passed
+28 sign-off checks with `--record`, every goal and every project check; only
+`rebuilt` was open, since the committed views were then release 1.0's. The
+views of run 24 are now committed (`views/`, `VIEW_RUN` = run 24) and
+`signoff/pending` is empty. Release 1.1 is made once a clean checkout of the
+commit that holds these views rebuilds them with `make signoff RELEASE=1`;
+that run has not been made (`runs/closure_run24.rst`).
 
 ## Targets and results
 
@@ -120,41 +121,43 @@ The figures of run 23 are below beside release 1.0's; the run record is
 `runs/closure_run23.rst`, and the trial that judged each change at the
 clock stage and global route is `runs/release11_trial_run22.rst`.
 
-| figure | release 1.0 (run 21, `f7c47b3`) | release 1.1 candidate (run 23, `18b8059`) | goal |
-|---|---|---|---|
-| power at the workload, TT | 147.4 mW | 104.7 mW | at most 132.0 mW |
-| cells' power: clock network / registers / combinational | 11.0 / 10.9 / 13.0 mW, 34.9 mW | 8.7 / 9.8 / 12.2 mW, 30.6 mW | at most 31.4 mW |
-| macros: Liberty views + `power.macro_mw` | 58.5 + 54.0 mW | 20.1 + 54.0 mW | |
-| internal / switching / leakage | 78.5 / 12.8 / 2.1 mW | 36.8 / 11.8 / 2.1 mW | |
-| placed cells (sign-off's count) | 88,566 | 83,770 | |
-| placed cells without the spares | 88,566 | 83,281 (489 spares and ties) | at most 84,000 |
-| synthesized cells | 87,314 | 82,466 | |
-| cell area | 12,861 um2 | 12,548 um2 | |
-| starting utilization (floorplan check) | 53.73% | 52.98% | 54% within 2 points |
-| hold buffers: scan / SRAM / data / mixed | 865 / 930 / 159 / 803, 2,757 | 199 / 5 / 239 / 42, 485 | |
-| setup at SS, func | +4.7 ps | +24.8 ps | at least +15 ps |
-| setup at FF, func / at SS, shift | +178.3 / +221.9 ps | +154.1 / +70.2 ps | |
-| hold at FF, func and shift | +3.0 ps | +8.2 ps | at least +6 ps |
-| hold at SS | +19.5 ps | +24.8 ps | |
-| clock-pin slew at TT | 57.5 ps | 36.8 ps | at most 50 ps |
-| static IR drop, VDD | 1.01% | 0.69% | at most 3% |
-| wire, M2 / M3 / M4 / M5 / M6 / M7 | 147 / 188 / 133 / 27 / 32 / 0.8 mm | 136 / 204 / 122 / 34 / 39 / 22 mm | |
-| total wire | 527 mm | 555 mm | |
-| core_clk skew at SS / FF (project check) | 59.4 / 47.3 ps | 80.9 / 54.6 ps | 80 ps (requirement) |
-| core_clk insertion at SS / FF | 331.1 / 230.5 ps | 308.9 / 205.7 ps | at most 350 ps at SS |
-| lane clock-to-data skew at SS / FF | 11.8 to 22.7 / 8.9 to 14.9 ps | -38.2 to 30.5 / -12.8 to 18.8 ps | within +/-60 ps |
-| SLVT share | 7.55% | 4.19% | at most 28% |
+| figure | release 1.0 (run 21, `f7c47b3`) | run 23 (`18b8059`) | run 24 (`da10720`) | goal |
+|---|---|---|---|---|
+| power at the workload, TT | 147.4 mW | 104.7 mW | 104.5 mW | at most 132.0 mW |
+| cells' power: clock network / registers / combinational | 11.0 / 10.9 / 13.0 mW, 34.9 mW | 8.7 / 9.8 / 12.2 mW, 30.6 mW | 8.5 / 9.8 / 12.1 mW, 30.4 mW | at most 31.4 mW |
+| macros: Liberty views + `power.macro_mw` | 58.5 + 54.0 mW | 20.1 + 54.0 mW | 20.1 + 54.0 mW | |
+| internal / switching / leakage | 78.5 / 12.8 / 2.1 mW | 36.8 / 11.8 / 2.1 mW | 36.6 / 11.8 / 2.1 mW | |
+| placed cells (sign-off's count) | 88,566 | 83,770 | 83,761 | |
+| placed cells without the spares | 88,566 | 83,281 (489 spares and ties) | 83,272 | at most 84,000 |
+| synthesized cells | 87,314 | 82,466 | 82,466 | |
+| cell area | 12,861 um2 | 12,548 um2 | 12,547 um2 | |
+| starting utilization (floorplan check) | 53.73% | 52.98% | 52.98% | 54% within 2 points |
+| hold buffers: scan / SRAM / data / mixed | 865 / 930 / 159 / 803, 2,757 | 199 / 5 / 239 / 42, 485 | 201 / 73 / 188 / 148, 610 | |
+| setup at SS, func | +4.7 ps | +24.8 ps | +15.4 ps | at least +15 ps |
+| setup at FF, func / at SS, shift | +178.3 / +221.9 ps | +154.1 / +70.2 ps | +180.0 / +67.7 ps | |
+| hold at FF, func and shift | +3.0 ps | +8.2 ps | +8.1 ps | at least +6 ps |
+| hold at SS | +19.5 ps | +24.8 ps | +22.8 ps | |
+| clock-pin slew at TT | 57.5 ps | 36.8 ps | 36.4 ps | at most 50 ps |
+| static IR drop, VDD | 1.01% | 0.69% | 0.69% | at most 3% |
+| wire, M2 / M3 / M4 / M5 / M6 / M7 | 147 / 188 / 133 / 27 / 32 / 0.8 mm | 136 / 204 / 122 / 34 / 39 / 22 mm | not yet recorded | |
+| total wire | 527 mm | 555 mm | 551 mm | |
+| core_clk skew at SS / FF (project check) | 59.4 / 47.3 ps | 80.9 / 54.6 ps | 72.4 / 50.2 ps | 80 ps (requirement) |
+| core_clk insertion at SS / FF | 331.1 / 230.5 ps | 308.9 / 205.7 ps | 306.6 / 203.0 ps | at most 350 ps at SS |
+| lane clock-to-data skew at SS / FF | 11.8 to 22.7 / 8.9 to 14.9 ps | -38.2 to 30.5 / -12.8 to 18.8 ps | 13.5 to 30.6 / 10.1 to 18.9 ps | within +/-60 ps |
+| SLVT share | 7.55% | 4.19% | 3.94% | at most 28% |
 
 Run 23 met every goal and every sign-off check that had something to judge,
-but the project's clock tree check fails: the core_clk skew at SS is 80.9 ps
-against the required 80 ps, because the SRAM gates come 60 ps ahead of the
-flops and the check counts the SRAM clock pins. The views of run 23 are
-therefore not committed. The flow now balances the SRAM gates 40 ps ahead:
-on run 23's placement that tree reads 69.0 ps of skew at SS and 54.7 ps at
-FF on placement parasitics (run 23's own tree read 82.2 ps there, 80.9 ps
-routed), with the same worst SRAM hold (-5.0 ps at FF before repair); 50 ps
-read 80.0 ps. Release 1.1 needs a routed run of that flow and then its
-release run.
+but the project's clock tree check failed: 80.9 ps of core_clk skew at SS,
+because the SRAM gates came 60 ps ahead of the flops. Run 24 balances them 40
+ps ahead and passes it (72.4 ps at SS, 50.2 ps at FF), with every goal met
+and every sign-off check passed but `rebuilt`, which compared release 1.0's
+views. Its setup at SS, +15.4 ps, is 0.4 ps over its goal, and it came from
+the ECO's second closing round: every incremental ECO route of run 24 stopped
+on DRT-1231 and was routed again from the guides (`runs/closure_run24.rst`).
+Hold buffers rose from 485 to 610, since the SRAM inputs are captured 20 ps
+later; the lane inputs carry no shift hold buffers any more
+(`runs/shift_reference_trace.rst`), and the lanes' clock-to-data skew is back
+near release 1.0's.
 
 ## Closed and open
 
@@ -174,19 +177,19 @@ route and the leakage swaps in the ECO, all taken through run 23.
 
 Open:
 
-- Release 1.1 is not made. Run 23 misses the 80 ps core_clk skew at SS in
-  the project's clock tree check (80.9 ps, review row 25). Run 24 takes the
-  40 ps SRAM advance (69.0 ps at SS and 54.7 ps at FF on placement
-  parasitics), but its ECO was not finished: every incremental route of its
-  func and closing rounds stopped on DRT-1231 at a scan enable pin of an
-  untouched net, and each full route from the guides that followed read
-  -1.7 and +10.6 ps of setup at SS after repairs to +25.1 and +18.4 ps. The
-  closing rounds (`make eco`, from `f78018b`) repair and route again while
-  the result is under the floors, but two full routes in a row can still end
-  under 15 ps; the router's stop itself is not understood (runs 18 to 23
-  routed every ECO in the first attempt). The views are release 1.0's
-  (`barwing_xtp:rebuilt` stays pending), and the model comparison, the lane
-  document, the interface figures and a release run are still to come.
+- Release 1.1 is not made: its release run, a clean checkout of the commit
+  with run 24's views and `make signoff RELEASE=1 RECORD=1`, is still to
+  come, and so are the model comparison, the lane document, the integration
+  notes, the interface and the specification at run 24's figures and the
+  power record of run 24.
+- Every incremental ECO route of run 24 stopped on DRT-1231 at a scan enable
+  pin of an untouched net, and each full route from the guides that followed
+  read -1.7, +10.6 and +15.4 ps of setup at SS after repairs to +25.1,
+  +18.4 and +18.1 ps. The closing rounds (from `f78018b`) repair and route
+  again while the result is under the floors, up to two rounds, so a run can
+  still end under 15 ps; the router's stop itself is not understood (runs 18
+  to 23 routed every ECO in the first attempt). Run 24's +15.4 ps is its best
+  and only figure.
 - The lanes' clock-to-data skew of run 23 (-38.2 to 30.5 ps at SS, within
   +/-60 ps) came from 60 hold buffers that the ECO's shift round put on the
   data inputs of lanes 0 and 1: with scan_en held, OpenSTA passes no edge
@@ -194,8 +197,8 @@ Open:
   lane capture flop, 50 ps ahead of the FIFO entry that sign-off takes. The
   shift round now holds the gates' SE pins at 0 before it reads the
   constraints and then equals sign-off's shift figures on run 23
-  (`runs/shift_reference_trace.rst`, `92d2024`); no routed run has finished
-  with it. The views' shift constraints still take their reference pins
+  (`runs/shift_reference_trace.rst`, `92d2024`); in run 24 the shift round
+  had nothing to repair and the lanes' skew is 13.5 to 30.6 ps at SS. The views' shift constraints still take their reference pins
   from a session with scan_en held.
 - The repair after global routing repairs the worst endpoint alone; it
   stopped at +0.9 ps at SS in run 23 and reached +20.5 ps in run 24. The
