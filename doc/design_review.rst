@@ -295,7 +295,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
      - The tree is judged at the clock stage first, and the change in
        insertion is given to the SoC.
      - clock stage report at SS and FF, integration notes
-     - open: insertion fell to 308.9 ps at SS, but the 60 ps SRAM advance takes the skew to 80.9 ps against 80
+     - closed in run 24: the SRAM gates 40 ps ahead, skew 72.4 ps at SS and 50.2 ps at FF, insertion 306.6 ps at SS (run 23, 60 ps ahead: 80.9 ps)
    * - 26
      - A leakage swap by slack takes the clock network first, whose cells are
        SLVT for insertion and slew, and would move hold at FF.

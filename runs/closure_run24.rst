@@ -144,3 +144,10 @@ SS.
 
 Not done in this run: the model comparison and lane document into the
 documents, and the power record of run 24.
+
+``runs/model_compare_run24.txt`` is run 24's model comparison, the lines
+that ``scripts/model_compare.tcl`` writes at SS, TT and FF on the final
+database and parasitics against the views of this run, gathered as ``make
+model-compare RUN="run 24"`` gathers them (run outside make, since the
+checkout's sign-off was running); no line failed. It has not yet been
+carried into the integration notes.
