@@ -10,10 +10,13 @@ and their behavior are given in "Barwing-XTP interface", and the design in
 "Barwing-XTP specification".
 
 Every figure below names the run whose routed, extracted database it was
-measured on. Run 20 built commit ``29beff3`` from a clean checkout; the
-committed views are its views. Release 1.0 (commit ``f7c47b3``) keeps every
-input of that build, and its release run, run 21, rebuilt every database and
-view of run 20 exactly, so each figure of run 20 is also run 21's.
+measured on. Run 20 built commit ``29beff3`` from a clean checkout, and
+release 1.0 (commit ``f7c47b3``) holds its views; its release run, run 21,
+rebuilt every database and view of run 20 exactly, so each figure of run 20
+is also run 21's. The views now committed are those of run 24, the release
+1.1 candidate (flow of commit ``da10720``); the figures of these notes are
+still release 1.0's unless a section names run 23 or run 24, and are to be
+brought to run 24's with the release 1.1 run.
 
 Outline and keep-out
 --------------------
