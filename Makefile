@@ -150,7 +150,9 @@ early: $(B)/4_4_detail_place.odb
 	signoff run signoff/barwing_xtp.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 2
 
 # sign-off of the routed block
-# Every item runs even when an earlier one has failed. RECORD=1 also writes
+# Every item runs even when an earlier one has failed. The sign-off run
+# (SIGNOFF_JOBS threads) runs beside the project checks, which read the same
+# final database and netlist and write only under their own build folders. RECORD=1 also writes
 # the run's figures to runs/signoff.csv, and RELEASE=1 holds the run to the
 # release bars, with nothing open. The items call make
 # through SIGNOFF_MAKE, because make -n runs each line that names $(MAKE)
@@ -164,13 +166,16 @@ signoff_item = && echo "PASS $(1)" >> $(SIGNOFF_ITEMS) || echo "FAIL $(1)" >> $(
 signoff: gds views final
 	@grep -q '^odb = "$(BE)/6_final.odb"' signoff/barwing_xtp.toml || \
 	  { echo "signoff/barwing_xtp.toml does not read $(BE)/6_final.odb"; exit 1; }
-	@rm -f $(SIGNOFF_ITEMS)
-	signoff run signoff/barwing_xtp.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) 2>&1 | tee $(BE)/logs/signoff.log; \
-	  tail -n 1 $(BE)/logs/signoff.log | grep -q "^SIGNOFF PASS" $(call signoff_item,signoff)
-	$(SIGNOFF_MAKE) check $(call signoff_item,check)
-	$(SIGNOFF_MAKE) backend-checks $(call signoff_item,backend-checks)
-	$(SIGNOFF_MAKE) scan-shift $(FINAL_NETLIST) $(call signoff_item,scan-shift)
-	$(SIGNOFF_MAKE) reset-x $(FINAL_NETLIST) $(call signoff_item,reset-x)
+	@rm -f $(SIGNOFF_ITEMS); mkdir -p $(BE)/logs
+	@echo "sign-off runs beside the project checks; its output goes to $(BE)/logs/signoff.log"
+	( signoff run signoff/barwing_xtp.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(BE)/logs/signoff.log 2>&1; \
+	  tail -n 1 $(BE)/logs/signoff.log | grep -q "^SIGNOFF PASS" $(call signoff_item,signoff) ) & \
+	$(SIGNOFF_MAKE) check $(call signoff_item,check); \
+	$(SIGNOFF_MAKE) backend-checks $(call signoff_item,backend-checks); \
+	$(SIGNOFF_MAKE) scan-shift $(FINAL_NETLIST) $(call signoff_item,scan-shift); \
+	$(SIGNOFF_MAKE) reset-x $(FINAL_NETLIST) $(call signoff_item,reset-x); \
+	wait
+	@cat $(BE)/logs/signoff.log
 	@cat $(SIGNOFF_ITEMS)
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_ITEMS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_ITEMS)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_ITEMS)
