@@ -10,13 +10,14 @@ and their behavior are given in "Barwing-XTP interface", and the design in
 "Barwing-XTP specification".
 
 Every figure below names the run whose routed, extracted database it was
-measured on. Run 20 built commit ``29beff3`` from a clean checkout, and
-release 1.0 (commit ``f7c47b3``) holds its views; its release run, run 21,
-rebuilt every database and view of run 20 exactly, so each figure of run 20
-is also run 21's. The views now committed are those of run 24, the release
-1.1 candidate (flow of commit ``da10720``); the figures of these notes are
-still release 1.0's unless a section names run 23 or run 24, and are to be
-brought to run 24's with the release 1.1 run.
+measured on. These notes are those of release 1.1, and their figures come
+from run 24, which built the release 1.1 design (flow of commit
+``da10720``) from a clean checkout and wrote the views now committed.
+Release 1.1 is made once its release run, a clean checkout of the commit
+that holds these views, has rebuilt run 24's databases and views exactly;
+until then release 1.0 is the released design. Release 1.0 (commit ``f7c47b3``, runs 20 and 21) keeps
+its own notes in that commit; where a figure of 1.1 differs from 1.0's in a
+way that the SoC must follow, the section gives both.
 
 Outline and keep-out
 --------------------
@@ -43,7 +44,7 @@ are in um from the block's lower left corner.
      - 0, 0
      - 59.184, 55.620
      - 20% of the width and 30% of the height, rounded up to the site and row
-       grid (run 20 database and floorplan report)
+       grid (run 24 database and floorplan report, as in release 1.0)
 
 The block has no cell, wire, pin or supply strap in the keep-out on any layer.
 Its database holds a placement blockage and an obstruction on every routing
@@ -58,7 +59,8 @@ Pins
 
 Signal pins are 0.288 um deep and 0.024 um wide, on M4 on the west and east
 edges and on M5 on the north and south edges. The positions are pin centers
-along the edge, from the LEF of run 20.
+along the edge, from the LEF of run 24, which equals release 1.0's but for
+its first line.
 
 .. list-table::
    :header-rows: 1
@@ -172,20 +174,24 @@ straps 0.12 um wide every 2.7 um, M6 straps 0.288 um wide every 5.4 um and the
 M7 straps, and the macros are reached from the M5 straps over their M4 supply
 bars.
 
-.. list-table:: Power and static IR drop, run 20, TT (0.70 V)
+.. list-table:: Power and static IR drop, run 24, TT (0.70 V)
    :header-rows: 1
 
    * - figure
      - value
    * - power at the sustained workload
-     - 147.4 mW
+     - 104.5 mW (release 1.0: 147.4 mW)
    * - worst static drop on ``VDD``, from the M7 straps
-     - 7.05 mV (1.01%)
+     - 4.84 mV (0.69%), at an aligner macro
    * - worst static drop on ``VSS``, from the M7 straps
-     - 6.75 mV (0.96%)
+     - 4.63 mV (0.66%), at the same macro
 
 The drop counts 4 mW for each of the nine fakeram_256x128 macros and 3 mW for
-each of the six fakeregfile_128x64 macros. The specification allows 3% on each
+each of the six fakeregfile_128x64 macros on top of their Liberty power. In
+release 1.1 each macro's clock is gated by its enables, and the Liberty
+power of the macros falls from 58.5 mW to 20.1 mW; that saving rests on the
+macros' typical-only Liberty views, which charge the clock pin's energy on
+every edge, and is an estimate. The specification allows 3% on each
 rail, and that is the block's own share, measured from its M7 straps. The SoC's
 drop to those straps adds to it, so the SoC budget must hold the sum.
 
@@ -208,7 +214,7 @@ Clocks
 The SoC balances ``core_clk`` to the detector and servo blocks against the
 block's insertion delay. The specification allows at most 350 ps at SS.
 
-.. list-table:: core_clk insertion, run 20
+.. list-table:: core_clk insertion, run 24
    :header-rows: 1
 
    * - corner
@@ -217,20 +223,20 @@ block's insertion delay. The specification allows at most 350 ps at SS.
      - skew (ps)
      - clock tree path of the timing model, min and max (ps)
    * - SS
-     - 271.7
-     - 331.1
-     - 59.4
-     - 235.2, 301.0
+     - 234.2
+     - 306.6
+     - 72.4
+     - 203.2, 277.7
    * - TT
      - not measured
      - not measured
      - not measured
-     - 187.7, 243.0
+     - 158.8, 217.0
    * - FF
-     - 183.2
-     - 230.5
-     - 47.3
-     - 161.4, 212.7
+     - 152.8
+     - 203.0
+     - 50.2
+     - 134.7, 186.5
 
 The first three columns come from the clock tree check of the routed block,
 which runs at SS and FF only. It uses late analysis with 5% OCV over every
@@ -238,14 +244,22 @@ register and SRAM clock pin (clock gates excluded), with the
 ``BUFx2_ASAP7_75t_R`` driver of the constraints at the pin. The timing model
 counts from the pin itself, with an ideal edge and no derate, and its minimum is
 the earliest sink in early analysis. The driver adds 15.0 ps to the latest sink
-at SS and 7.2 ps at FF.
+at SS and 7.2 ps at FF (``make model-compare``, run 24).
 
-Release 1.1 changes the tree. In its routed candidate, run 23, the latest sink
-comes at 308.9 ps at SS and 205.7 ps at FF, 22.2 ps and 24.8 ps earlier than
-above, and the SRAM clock pins come about 60 ps ahead of the flops at SS, so
-the earliest sink is an SRAM clock pin (228.0 ps at SS). The SoC's balance of
-the detector and servo blocks must follow the release 1.1 views when they are
-issued; the figures of this section stay those of release 1.0 until then.
+Release 1.1 changes the tree: each SRAM is clocked through a clock gate, and
+the gates are balanced about 40 ps ahead of the flops at SS, since every
+SRAM input needs hold margin. The earliest sink is therefore an aligner
+SRAM's clock pin at both corners (``rclk``), and the model's minimum clock
+tree path ends there, so it rests on the SRAM's typical-only Liberty view
+for the pin's load and is an estimate. The latest sink is a register at both
+corners. Against release 1.0 (run 20), the latest sink comes 24.5 ps earlier
+at SS (331.1 to 306.6 ps) and 27.5 ps earlier at FF (230.5 to 203.0 ps),
+and the model's clock tree path moves from 235.2 and 301.0 ps to 203.2 and
+277.7 ps at SS, from 187.7 and 243.0 ps to 158.8 and 217.0 ps at TT, and
+from 161.4 and 212.7 ps to 134.7 and 186.5 ps at FF. The skew grows from
+59.4 to 72.4 ps at SS and from 47.3 to 50.2 ps at FF, within the 80 ps of
+the specification. The SoC balances the detector and servo blocks against
+the release 1.1 views.
 
 Lane contract
 -------------
@@ -258,7 +272,7 @@ absorb the skew between lanes. The clock-to-data skew at the capture flops is
 held within +/-60 ps. The figures of each lane at SS and FF are given in
 "Barwing-XTP lane capture report", which is generated from the routed block.
 
-.. list-table:: Lane capture, run 20, worst of the three lanes
+.. list-table:: Lane capture, run 24, worst of the three lanes
    :header-rows: 1
 
    * - corner
@@ -266,13 +280,13 @@ held within +/-60 ps. The figures of each lane at SS and FF are given in
      - hold slack (ps)
      - clock-to-data skew (ps)
    * - SS
-     - 170.3
-     - 157.1
-     - 11.8 to 22.7
+     - 172.4
+     - 150.0
+     - 13.5 to 30.6
    * - FF
-     - 178.3
-     - 173.5
-     - 8.9 to 14.9
+     - 180.0
+     - 169.5
+     - 10.1 to 18.9
 
 Port timing
 -----------
@@ -322,14 +336,14 @@ them.
 
 ``make model-compare`` times the block itself at each corner and compares it
 with the model's worst arc of each port group. Timed in the model's own
-conditions, the block agrees with every arc within 1 ps (clock-to-output read at
-3 fF within 0.7 ps). The table gives the model's worst arc and, as the
+conditions, the block agrees with every check arc exactly and with every
+clock-to-output arc read at 3 fF within 0.8 ps (run 24, every corner). The table gives the model's worst arc and, as the
 difference, what the block's own timing adds with the 5% OCV of the
 specification and the ``BUFx2_ASAP7_75t_R`` driver at the data pins, still
 counted from the pins. For an early clock-to-output row the difference is the
 block's early delay less the model's arc for the same output edge.
 
-.. list-table:: Model arcs (ps) and the block's difference (ps), run 20
+.. list-table:: Model arcs (ps) and the block's difference (ps), run 24
    :header-rows: 1
 
    * - ports
@@ -344,225 +358,279 @@ block's early delay less the model's arc for the same output edge.
    * - ``rd0_data``
      - setup
      - ``rd0_clk``
-     - 17.4
-     - +7.9
-     - 13.0
-     - +5.4
-     - 8.3
-     - +4.0
+     - 16.2
+     - +8.4
+     - 11.6
+     - +5.5
+     - 6.8
+     - +4.1
    * - ``rd0_data``
      - hold
      - ``rd0_clk``
-     - 32.1
+     - 32.9
      - -2.3
-     - 26.1
-     - -1.3
-     - 21.8
-     - -0.6
+     - 26.7
+     - -1.2
+     - 22.2
+     - -0.5
    * - ``rd1_data``
      - setup
      - ``rd1_clk``
-     - 17.4
+     - 15.8
+     - +8.0
+     - 11.7
+     - +5.5
+     - 6.8
+     - +4.1
+   * - ``rd1_data``
+     - hold
+     - ``rd1_clk``
+     - 35.3
+     - -2.2
+     - 28.9
+     - -1.2
+     - 23.9
+     - -0.5
+   * - ``rd2_data``
+     - setup
+     - ``rd2_clk``
+     - 16.1
      - +8.4
-     - 12.1
+     - 11.5
      - +5.5
-     - 7.2
-     - +4.1
-   * - ``rd1_data``
-     - hold
-     - ``rd1_clk``
-     - 31.2
-     - -2.3
-     - 25.3
-     - -1.3
-     - 21.1
-     - -0.6
-   * - ``rd2_data``
-     - setup
-     - ``rd2_clk``
-     - 16.6
-     - +8.5
-     - 11.9
-     - +5.5
-     - 7.3
+     - 6.7
      - +4.1
    * - ``rd2_data``
      - hold
      - ``rd2_clk``
-     - 31.6
+     - 32.8
      - -2.3
-     - 25.5
-     - -1.3
-     - 21.2
-     - -0.6
+     - 26.8
+     - -1.2
+     - 22.3
+     - -0.5
    * - ``det_data``, ``det_valid``
      - setup
      - ``core_clk``
-     - 122.5
-     - +36.8
-     - 57.1
-     - +26.8
-     - 22.0
+     - 185.9
+     - +38.9
+     - 94.3
+     - +27.1
+     - 47.2
      - +21.1
    * - ``det_data``, ``det_valid``
      - hold
      - ``core_clk``
-     - 180.3
-     - +13.3
-     - 153.6
-     - +11.0
-     - 141.4
-     - +9.8
+     - 153.9
+     - +11.7
+     - 133.1
+     - +10.0
+     - 125.5
+     - +8.3
    * - ``det_ready``
      - clock to output, late
      - ``core_clk``
-     - 514.0
-     - +26.3
-     - 395.2
-     - +20.2
-     - 327.3
-     - +16.8
+     - 478.6
+     - +24.7
+     - 357.2
+     - +18.4
+     - 289.2
+     - +14.9
    * - ``det_ready``
      - clock to output, early
      - ``core_clk``
-     - 514.0
-     - -46.5
-     - 395.2
-     - -35.2
-     - 327.3
-     - -28.0
+     - 478.6
+     - -41.5
+     - 354.4
+     - -29.9
+     - 284.4
+     - -23.2
    * - ``srv_ready``
      - setup
      - ``core_clk``
-     - 56.3
-     - +43.5
-     - 25.2
-     - +32.2
-     - 10.5
-     - +26.2
+     - 88.1
+     - +36.8
+     - 45.5
+     - +27.3
+     - 23.7
+     - +22.1
    * - ``srv_ready``
      - hold
      - ``core_clk``
-     - 110.0
-     - +10.7
-     - 100.8
-     - +9.8
-     - 98.6
+     - 124.7
+     - +13.1
+     - 105.7
+     - +10.8
+     - 94.8
      - +9.4
    * - ``srv_data``, ``srv_valid``
      - clock to output, late
      - ``core_clk``
-     - 515.6
-     - +26.4
-     - 384.7
-     - +19.7
-     - 315.6
-     - +16.1
+     - 566.1
+     - +28.9
+     - 414.1
+     - +21.2
+     - 328.8
+     - +16.8
    * - ``srv_data``, ``srv_valid``
      - clock to output, early
      - ``core_clk``
-     - 515.6
-     - -146.7
-     - 384.7
-     - -99.1
-     - 315.6
-     - -76.0
+     - 566.1
+     - -190.2
+     - 414.1
+     - -131.9
+     - 328.8
+     - -98.9
    * - ``afe_run``
      - clock to output, late
      - ``core_clk``
-     - 603.5
-     - +30.9
-     - 451.5
-     - +23.1
-     - 368.6
-     - +18.9
+     - 545.5
+     - +28.1
+     - 410.1
+     - +21.0
+     - 333.5
+     - +17.1
    * - ``afe_run``
      - clock to output, early
      - ``core_clk``
-     - 598.7
-     - -49.8
-     - 451.1
-     - -37.4
-     - 368.6
-     - -30.2
+     - 541.2
+     - -46.5
+     - 410.1
+     - -34.4
+     - 333.5
+     - -27.5
    * - ``scan_in``
      - setup
      - ``rd0_clk``
-     - 125.6
-     - +13.2
-     - 97.1
-     - +9.7
-     - 79.8
-     - +7.7
+     - 170.3
+     - +16.1
+     - 130.7
+     - +11.6
+     - 106.5
+     - +9.2
    * - ``scan_in``
      - hold
      - ``core_clk``
-     - 200.3
-     - +12.9
-     - 156.0
-     - +10.9
-     - 137.3
-     - +9.7
+     - 187.4
+     - +12.6
+     - 148.7
+     - +10.2
+     - 128.4
+     - +8.9
    * - ``scan_en``
      - setup
      - ``core_clk``
-     - 2034.1
-     - +133.5
-     - 1680.4
-     - +108.6
-     - 1468.9
-     - +93.9
+     - 487.3
+     - +45.4
+     - 326.0
+     - +32.3
+     - 241.8
+     - +29.4
    * - ``scan_en``
      - hold
      - ``core_clk``
-     - 193.3
-     - +11.6
-     - 161.4
-     - +9.4
-     - 142.8
-     - +8.5
+     - 126.9
+     - +16.0
+     - 105.1
+     - +12.6
+     - 95.5
+     - +10.9
    * - ``scan_out``
      - clock to output, late
      - ``core_clk``
-     - 493.9
-     - +25.4
-     - 375.9
-     - +19.2
-     - 310.3
-     - +15.9
+     - 614.7
+     - +31.6
+     - 443.9
+     - +22.8
+     - 349.3
+     - +17.9
    * - ``scan_out``
      - clock to output, early
      - ``core_clk``
-     - 493.5
-     - -101.8
-     - 375.9
-     - -77.5
-     - 310.3
-     - -63.6
+     - 614.7
+     - -157.3
+     - 443.9
+     - -105.7
+     - 349.3
+     - -77.9
    * - ``core_clk``
      - clock tree path, min
      - from the pin
-     - 235.2
-     - -0.9
-     - 187.7
-     - -2.2
-     - 161.4
-     - -2.7
+     - 203.2 (estimate)
+     - +0.7
+     - 158.8 (estimate)
+     - -0.7
+     - 134.7 (estimate)
+     - -1.3
    * - ``core_clk``
      - clock tree path, max
      - from the pin
-     - 301.0
-     - +30.1
-     - 243.0
-     - +22.0
-     - 212.7
-     - +17.8
+     - 277.7
+     - +28.9
+     - 217.0
+     - +20.7
+     - 186.5
+     - +16.5
+   * - ``rd0_clk``
+     - clock tree path, min
+     - from the pin
+     - 26.7
+     - +11.3
+     - 20.8
+     - +7.4
+     - 17.9
+     - +5.0
+   * - ``rd0_clk``
+     - clock tree path, max
+     - from the pin
+     - 181.5
+     - +25.8
+     - 137.1
+     - +17.7
+     - 112.8
+     - +13.3
+   * - ``rd1_clk``
+     - clock tree path, min
+     - from the pin
+     - 27.3
+     - +12.0
+     - 21.1
+     - +7.8
+     - 17.9
+     - +5.3
+   * - ``rd1_clk``
+     - clock tree path, max
+     - from the pin
+     - 152.3
+     - +25.1
+     - 116.7
+     - +17.2
+     - 97.0
+     - +12.9
+   * - ``rd2_clk``
+     - clock tree path, min
+     - from the pin
+     - 26.6
+     - +18.2
+     - 20.8
+     - +11.6
+     - 17.8
+     - +7.9
+   * - ``rd2_clk``
+     - clock tree path, max
+     - from the pin
+     - 176.1
+     - +33.3
+     - 134.5
+     - +22.2
+     - 111.8
+     - +16.4
 
 The model has these limits, which the SoC must allow for:
 
 - The model carries one clock-to-output arc, the late one, in every view, the
   FF view too. The block's early clock-to-output is earlier by the negative
-  difference in the table, up to 147 ps for the servo stream at SS, so hold at
+  difference in the table, up to 190 ps for the servo stream at SS, so hold at
   the receiving block must be checked against the early figure (the model's
   arc plus that difference), not the model alone.
 - OCV is not in the arcs. A 5% late derate on the model's clock-to-output arcs
@@ -571,24 +639,29 @@ The model has these limits, which the SoC must allow for:
   keep the setup and hold differences of the table as margin on the input
   arcs.
 - The driver's share of the difference comes from the slower edge of the
-  ``BUFx2_ASAP7_75t_R`` at the data pins, 5 to 15 ps on setup and -4 to -12
-  ps on hold at SS. The SoC's own drivers replace it.
+  ``BUFx2_ASAP7_75t_R`` at the data pins, 5.5 to 8.6 ps on setup and -4.4
+  to -6.6 ps on hold at SS (run 24). The SoC's own drivers replace it.
 - The clock tree path rows include the driver at the clock pin, which adds 15.0
-  ps to the latest sink at SS, since sign-off times the block with it.
+  ps to the latest ``core_clk`` sink at SS, since sign-off times the block
+  with it.
+- The minimum clock tree path of ``core_clk`` ends at an SRAM clock pin and
+  is marked as an estimate, since the pin's load comes from the SRAM's
+  typical-only Liberty view.
 - ``scan_en`` is a static mode pin, held by case analysis in both modes, so
   the block times it in neither mode. Its arcs to the lane clocks cross
   domains, and the model times them as plain checks.
 - The model holds the port arcs only. The block's own worst hold slack is
-  +3.0 ps at FF (run 20), on paths inside the block, so an SoC that times
+  +8.1 ps at FF (run 24, both modes), on paths inside the block, so an SoC that times
   the block flat, with its own clock arrival at ``core_clk`` and its own
   extraction, has that margin and no more for the block's inside.
 
-In run 20's final netlist no input other than a clock reaches an SRAM pin,
+In run 24's final netlist no input other than a clock reaches an SRAM pin,
 and no SRAM output reaches an output port, without a flop between, so no
 port arc passes an SRAM (``make sram-trace``, which fails on a database with
-such a path, ``make test-sram-trace``). The earliest and latest sinks of ``core_clk`` are
-flops at both corners, so no figure of the model rests on the SRAMs'
-typical-only Liberty. The SRAMs are timed at SS and FF with a 10%
+such a path, ``make test-sram-trace``). The latest sink of ``core_clk`` is a flop at both
+corners; the earliest is an SRAM clock pin, so the model's minimum clock
+tree path of ``core_clk`` is the one figure of the model that rests on the
+SRAMs' typical-only Liberty. The SRAMs are timed at SS and FF with a 10%
 derate, and any figure that rests on them is an estimate.
 
 Resets
@@ -645,7 +718,7 @@ reset synchronizers pass the reset pins straight through. In functional
 operation the SoC must hold both pins low, since the two modes are set by case
 analysis on them.
 
-.. list-table:: Chains, run 20
+.. list-table:: Chains, run 24 (scan shift simulation of the final netlist)
    :header-rows: 1
 
    * - chain (``scan_in``, ``scan_out`` bit)
@@ -656,17 +729,17 @@ analysis on them.
      - ``core_clk``
      - 1,430
      - no
-   * - 1, 4, 6, 7
+   * - 1
      - ``core_clk``
-     - 1,400
-     - no
+     - 1,401
+     - yes
    * - 2
      - ``core_clk``
-     - 1,409
-     - yes
-   * - 3
+     - 1,410
+     - no
+   * - 3, 4, 6, 7
      - ``core_clk``
-     - 1,402
+     - 1,400
      - no
    * - 5
      - ``core_clk``
@@ -682,11 +755,12 @@ lane chain starts with its 16 falling-edge capture flops, and its ``scan_in`` is
 timed from the falling edge. The chains never mix clock domains, so the block
 has no lockup latches, and a SoC that joins chains of different domains adds its
 own. The lane control flops, which are cleared asynchronously, are on no
-chain. In release 1.1 each chain keeps its flops but is reordered by clock
-leaf once the tree is built, from the latest leaf to the earliest, so that a
-shift seldom crosses into a later-clocked flop; in run 23 the chains hold
-1,430, 1,401, 1,410, 1,400, 1,400, 1,399, 1,400 and 1,400 core flops and 554
-flops a lane.
+chain. Once the tree is built, each chain keeps its flops but is reordered
+by clock leaf, from the latest leaf to the earliest, so that a shift seldom
+crosses into a later-clocked flop. Release 1.0's core chains held 1,430,
+1,400, 1,409, 1,402, 1,400, 1,399, 1,400 and 1,400 flops, so chain 1 now
+inverts and chain 2 no longer does; a SoC test program written for release
+1.0 must follow the table above.
 
 Spare cells
 -----------
@@ -703,7 +777,7 @@ groups are shared out over 8 by 5 regions of the core (36.45 by 36.13 um each,
 counted from the core's southwest corner) in proportion to the logic cells of
 each region.
 
-.. list-table:: Spare cells by region, run 23 (rows from north to south)
+.. list-table:: Spare cells by region, run 24 (rows from north to south)
    :header-rows: 1
 
    * - region row
@@ -806,7 +880,7 @@ Views
 database (``build/backend/6_final.odb`` and its SPEF), and ``make gds`` the
 GDS. ``make views-commit`` copies the LEF, the three Liberty files and the
 two SDC files into ``views/``, and the first line of each names the make
-target, the database and the run (``VIEW_RUN``, run 20 for the committed
+target, the database and the run (``VIEW_RUN``, run 24 for the committed
 views). ``make model-compare RUN=...`` writes the
 comparison above to ``build/backend/reports/model_compare.txt``, and ``make
 lane-doc RUN=...`` the lane capture report. GDS, netlist and SPEF are rebuilt,

@@ -522,4 +522,8 @@ synchronizers pass the reset pins straight through, and the port gates of
 pin to an output while shifting. A core reset in test mode therefore clears
 ``det_ready`` and ``srv_valid`` at the next ``core_clk`` edge rather than
 within a gate delay. In functional operation both are held low and
-``scan_out`` is undefined.
+``scan_out`` is undefined. Every scan flop drives its chain from QN, so a chain with an odd
+number of flops inverts; the length of each chain and whether it inverts
+are given for each release in "Barwing-XTP integration notes", Section
+Scan, since they follow the placement (in release 1.1 chains 1 and 5
+invert, in release 1.0 chains 2 and 5).

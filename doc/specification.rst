@@ -10,8 +10,10 @@ sensitivity to the three tracks. The offset of each reader from its track and
 the quality of the fit go to the servo controller.
 
 The block is one flat level, ``barwing_xtp``, built in ASAP7 for a 1.0 GHz core
-clock. It contains 15 SRAM macros and 88,566 placed cells (run 20), which is
-77% over the requirements' estimate of about 50,000 cells (see Size). Its ports,
+clock. It contains 15 SRAM macros and, in release 1.1, 83,761 placed cells
+(run 24), 489 of them spare cells and their ties, which is 68% over the
+requirements' estimate of about 50,000 cells (release 1.0: 88,566, 77% over;
+see Size). Its ports,
 registers, packets, output words, resets and exact arithmetic are given in
 "Barwing-XTP interface" and are not repeated here. The sizing parameter
 ``LAGS`` is 6, chosen from the first synthesis count as described under
@@ -212,12 +214,16 @@ Mapped flat by ``make synth``, the same RTL gives 87,751 standard cells and
 the 15 macros (run 17), and ``make unit-cells`` reports that count beside the
 sum of the units. The sum is 7,823 cells (8.9%) higher, because every unit is
 mapped alone. Run 17 placed 89,056 cells, run 18 88,562 and run 20 88,566.
-The placed count also includes the clock-tree buffers and the hold buffers at
-about 2,100 macro inputs (9 x 138 and 6 x 144 signal inputs). At most 28% of
+The placed count also includes the clock-tree buffers and the hold buffers,
+930 of them at the SRAMs' 2,100 or so signal inputs (9 x 138 and 6 x 144) in
+release 1.0. Release 1.1 removes 1,792 load-enable bits with its clock gates
+and balances the SRAM clock gates ahead of the flops: it synthesizes to
+82,466 cells, and run 24 placed 83,761, 83,272 without the spares, with 610
+hold buffers (73 at SRAM inputs). At most 28% of
 the placed cells may be SLVT.
 
-The block is 76% over the estimate when synthesized and 78% over when
-placed. The solver and the history banks take 61,482 of the planned
+In release 1.0 the block is 76% over the estimate when synthesized and 78%
+over when placed; in release 1.1, 65% and 68%. The solver and the history banks take 61,482 of the planned
 cells against 17,500 estimated, which is more than the whole excess, while
 the correlator is 5,587 cells under its estimate. The solver's size follows
 from its four pipelined multipliers and the three reader contexts that keep
@@ -833,24 +839,29 @@ workload's 22,623 cycles). The gates remove 1,792 load-enable multiplexer bits.
 
    * - figure
      - goal
-     - release 1.0
+     - release 1.0 (run 21)
+     - release 1.1 (run 24)
      - cause
    * - power at the workload, TT
      - at most 132.0 mW
      - 147.4 mW
+     - 104.5 mW
      - idle macros clocked on every edge
    * - cells' power (clock network, registers, combinational)
      - at most 31.4 mW
      - 34.9 mW
+     - 30.4 mW (8.5, 9.8, 12.1)
      - ungated FIFO entries, 412 clock delay stages of BUFx12
    * - placed cells without the spares
      - at most 84,000
      - 88,566
+     - 83,272
      - 2,757 hold buffers (930 at SRAM inputs, 865 on scan inputs) and the
        FIFO load enables
    * - starting utilization of the fixed outline
      - 54% within 2 points
      - 53.73%
+     - 52.98%
      - the outline is frozen
 
 The power goals are sign-off goals of the block's configuration. The cells'
@@ -881,7 +892,9 @@ stages that balance the tree drive one input each and are BUFx4.
 Setup must be at least +15 ps at SS in the functional mode, and hold at least
 +6 ps at FF in both modes, because hold inside a block timed flat with its SoC
 reads 4 to 6 ps worse than alone. The clock-pin slew must stay within 50 ps at
-TT.
+TT. Run 24 signed off with setup +15.4 ps at SS, hold +8.1 ps at FF in both
+modes and a clock-pin slew of 36.4 ps at TT (release 1.0: +4.7 ps, +3.0 ps
+and 57.5 ps).
 
 Each lane has two parts. Its 32 capture flops (16 on the rising edge, 16 on the
 falling edge) sit on their own short branch, at most one buffer from the clock
