@@ -217,8 +217,9 @@ Release 1.1
 Rows 20 to 23 are the clock gates added for release 1.1, each from the
 workload's activity in the power record of release 1.0. Rows 24 to 29 are the
 findings of the review of the release 1.1 plan, in its order. The state is
-that of run 23, the routed candidate of release 1.1 (flow of commit
-``18b8059``), from the run or check beside it.
+that of run 24, the routed design of release 1.1 (flow of commit
+``da10720``), from the run or check beside it, with run 23's figure where
+the row was first closed there.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
      - unit bench estimator (the macro clock pulses on exactly the enabled
        edges, old sums are taken only after a read edge, a ``scan_en``
        phase), every bench run
-     - closed: passes; the nine history macros draw 3.2 mW of Liberty power in run 23
+     - closed: passes; the nine history macros draw 3.2 mW of Liberty power in runs 23 and 24
    * - 21
      - Every aligner macro was clocked on both clock pins on every edge,
        while its read and write enables are each high in about 38% of the
@@ -253,7 +254,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
      - unit bench tb_core (the macro clock pulses, the output register takes
        macro data only after a read edge, a ``scan_en`` phase), every bench
        run
-     - closed: passes; macro Liberty power 20.1 mW in run 23 against 58.5 mW
+     - closed: passes; macro Liberty power 20.1 mW in runs 23 and 24 against 58.5 mW
    * - 22
      - Each lane FIFO entry (32 flops) was clocked on every lane clock edge
        and loads on one edge in sixteen, 1.44 mW for the 1,536 flops.
@@ -264,7 +265,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
      - unit bench tb_lanes (an entry clock pulses only on its write and never
        with the lane clock low, a ``scan_en`` phase), bench runs starts and
        resets
-     - closed: passes; registers 9.8 mW in run 23 against 10.9 mW
+     - closed: passes; registers 9.8 mW in runs 23 and 24 against 10.9 mW
    * - 23
      - Each servo output entry was clocked on every core_clk edge and loads
        only when a word is queued into it, 322 words in the workload's
@@ -287,7 +288,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
        leaf of their own domain. The clock stage, the stitch, the scan check
        and the hold-buffer count skip them.
      - placed and routed run with spares, scan check, scan shift simulation
-     - closed: run 23, 446 spares and 43 ties; scan check and shift through 11 chains pass
+     - closed: runs 23 and 24, 446 spares and 43 ties; scan check and shift through 11 chains pass
    * - 25
      - New gates and leaf bounds add tree levels while core_clk insertion at
        SS is 331.1 ps of its 350 ps.
@@ -304,7 +305,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
        out, as a step of the ECO ahead of its repair, with a 15 ps setup
        floor.
      - ECO record, lane report, clock-pin slew
-     - closed: run 23, 7,545 cells swapped, clock-pin slew 36.8 ps, lane report passes
+     - closed: run 24, 7,437 cells swapped in the func round, 570 and 163 in the two closing rounds (1,598 clock and 48 lane cells left out), leakage 2.116 to 2.073 mW at TT and 3.288 to 3.026 mW at SS in the ECO's own figures, clock-pin slew 36.4 ps, lane report passes (run 23: 7,545 swapped, 36.8 ps)
    * - 27
      - A power goal set before the record that should set it, while the
        first candidates (solver contexts, window registers) were gated
@@ -313,7 +314,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
      - Goals from sign-off's measured split: at most 132.0 mW in all and at
        most 31.4 mW in the cells, both sign-off goals.
      - power record of 1.0 and of each run
-     - closed: 104.7 mW and 30.6 mW in run 23
+     - closed: 104.5 mW and 30.4 mW in run 24 (run 23: 104.7 and 30.6)
    * - 28
      - Cell and area goals against what the checks measure: sign-off counts
        spares and new tree buffers, and the floorplan check holds the
@@ -322,7 +323,7 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
      - The cell goal counts cells without spares, and synthesis area is held
        within the band.
      - size report, floorplan check
-     - closed: run 23, 83,281 cells without spares, utilization 52.98%
+     - closed: run 24, 83,272 cells without spares, utilization 52.98% (run 23: 83,281)
    * - 29
      - Margin goals that are met already: the ECO repairs hold to exactly
        +3 ps, while hold in a block timed flat with its SoC reads 4 to 6 ps
@@ -331,4 +332,4 @@ that of run 23, the routed candidate of release 1.1 (flow of commit
      - Hold at least +6 ps at FF in both modes. Shift setup, FF insertion
        and the SLVT share are reported, not goals.
      - sign-off figures
-     - closed: run 23, hold +8.2 ps at FF in both modes
+     - closed: run 24, hold +8.1 ps at FF in both modes (run 23: +8.2 ps)
