@@ -11,12 +11,13 @@ ASAP7 at a 1.0 GHz core clock, with 15 SRAM macros and `LAGS` = 6.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run 20, drawn from its GDS by
-`make routed-image`, with M3 to M7 shown (M3 green, M4 orange, M5 red, M6
-purple, M7 dark grey) and the row rails left out. The white regions are the
-nine history banks along the south edge and the six aligner memories in the
-west; the notch at the southwest corner is the keep-out for the channel's
-sample PLL.
+The picture is the routed design of run 24, the release 1.1 candidate,
+drawn from its GDS by `make routed-image`, with M3 to M7 shown (M3 green, M4
+orange, M5 red, M6 purple, M7 dark grey) and the row rails left out. The
+white regions are the nine history banks along the south edge and the six
+aligner memories in the west; the notch at the southwest corner is the
+keep-out for the channel's sample PLL. Release 1.0's picture, drawn the same
+way from run 20, is `runs/routed_run20.png`.
 
 **Status: release 1.0, commit `f7c47b3`, signed off; release 1.1 candidate
 run 24 signed off but for its views, release run not yet made.** Release
@@ -139,7 +140,7 @@ clock stage and global route is `runs/release11_trial_run22.rst`.
 | hold at SS | +19.5 ps | +24.8 ps | +22.8 ps | |
 | clock-pin slew at TT | 57.5 ps | 36.8 ps | 36.4 ps | at most 50 ps |
 | static IR drop, VDD | 1.01% | 0.69% | 0.69% | at most 3% |
-| wire, M2 / M3 / M4 / M5 / M6 / M7 | 147 / 188 / 133 / 27 / 32 / 0.8 mm | 136 / 204 / 122 / 34 / 39 / 22 mm | not yet recorded | |
+| wire, M2 / M3 / M4 / M5 / M6 / M7 | 147 / 188 / 133 / 27 / 32 / 0.8 mm | 136 / 204 / 122 / 34 / 39 / 22 mm | 136 / 204 / 121 / 33 / 38 / 19 mm | |
 | total wire | 527 mm | 555 mm | 551 mm | |
 | core_clk skew at SS / FF (project check) | 59.4 / 47.3 ps | 80.9 / 54.6 ps | 72.4 / 50.2 ps | 80 ps (requirement) |
 | core_clk insertion at SS / FF | 331.1 / 230.5 ps | 308.9 / 205.7 ps | 306.6 / 203.0 ps | at most 350 ps at SS |
@@ -178,10 +179,10 @@ route and the leakage swaps in the ECO, all taken through run 23.
 Open:
 
 - Release 1.1 is not made: its release run, a clean checkout of the commit
-  with run 24's views and `make signoff RELEASE=1 RECORD=1`, is still to
-  come, and so are the model comparison, the lane document, the integration
-  notes, the interface and the specification at run 24's figures and the
-  power record of run 24.
+  with run 24's views and `make signoff RELEASE=1 RECORD=1`, has not ended.
+  The integration notes, the lane report, the interface, the specification
+  and the review table now give run 24's figures, and run 24's power record
+  is `runs/power_record_run24.rst`.
 - Every incremental ECO route of run 24 stopped on DRT-1231 at a scan enable
   pin of an untouched net, and each full route from the guides that followed
   read -1.7, +10.6 and +15.4 ps of setup at SS after repairs to +25.1,
@@ -255,7 +256,7 @@ reports each netlist's starting utilization against 54% within 2 points
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
 | `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew, hold buffers by class and clock wire by layer, and the same checks failing on bad inputs |
-| `make signoff` | the GDS and views, then the whole `signoff` run (logged in `build/backend/logs/signoff.log`), `make check`, the back-end checks and both netlist simulations on the final netlist, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open |
+| `make signoff` | the GDS and views, then the whole `signoff` run (logged in `build/backend/logs/signoff.log`) beside `make check`, the back-end checks and both netlist simulations on the final netlist, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open |
 | `make routed-image` | `runs/routed.png` from the final GDS |
 | `make power-record`, `make test-power-record` | the power and size record of a signed-off run from sign-off's power table, activity and the final database (`RECORD_RUN`, `RECORD_SIGNOFF`, `RECORD_ODB`, `RECORD_OUT`), and the record failing on a power table with a macro's line removed |
 
@@ -276,6 +277,6 @@ design is flat, so there is no timing across levels to check.
 `doc/specification.rst` is the specification with its floorplan, clocking and
 the planned cells by unit; `doc/interface.rst` states what is seen at the
 ports and registers; `doc/integration.rst` holds the integration notes;
-`doc/lane_report.rst` the lane capture report of run 20; `doc/design_review.rst` the
+`doc/lane_report.rst` the lane capture report of run 24; `doc/design_review.rst` the
 review findings and the surviving mutants with the tests or runs that cover
 them; `runs/` the run table and a record of each run that decided something.
