@@ -154,7 +154,8 @@ early: $(B)/4_4_detail_place.odb
 # (SIGNOFF_JOBS threads) runs beside the project checks, which read the same
 # final database and netlist and write only under their own build folders. RECORD=1 also writes
 # the run's figures to runs/signoff.csv, and RELEASE=1 holds the run to the
-# release bars, with nothing open. The items call make
+# release bars, with nothing open, and compares the figures with the record,
+# so sign-off refuses RECORD=1 and RELEASE=1 in one run. The items call make
 # through SIGNOFF_MAKE, because make -n runs each line that names $(MAKE)
 # and would start the whole sign-off run.
 SIGNOFF_JOBS ?= 8
@@ -164,6 +165,8 @@ FINAL_NETLIST = NETLIST=$(BE)/6_final.v NETLIST_BUILD=$(BE)/netlist
 signoff_item = && echo "PASS $(1)" >> $(SIGNOFF_ITEMS) || echo "FAIL $(1)" >> $(SIGNOFF_ITEMS)
 
 signoff: gds views final
+	@test -z '$(RECORD)' -o -z '$(RELEASE)' || \
+	  { echo "sign-off writes no record in a release run, which compares its figures with it: run make record on its own"; exit 1; }
 	@grep -q '^odb = "$(BE)/6_final.odb"' signoff/barwing_xtp.toml || \
 	  { echo "signoff/barwing_xtp.toml does not read $(BE)/6_final.odb"; exit 1; }
 	@rm -f $(SIGNOFF_ITEMS); mkdir -p $(BE)/logs
