@@ -13,9 +13,10 @@ Every figure below names the run whose routed, extracted database it was
 measured on. These notes are those of release 1.1, and their figures come
 from run 24, which built the release 1.1 design (flow of commit
 ``da10720``) from a clean checkout and wrote the views now committed.
-Release 1.1 is made once its release run, a clean checkout of the commit
-that holds these views, has rebuilt run 24's databases and views exactly;
-until then release 1.0 is the released design. Release 1.0 (commit ``f7c47b3``, runs 20 and 21) keeps
+Release 1.1 is commit ``ec21baf``: its release run, run 25, built that
+commit from a clean checkout in an empty build folder and rebuilt every
+database and view of run 24 exactly, so each figure of run 24 is also run
+25's. Release 1.0 (commit ``f7c47b3``, runs 20 and 21) keeps
 its own notes in that commit; where a figure of 1.1 differs from 1.0's in a
 way that the SoC must follow, the section gives both.
 

@@ -82,3 +82,5 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 24,ECO closing round 1 (routed again from the guides after DRT-1231),10.6,0,7.5,,,,
 24,ECO closing round 2 (routed again from the guides after DRT-1231),15.4,0,8.1,,,,
 24,ECO shift round (nothing to repair),67.7,0,8.1,,,,
+25,global route (release run of ec21baf; database equal to run 24's),20.5,0,12.0,0,,,
+25,final (extracted; sign-off run with --release; databases equal to run 24's),15.4,0,8.1,0,0,12547,83761
