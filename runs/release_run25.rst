@@ -103,9 +103,13 @@ not write it. ``make signoff RELEASE=1`` then ran in the same checkout, with
 nothing else changed; the project checks of the first call had passed and ran
 again in the second. The make file now refuses the two flags together.
 
-The record run of its own, started beside the release run, had not ended
-when this record was written; ``runs/signoff.csv`` stays run 24's record,
-whose databases equal this run's.
+A record run of its own (``signoff run signoff/barwing_xtp.toml -j 4
+--record`` with its own ``--out``, in a second clean checkout of ``ec21baf``
+on this run's build folder) was started beside the release run and stopped
+before it ended, with 25 checks passed and drc, mutants and the rest still
+running, so that no run went on at the end of the session. Its record is
+not written, and ``runs/signoff.csv`` stays run 24's ``--record``, whose
+databases equal this run's byte for byte.
 
 
 .. code-block:: text

@@ -26,7 +26,7 @@ commit `ec21baf` with make from a clean checkout in an empty build folder, and
 `make signoff RELEASE=1` ended in SIGNOFF PASS with `--release` and every
 project check passing; every database and view equals run 24's, whose views
 the commit holds (`runs/release_run25.rst`). `runs/signoff.csv` is
-run 24's `--record`, whose databases equal run 25's, and `signoff/pending` is empty. The documents at release 1.1's
+run 24's `--record`, whose databases equal run 25's (a record run of run 25's build was stopped unfinished, so that no run went on at the end of the session), and `signoff/pending` is empty. The documents at release 1.1's
 figures came after the release commit and change no file that the build
 reads.
 
