@@ -1,0 +1,148 @@
+include = "signoff/barwing_xtp.limits.toml"
+design = "eco/design.json"
+name = "barwing_xtp-mask"
+patience = 4
+
+[files]
+synth = "build/eco/synth/1_synth.v"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
+
+[[rebuilt]]
+committed = "views/barwing_xtp.lef"
+built = "build/backend/views/barwing_xtp.lef"
+
+[[rebuilt]]
+committed = "views/barwing_xtp_*.lib"
+built = "build/backend/views/barwing_xtp_*.lib"
+
+[[rebuilt]]
+committed = "views/barwing_xtp_*.sdc"
+built = "build/backend/views/barwing_xtp_*.sdc"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/barwing_xtp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/barwing_xtp_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["det_data[12]", "det_data[13]"]
+reason = "the interface ignores bits 13 and 12 in decision words and packet headers, and no register has a field there, so synthesis drops them"
+
+[[timing.offset]]
+name = ["g_lane[*].u_lane.rise_data", "g_lane[*].u_lane.fall_data"]
+reason = "each lane's 32 capture flops sit on their own branch one buffer from the lane clock pin, apart from the lane tree, and their data paths are matched to that branch within 60 ps (specification, Clock trees); the lane port budgets count from the lane clock pin"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "muxed-D scan chains are inserted after synthesis by the project's own script"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "core_rst_n enters the core only through the two-flop reset synchronizer, which passes assertion and release to the synchronous core reset 2 or 3 core_clk edges later"
+
+[[crossing]]
+scheme = "reset"
+from = ["rd0_rst_n", "rd1_rst_n", "rd2_rst_n"]
+to = ["g_lane[*].u_lane_reset.u_sync.stage"]
+modes = ["func"]
+reason = "each lane reset reaches the core through its own two-flop reset synchronizer, which gates the pops of its FIFO and ends running 2 or 3 core_clk edges after the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["rd0_rst_n", "rd1_rst_n", "rd2_rst_n"]
+to = ["g_lane[*].u_lane.started", "g_lane[*].u_lane.u_fifo.write_binary", "g_lane[*].u_lane.u_fifo.u_write_sync.d", "g_lane[*].u_lane.u_fifo.settled", "g_lane[*].u_lane.u_fifo.overflow_flag"]
+modes = ["func"]
+reason = "the raw lane reset clears the lane control flops asynchronously on assertion. Its release never releases them, because the synchronized lane reset has dropped afe_run by then and afe_run holds the clear until the next start"
+
+[[crossing]]
+scheme = "other"
+from = ["afe_run"]
+to = ["g_lane[*].u_lane.started", "g_lane[*].u_lane.u_fifo.write_binary", "g_lane[*].u_lane.u_fifo.u_write_sync.d", "g_lane[*].u_lane.u_fifo.settled", "g_lane[*].u_lane.u_fifo.overflow_flag"]
+modes = ["func"]
+reason = "afe_run clears the lane control flops asynchronously while it is low. The AFE holds the lane clocks stopped while afe_run is low and starts them no sooner than 8 cycles after it rises, so the clear is always released with the lane clock stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_lane.watch"]
+to = ["g_lane[*].u_lane.rise_seen", "g_lane[*].u_lane.fall_seen"]
+modes = ["func"]
+reason = "watch clears the lane clock edge detectors asynchronously. Their D is tied high and their only load is the two-flop synchronizer into core_clk, so a release near a lane clock edge only moves the report by one edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.u_write_sync.d"]
+to = ["g_lane[*].u_lane.u_fifo.u_write_sync.stage"]
+stages = 3
+reason = "Gray write pointer of the lane FIFO, one bit changing per word, into core_clk through three flops so that a pointer cleared by a lane reset reaches the read side after the synchronized reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.read_gray", "g_lane[*].u_lane.u_fifo.read_binary"]
+to = ["g_lane[*].u_lane.u_fifo.u_read_sync.stage"]
+reason = "Gray read pointer of the lane FIFO, one bit changing per pop, into the lane clock through two flops for the full check. Synthesis shares the top pointer bit, equal in both codes, with read_binary"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.overflow_flag"]
+to = ["g_lane[*].u_lane.u_fifo.u_overflow_sync.stage"]
+reason = "sticky overflow flag of the lane FIFO, set once per run and cleared only with the lane, into core_clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.rise_seen", "g_lane[*].u_lane.fall_seen"]
+to = ["g_lane[*].u_lane.u_seen_sync.stage"]
+reason = "lane clock edge flags, each set once and held until watch drops, into core_clk through two flops for BAD_START"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_fifo.g_entry[*].data"]
+to = ["join_step"]
+reason = "FIFO entries are written on the lane clock and read by core_clk only once the synchronized write pointer shows them written. The step register loads only on a pop, which needs every lane's word_valid from that pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rd0_rst_n", "rd1_rst_n", "rd2_rst_n"]
+modes = ["shift"]
+reason = "in shift scan_mode passes the reset pins around the reset synchronizers and scan_en holds every scan flop on its scan input, so the raw resets reach the flops only through held scan muxes"
+
+[[goal]]
+figure = "power_mw"
+max = 132.0
+
+[[goal]]
+figure = "cells_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 31.4
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 50.0
