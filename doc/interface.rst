@@ -313,6 +313,11 @@ ignored. An address not listed reads 0, and writes to it are ignored.
      - RO
      - 0
      - windows ended since the last start, modulo 65536
+   * - 0x08
+     - ``READER_MASK``
+     - RW
+     - 0
+     - 2:0 reader N's estimates withheld while bit N is 1, from release 1.2
    * - 0x10 + k
      - ``TEMPLATE[k]``
      - RW
@@ -370,6 +375,40 @@ ignored. An address not listed reads 0, and writes to it are ignored.
 the values written by packets ahead of the window's last decision word are
 used for that window's projections and turn.
 
+Reader mask
+~~~~~~~~~~~
+
+``READER_MASK`` exists from release 1.2. In earlier releases address 0x08 is
+not listed, so it reads 0 and writes to it are ignored.
+
+While bit N of ``READER_MASK`` is 1, the estimates of reader N are withheld.
+A withheld estimate is not written into the output FIFO, takes no room there
+and is not counted in ``EST_DROPS``. The reader's solver turn runs as in any
+other window, so theta and P are updated in every window, masked or not, and
+``WINDOWS`` counts every window.
+
+The mask is read at the end of each window in the same way as ``LAMBDA`` and
+``TEMPLATE``. The value written by packets ahead of window w's last decision
+word decides whether the estimate of window w is sent. A write that follows
+that word applies only to windows that end after it.
+
+.. list-table:: ``READER_MASK`` across commands and resets
+   :header-rows: 1
+
+   * - event
+     - ``READER_MASK``
+   * - core reset
+     - 0
+   * - ``START``, ``STOP`` or ``CLEAR``
+     - unchanged
+   * - running ended by an error
+     - unchanged
+   * - lane reset
+     - unchanged
+
+The estimate of a window that ended before a stop or an error is sent or
+withheld by the mask value that applied to that window.
+
 Servo stream
 ------------
 
@@ -392,7 +431,8 @@ unsigned with 11 fraction bits.
 
 The output FIFO holds eight words. Estimates may fill at most six of them:
 an estimate is written when fewer than six words are held, and is otherwise
-dropped and counted in ``EST_DROPS``. A read response or status word is
+dropped and counted in ``EST_DROPS``. An estimate withheld by
+``READER_MASK`` is neither written nor counted. A read response or status word is
 written when fewer than eight words are held, counting an estimate written
 in the same cycle, and is otherwise dropped and counted in ``RSP_DROPS``.
 When an estimate and a read response are ready in the same cycle, the

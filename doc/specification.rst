@@ -270,6 +270,53 @@ Every turn takes the same number of cycles, so estimates leave in window order.
 The multipliers, the reciprocal unit and the theta and P registers are placed as
 one cluster, because a 5-cycle loop cannot absorb a long wire.
 
+Reader mask
+~~~~~~~~~~~
+
+From release 1.2 the servo firmware can withhold the estimates of any reader
+with ``READER_MASK`` ("Barwing-XTP interface", Section Registers). A weak reader's
+estimates would otherwise take room in the eight-word output FIFO, and under
+servo back-pressure the other readers' estimates would be dropped. The mask
+acts only where an estimate enters the output FIFO. The masked reader's turn
+runs as before, so its solver state follows every window and the other
+readers' estimates are unchanged.
+
+The mask applies to a window as ``LAMBDA`` and the template do, by the value
+written ahead of the window's last decision word. An estimate reaches
+``servo_out`` 165 cycles after that word, but windows end as often as every
+64 cycles while the aligner drains a backlog, and the register can be written
+between them. A single copy taken at each window end would therefore be
+overwritten by the next two windows before the estimate that it belongs to
+leaves. The estimator keeps one bit per reader instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - unit
+     - value
+   * - ``reader_mask[2:0]``
+     - ``xtp_regs``
+     - loaded by a write to 0x08, cleared by the core reset
+   * - ``window_mask[r]``
+     - ``estimator``
+     - loaded from ``reader_mask[r]`` at the end of reader r's own windows only
+   * - ``est_masked``
+     - ``servo_out``
+     - the ``window_mask`` bit chosen by the estimate's reader field
+       (``est_word[29:28]``), not stored
+
+Bit r is loaded on the window-end strobe that also latches ``LAMBDA`` and the
+template, two cycles after the last decision word is consumed. The data word
+of a write that follows the last decision word is consumed in that cycle at
+the earliest, so the bit still takes the old value. Reader r's next window
+ends at least 192 cycles later (three windows of at least 64 steps, one step
+a cycle), after its estimate has left at 165 cycles, so each bit holds its
+window's value until the estimate arrives. A start or stop waits for the
+estimate of every window that ended before it, so a restart, which returns
+the reader sequence to reader 0, never reloads a bit under a waiting
+estimate.
+
 Sizing parameter LAGS
 ---------------------
 

@@ -69,7 +69,7 @@ diff -ru a/rtl/estimator.sv b/rtl/estimator.sv
      history_bank #(
 diff -ru a/rtl/servo_out.sv b/rtl/servo_out.sv
 --- a/rtl/servo_out.sv	2026-12-27 03:22:10.845570923 +0000
-+++ b/rtl/servo_out.sv	2026-12-27 03:22:11.032885626 +0000
++++ b/rtl/servo_out.sv	2026-12-27 03:42:43.601045112 +0000
 @@ -4,6 +4,7 @@
    input  logic        scan_en,
    input  logic        est_valid,
@@ -78,24 +78,37 @@ diff -ru a/rtl/servo_out.sv b/rtl/servo_out.sv
    input  logic        rsp_valid,
    input  logic [31:0] rsp_word,
    input  logic        status_request,
-@@ -23,6 +24,8 @@
+@@ -23,6 +24,9 @@
    logic [2:0]  read_pointer;
    logic        status_pending;
    logic [15:0] status_word;
 +  logic        est_masked;
++  logic        est_unmasked;
 +  logic        est_offered;
    logic        est_write;
    logic        other_valid;
    logic        other_write;
-@@ -37,8 +40,11 @@
+@@ -37,8 +41,23 @@
    // admission
    // Estimates may use six entries. A read response or status word may use
    // all eight, counting an estimate written in the same cycle.
 -  assign est_write = est_valid && (count < 4'd6);
 -  assign est_drop = est_valid && !est_write;
-+  // The reader field is 2 at most, so bit 29 alone selects reader 2.
++  // reader mask
++  // est_word is loaded at least a cycle before est_valid rises and holds
++  // while it is high, so the mask bit of the estimate's reader is taken a
++  // cycle ahead, off the admission path. The reader field is 2 at most, so
++  // bit 29 alone selects reader 2.
 +  assign est_masked = est_word[29] ? window_mask[2] : (est_word[28] ? window_mask[1] : window_mask[0]);
-+  assign est_offered = est_valid && !est_masked;
++
++  always_ff @(posedge clk) begin
++    est_unmasked <= !est_masked;
++  end
++
++  assert property (@(posedge clk) disable iff (rst) est_valid |-> $stable(est_word[29:28]))
++    else $error("servo_out: the reader field changed as est_valid rose");
++
++  assign est_offered = est_valid && est_unmasked;
 +  assign est_write = est_offered && (count < 4'd6);
 +  assign est_drop = est_offered && !est_write;
    assign other_valid = rsp_valid || status_pending;

@@ -9,16 +9,24 @@ odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
 [[rebuilt]]
-committed = "views/barwing_xtp.lef"
-built = "build/backend/views/barwing_xtp.lef"
+committed = "views/1.2/barwing_xtp.lef"
+built = "build/eco/views/barwing_xtp.lef"
 
 [[rebuilt]]
-committed = "views/barwing_xtp_*.lib"
-built = "build/backend/views/barwing_xtp_*.lib"
+committed = "views/1.2/barwing_xtp_*.lib"
+built = "build/eco/views/barwing_xtp_*.lib"
 
 [[rebuilt]]
-committed = "views/barwing_xtp_*.sdc"
-built = "build/backend/views/barwing_xtp_*.sdc"
+committed = "views/1.2/barwing_xtp_*.sdc"
+built = "build/eco/views/barwing_xtp_*.sdc"
+
+# Release 1.2 is a metal-only change of release 1.1's final database: the
+# same cells in the same places, with spare cells taking the reader mask.
+[frozen]
+start = "build/backend/6_final.odb"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
+reason = "the reader mask is wired on release 1.1's spare cells, and only the patch nets are routed again, on M1 to M4"
 
 [[mode]]
 name = "func"
@@ -146,3 +154,113 @@ min = 0.006
 [[goal]]
 figure = "clock_slew_ps"
 max = 50.0
+
+# metal-only change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the patch table's own count of nets whose pins change
+[[goal]]
+figure = "nets_rerouted"
+max = 85
+
+# faults on the changed RTL lines, planted in the patched copy
+[[fault]]
+name = "mask_address_moved"
+build = '''sed -i "s/MaskAddress = 8'h08/MaskAddress = 8'h09/" build/eco/src/rtl/xtp_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "mask_reset_lost"
+build = '''sed -i "s/reader_mask <= '0;/reader_mask <= reader_mask;/" build/eco/src/rtl/xtp_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "mask_write_decode"
+build = '''sed -i "s/end else if (reg_write \&\& (reg_address == MaskAddress)) begin/end else if (reg_address == MaskAddress) begin/" build/eco/src/rtl/xtp_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "mask_reserved_bits"
+build = '''sed -i "s/reader_mask <= reg_data\[2:0\];/reader_mask <= reg_data[2:0] | reg_data[5:3];/" build/eco/src/rtl/xtp_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "mask_read_missing"
+build = '''sed -i "/MaskAddress: read_value/d" build/eco/src/rtl/xtp_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "capture_every_window_end"
+build = '''sed -i "s/if (window_end \&\& (next_reader == 2'(r))) begin/if (window_end) begin/" build/eco/src/rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "capture_wrong_reader"
+build = '''sed -i "s/(next_reader == 2'(r))/(next_reader == 2'((r + 1) % 3))/" build/eco/src/rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "capture_at_window_done"
+build = '''sed -i "s/if (window_end \&\& (next_reader/if (window_done \&\& (next_reader/" build/eco/src/rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "capture_wrong_bit"
+build = '''sed -i "s/window_mask\[r\] <= reader_mask\[r\];/window_mask[r] <= reader_mask[2 - r];/" build/eco/src/rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "select_swapped"
+build = '''sed -i "s/est_word\[29\] ? window_mask\[2\] : (est_word\[28\]/est_word[28] ? window_mask[2] : (est_word[29]/" build/eco/src/rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "select_stuck"
+build = '''sed -i "s/assign est_masked = .*;/assign est_masked = window_mask[0];/" build/eco/src/rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "mask_ignored"
+build = '''sed -i "s/assign est_offered = est_valid \&\& est_unmasked;/assign est_offered = est_valid;/" build/eco/src/rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "write_ignores_mask"
+build = '''sed -i "s/assign est_write = est_offered \&\&/assign est_write = est_valid \&\&/" build/eco/src/rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "drop_counted_while_masked"
+build = '''sed -i "s/assign est_drop = est_offered \&\& !est_write;/assign est_drop = est_valid \&\& (count >= 4'd6);/" build/eco/src/rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "window_mask_narrowed"
+build = '''sed -i "s/logic \[2:0\]        window_mask;/logic [1:0]        window_mask;/" build/eco/src/rtl/barwing_xtp.sv'''
+fails = "bench"
+
+[[fault]]
+name = "estimator_mask_unconnected"
+build = '''sed -i "s/\.reader_mask   (reader_mask),/.reader_mask   (3'd0),/" build/eco/src/rtl/barwing_xtp.sv'''
+fails = "bench"
+
+# est_valid rising with the new estimate word breaks the servo stream's
+# assertion that the reader field holds from the cycle before
+[[fault]]
+name = "estimate_valid_early"
+build = '''sed -i "s/est_valid <= hold_pending \&\& (hold_count == 2'd0);/est_valid <= final_write || (hold_pending \&\& (hold_count == 2'd0));/" build/eco/src/rtl/solver.sv'''
+fails = "bench"

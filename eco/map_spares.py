@@ -1,0 +1,353 @@
+# Maps the reader mask onto release 1.1's spare cells.
+# usage: openroad -python -no_init -exit eco/map_spares.py
+# env: ECO_START (1.1's final database), ECO_TABLE (table written), ECO_EDITED (database written), ECO_NETS (nets to route)
+import math
+import os
+import random
+
+import odb
+
+start = os.environ["ECO_START"]
+table_path = os.environ["ECO_TABLE"]
+edited_path = os.environ["ECO_EDITED"]
+nets_path = os.environ["ECO_NETS"]
+
+# taps
+# Nets of 1.1 that the patch reads, with the function that each carries
+# (a register's name means its value; QN pins carry the inverse). Where
+# 1.1 has several nets with the same function, the nearest one is taken.
+# The decode terms are the address decoders of the 1.1 registers, found by
+# function on the final netlist.
+TAPS = {
+    "data_word": ["_048591_"],
+    "reg_read": ["net2704", "_058388_"],
+    "address_7_4_zero": ["_048599_"],
+    "address_1_0_zero": ["_058422_"],
+    "write_address_3": ["_048578_", "_016309_"],
+    "write_address_2_n": ["_002810_"],
+    "head_3": ["_040824_"],
+    "head_2_n": ["_002183_", "net5172"],
+    "reg_data_0_n": ["_002181_"],
+    "reg_data_1_n": ["_002182_"],
+    "reg_data_2_n": ["_002183_", "net5172"],
+    "rst": ["net3381", "net3382", "net3383", "_040816_"],
+    "window_end": ["u_estimator.u_config_gate.enable"],
+    "next_reader_0": ["_053060_"],
+    "next_reader_0_n": ["_001142_"],
+    "next_reader_1": ["_074902_"],
+    "next_reader_1_n": ["_013915_"],
+    "est_valid_n": ["net5204"],
+    "est_word_28_n": ["_002005_"],
+    "est_word_29_n": ["_014209_"],
+}
+
+# patch
+# One row a cell: name, kind, input pins and their nets, output net. A net
+# named in TAPS is an existing net of 1.1, any other is new. Flops take D
+# alone; their CLK stays on its leaf and SE and SI stay tied low, so they
+# are on no scan chain. The mask register and the window masks keep the
+# spare flops' names.
+PATCH = [
+    # address 0x08, for writes (write_address) and reads (head)
+    ("address_zero_n", "nand2", {"A": "address_7_4_zero", "B": "address_1_0_zero"}, "eco_address_zero_n"),
+    ("write_low_n", "nand2", {"A": "write_address_3", "B": "write_address_2_n"}, "eco_write_low_n"),
+    ("read_low_n", "nand2", {"A": "head_3", "B": "head_2_n"}, "eco_read_low_n"),
+    ("write_mask_address", "nor2", {"A": "eco_address_zero_n", "B": "eco_write_low_n"}, "eco_write_mask_address"),
+    ("read_mask_address", "nor2", {"A": "eco_address_zero_n", "B": "eco_read_low_n"}, "eco_read_mask_address"),
+    # Only CTRL writes are ever held, so a data word at the head with the
+    # address 0x08 is a write; reg_write itself has 29 ps of slack at SS.
+    ("mask_write_n", "nand2", {"A": "data_word", "B": "eco_write_mask_address"}, "eco_mask_write_n"),
+    ("mask_write", "inv", {"A": "eco_mask_write_n"}, "eco_mask_write"),
+    ("mask_read_n", "nand2", {"A": "reg_read", "B": "eco_read_mask_address"}, "eco_mask_read_n"),
+]
+for r in range(3):
+    PATCH += [
+        # READER_MASK bit r: ~next = write ? ~data : ~mask, next = ~rst & that
+        (f"mask_{r}_hold_n", "mux", {"A1": "eco_mask_write", "A2": f"reg_data_{r}_n", "B1": "eco_mask_write_n", "B2": f"eco_mask_{r}_n"}, f"eco_mask_{r}_hold_n"),
+        (f"mask_{r}_next", "nor2", {"A": "rst", "B": f"eco_mask_{r}_hold_n"}, f"eco_mask_{r}_next"),
+        (f"mask_{r}", "flop", {"D": f"eco_mask_{r}_next"}, f"eco_mask_{r}_n"),
+        # read response bit r: the 1.1 next value OR (read of 0x08 AND mask)
+        (f"read_{r}", "nor2", {"A": "eco_mask_read_n", "B": f"eco_mask_{r}_n"}, f"eco_read_{r}"),
+        (f"response_{r}_n", "nor2", {"A": f"response_{r}", "B": f"eco_read_{r}"}, f"eco_response_{r}_n"),
+        (f"response_{r}_next", "inv", {"A": f"eco_response_{r}_n"}, f"eco_response_{r}_next"),
+    ]
+PATCH += [("window_end_n", "inv", {"A": "window_end"}, "eco_window_end_n")]
+reader_terms = {0: ("next_reader_0_n", "next_reader_1_n"), 1: ("next_reader_0", "next_reader_1_n"), 2: ("next_reader_0_n", "next_reader_1")}
+for r in range(3):
+    PATCH += [
+        # window mask r, loaded at a window end of reader r
+        (f"reader_{r}_n", "nand2", {"A": reader_terms[r][0], "B": reader_terms[r][1]}, f"eco_reader_{r}_n"),
+        (f"window_{r}_load", "nor2", {"A": "eco_window_end_n", "B": f"eco_reader_{r}_n"}, f"eco_window_{r}_load"),
+        (f"window_{r}_load_n", "inv", {"A": f"eco_window_{r}_load"}, f"eco_window_{r}_load_n"),
+        (f"window_{r}_hold_n", "mux", {"A1": f"eco_window_{r}_load", "A2": f"eco_mask_{r}_n", "B1": f"eco_window_{r}_load_n", "B2": f"eco_window_{r}_n"}, f"eco_window_{r}_hold_n"),
+        (f"window_{r}_next", "inv", {"A": f"eco_window_{r}_hold_n"}, f"eco_window_{r}_next"),
+        (f"window_{r}", "flop", {"D": f"eco_window_{r}_next"}, f"eco_window_{r}_n"),
+    ]
+PATCH += [
+    # The window mask of the estimate's reader, registered a cycle ahead of
+    # est_valid as the RTL does, and the estimate offered to the FIFO: its
+    # loads take ~offered = ~est_valid | masked, an AO22 with paired inputs.
+    ("reader_bit_0", "inv", {"A": "est_word_28_n"}, "eco_reader_bit_0"),
+    ("reader_bit_1", "inv", {"A": "est_word_29_n"}, "eco_reader_bit_1"),
+    ("masked_low_n", "mux", {"A1": "eco_reader_bit_0", "A2": "eco_window_1_n", "B1": "est_word_28_n", "B2": "eco_window_0_n"}, "eco_masked_low_n"),
+    ("masked_n", "mux", {"A1": "eco_reader_bit_1", "A2": "eco_window_2_n", "B1": "est_word_29_n", "B2": "eco_masked_low_n"}, "eco_masked_n"),
+    ("unmasked", "flop", {"D": "eco_masked_n"}, "eco_est_masked"),
+    ("offered_n", "mux", {"A1": "est_valid_n", "A2": "est_valid_n", "B1": "eco_est_masked", "B2": "eco_est_masked"}, "eco_offered_n"),
+    ("offered_n_copy", "mux", {"A1": "est_valid_n", "A2": "est_valid_n", "B1": "eco_est_masked", "B2": "eco_est_masked"}, "eco_offered_n_copy"),
+]
+
+# Existing pins moved to new nets: the servo stream's loads of est_valid_n
+# take the offered estimate, and each response flop's D takes the new next
+# value. The flop's old D net then feeds response_N_n. The AO22 is weaker
+# than the buffer that drove est_valid_n, so two copies share its loads:
+# the first takes the two on the FIFO count and pointer paths, which have
+# the least slack (115 and 169 ps at SS in 1.1).
+MOVES = [("est_valid_n", "_105219_/A", "eco_offered_n"), ("est_valid_n", "_105091_/A", "eco_offered_n"),
+         ("est_valid_n", "_105088_/B", "eco_offered_n_copy"), ("est_valid_n", "_125083_/A", "eco_offered_n_copy"),
+         ("est_valid_n", "_145619_/A2", "eco_offered_n_copy")]
+for r in range(3):
+    MOVES.append((f"response_{r}", f"rsp_word[{r}]/D", f"eco_response_{r}_next"))
+
+# Nets with more weight in the cost: the est_valid path into the FIFO
+# admission, which has 115 ps at SS in 1.1 and gains the AO22, and the
+# registered mask bit beside it. Every other path of the patch ends at a
+# flop with more than 240 ps at SS.
+WEIGHTS = {"eco_offered_n": 6.0, "eco_offered_n_copy": 4.0, "eco_est_masked": 2.0}
+
+MASTERS = {"nand2": "NAND2x1", "nor2": "NOR2x1", "inv": "INVx2", "mux": "AO22x1", "flop": "SDFHx1"}
+
+db = odb.dbDatabase.create()
+odb.read_db(db, start)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def find_inst(name):
+    # odb keeps the netlist's escaped brackets
+    return block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+
+
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def net_points(net):
+    return [center(iterm.getInst()) for iterm in net.getITerms()]
+
+
+# A tap is measured from its net's driver, where the new branch's delay
+# starts, and not from the nearest load, which may be a scan input far away.
+def driver_point(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return [center(iterm.getInst())]
+    return net_points(net)
+
+
+# spares by kind, with their group's low net
+spares = {kind: [] for kind in MASTERS}
+for inst in block.getInsts():
+    name = inst.getName()
+    if not name.startswith("spare_"):
+        continue
+    master = inst.getMaster().getName()
+    for kind, prefix in MASTERS.items():
+        if master.startswith(prefix) and "_lane" not in name and "rd" not in name.split("_")[2]:
+            spares[kind].append(inst)
+
+# taps resolved to nets
+tap_nets = {}
+for tap, names in TAPS.items():
+    found = [block.findNet(n) for n in names]
+    if None in found:
+        raise SystemExit(f"map_spares: tap {tap}: net {names[found.index(None)]} is missing")
+    tap_nets[tap] = found
+moved_pins = {}
+for tap, pin, new in MOVES:
+    if pin == "*":
+        moved_pins[new] = [it for it in tap_nets[tap][0].getITerms() if it.isInputSignal()]
+    else:
+        inst_name, pin_name = pin.split("/")
+        iterm = find_inst(inst_name).findITerm(pin_name)
+        if tap not in tap_nets:
+            TAPS[tap] = [iterm.getNet().getName()]
+            tap_nets[tap] = [iterm.getNet()]
+        elif iterm.getNet().getName() != tap_nets[tap][0].getName():
+            raise SystemExit(f"map_spares: {pin} is not on {tap}")
+        moved_pins.setdefault(new, []).append(iterm)
+loads = {(it.getInst().getName(), it.getMTerm().getName()) for it in tap_nets["est_valid_n"][0].getITerms() if it.isInputSignal()}
+moved = {(it.getInst().getName(), it.getMTerm().getName()) for pins in moved_pins.values() for it in pins}
+if not loads <= moved:
+    raise SystemExit(f"map_spares: loads of est_valid_n left in place: {sorted(loads - moved)}")
+for r in range(3):
+    TAPS.setdefault(f"response_{r}", [find_inst(f"rsp_word[{r}]").findITerm("D").getNet().getName()])
+
+# nets of the patch: the cells on each, and fixed points
+nets = {}
+for name, kind, inputs, output in PATCH:
+    for pin, net in list(inputs.items()) + [("Y", output)]:
+        nets.setdefault(net, []).append(name)
+fixed = {net: [center(it.getInst()) for it in pins] for net, pins in moved_pins.items()}
+tap_points = {tap: [driver_point(n) for n in tap_nets[tap]] for tap in tap_nets}
+
+
+def wire(net, place):
+    points = [place[c] for c in nets[net]] + fixed.get(net, [])
+    if net in tap_points:
+        best = None
+        for alternative in tap_points[net]:
+            cells = points
+            near = min(alternative, key=lambda p: min(abs(p[0] - q[0]) + abs(p[1] - q[1]) for q in cells))
+            xs = [p[0] for p in cells + [near]]
+            ys = [p[1] for p in cells + [near]]
+            length = max(xs) - min(xs) + max(ys) - min(ys)
+            best = length if best is None else min(best, length)
+        return best
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def cost(assignment):
+    place = {cell: center(inst) for cell, inst in assignment.items()}
+    return sum(WEIGHTS.get(net, 1.0) * wire(net, place) for net in nets)
+
+
+# assignment
+# Cells start on the spares nearest their taps and are improved by swaps
+# and moves between spares of the same kind, which a cooling schedule
+# accepts. The seed is fixed, so the table repeats.
+rng = random.Random(1)
+kinds = {name: kind for name, kind, inputs, output in PATCH}
+assignment = {}
+used = set()
+for name, kind, inputs, output in PATCH:
+    targets = [p for pin, net in inputs.items() if net in tap_points for p in tap_points[net][0]]
+    tx = sum(p[0] for p in targets) / len(targets) if targets else 200.0
+    ty = sum(p[1] for p in targets) / len(targets) if targets else 115.0
+    choice = min((s for s in spares[kind] if s.getName() not in used),
+                 key=lambda s: abs(center(s)[0] - tx) + abs(center(s)[1] - ty))
+    assignment[name] = choice
+    used.add(choice.getName())
+current = cost(assignment)
+temperature = 20.0
+for step in range(60000):
+    cell = rng.choice(list(assignment))
+    kind = kinds[cell]
+    other = rng.choice(spares[kind])
+    holder = next((c for c, s in assignment.items() if s.getName() == other.getName()), None)
+    trial = dict(assignment)
+    if holder is None:
+        trial[cell] = other
+    else:
+        trial[cell], trial[holder] = assignment[holder], assignment[cell]
+    value = cost(trial)
+    if value < current or rng.random() < math.exp((current - value) / temperature):
+        assignment, current = trial, value
+    temperature = max(0.05, temperature * 0.9999)
+
+# Each cell then takes, in turn, the free spare or the swap that lowers
+# the cost most, until none does.
+cell_nets = {cell: [net for net, cells in nets.items() if cell in cells] for cell in assignment}
+
+
+def local(assignment, cells):
+    place = {cell: center(inst) for cell, inst in assignment.items()}
+    return sum(WEIGHTS.get(net, 1.0) * wire(net, place) for net in {n for c in cells for n in cell_nets[c]})
+
+
+improved = True
+while improved:
+    improved = False
+    for cell in sorted(assignment):
+        for other in spares[kinds[cell]]:
+            holder = next((c for c, s in assignment.items() if s.getName() == other.getName()), None)
+            if holder == cell:
+                continue
+            group = [cell] if holder is None else [cell, holder]
+            trial = dict(assignment)
+            if holder is None:
+                trial[cell] = other
+            else:
+                trial[cell], trial[holder] = assignment[holder], assignment[cell]
+            if local(trial, group) < local(assignment, group) - 1e-6:
+                assignment = trial
+                improved = True
+current = cost(assignment)
+print(f"map_spares: estimated patch wire {current:.1f} um (weighted)")
+
+# edit
+FUNCTIONS = {"nand2": "Y = !(A & B)", "nor2": "Y = !(A | B)", "inv": "Y = !A", "mux": "Y = A1 & A2 | B1 & B2", "flop": "QN = !D at core_clk"}
+OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "inv": "Y", "mux": "Y", "flop": "QN"}
+place = {cell: center(inst) for cell, inst in assignment.items()}
+chosen = {}
+for tap in TAPS:
+    if tap not in nets:
+        continue
+    cells = [place[c] for c in nets[tap]]
+    chosen[tap] = min(tap_nets[tap], key=lambda n: min(abs(p[0] - q[0]) + abs(p[1] - q[1]) for p in driver_point(n) for q in cells))
+created = {}
+
+
+def net_of(name):
+    if name in chosen:
+        return chosen[name]
+    if name not in created:
+        if block.findNet(name) is not None:
+            raise SystemExit(f"map_spares: new net {name} exists in the database")
+        created[name] = odb.dbNet_create(block, name)
+    return created[name]
+
+
+# The spare gates and tie nets are dont_touch, so that no repair of 1.1
+# took them: the used ones are released here, and the tie nets kept again.
+touched = set()
+rows = []
+kept = []
+for name, kind, inputs, output in PATCH:
+    inst = assignment[name]
+    inst.setDoNotTouch(False)
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().isDoNotTouch():
+            kept.append(iterm.getNet())
+            iterm.getNet().setDoNotTouch(False)
+    for pin, net_name in inputs.items():
+        iterm = inst.findITerm(pin)
+        low = iterm.getNet()
+        if low is None or not low.getName().startswith("spare_"):
+            raise SystemExit(f"map_spares: {inst.getName()}/{pin} is not on a spare tie net")
+        touched.add(low.getName())
+        iterm.disconnect()
+        net = net_of(net_name)
+        iterm.connect(net)
+        touched.add(net.getName())
+    out = inst.findITerm(OUTPUT_PIN[kind])
+    if out.getNet() is not None:
+        raise SystemExit(f"map_spares: {inst.getName()} output is already connected")
+    net = net_of(output)
+    out.connect(net)
+    touched.add(net.getName())
+    x, y = center(inst)
+    pins = " ".join(f"{pin}={net_of(n).getName()}" for pin, n in inputs.items())
+    rows.append(f"{name} {inst.getName()} {inst.getMaster().getName()} {x:.3f} {y:.3f} {OUTPUT_PIN[kind]}={net_of(output).getName()} {pins} : {FUNCTIONS[kind]}")
+for new in moved_pins:
+    for iterm in moved_pins[new]:
+        old = iterm.getNet()
+        touched.add(old.getName())
+        iterm.disconnect()
+        iterm.connect(net_of(new))
+        rows.append(f"moved {iterm.getInst().getName()}/{iterm.getMTerm().getName()} from {old.getName()} to {new}")
+
+for net in kept:
+    net.setDoNotTouch(True)
+
+with open(table_path, "w") as out:
+    out.write("# cell spare master x_um y_um output inputs : function\n")
+    out.write("\n".join(rows) + "\n")
+    for name in sorted(touched):
+        out.write(f"net {name}\n")
+with open(nets_path, "w") as out:
+    out.write("\n".join(sorted(touched)) + "\n")
+odb.write_db(db, edited_path)
+print(f"map_spares: {len(PATCH)} cells, {len(created)} new nets, {len(touched)} nets to route")
