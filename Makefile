@@ -150,42 +150,51 @@ early: $(B)/4_4_detail_place.odb
 	signoff run signoff/barwing_xtp.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 2
 
 # sign-off of the routed block
-# Every item runs even when an earlier one has failed. The sign-off run
-# (SIGNOFF_JOBS threads) runs beside the project checks, which read the same
-# final database and netlist and write only under their own build folders. RECORD=1 also writes
-# the run's figures to runs/signoff.csv, and RELEASE=1 holds the run to the
-# release bars, with nothing open, and compares the figures with the record,
-# so sign-off refuses RECORD=1 and RELEASE=1 in one run. The items call make
-# through SIGNOFF_MAKE, because make -n runs each line that names $(MAKE)
-# and would start the whole sign-off run.
+# The block's release is 1.2, the reader mask as a metal-only change of
+# release 1.1's final database (eco/eco.mk), so make signoff builds 1.1,
+# then the change, and signs off the change's database with its own
+# configuration. Every item runs even when an earlier one has failed. The
+# sign-off run (SIGNOFF_JOBS threads) runs beside the project checks, which
+# read the same final database and netlist and write only under their own
+# build folders. RECORD=1 also writes the run's figures to
+# runs/signoff.csv, and RELEASE=1 holds the run to the release bars, with
+# nothing open, and compares the figures with the record, so sign-off
+# refuses RECORD=1 and RELEASE=1 in one run. The items call make through
+# SIGNOFF_MAKE, because make -n runs each line that names $(MAKE) and would
+# start the whole sign-off run. The back-end checks take the change's
+# folder as their back end, with its final database held as built.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIG := signoff/barwing_xtp_eco.toml
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
-SIGNOFF_ITEMS = $(BE)/logs/signoff_items.txt
-FINAL_NETLIST = NETLIST=$(BE)/6_final.v NETLIST_BUILD=$(BE)/netlist
+SIGNOFF_ITEMS = $(E)/logs/signoff_items.txt
+FINAL_NETLIST = NETLIST=$(E)/6_final.v NETLIST_BUILD=$(E)/netlist
 signoff_item = && echo "PASS $(1)" >> $(SIGNOFF_ITEMS) || echo "FAIL $(1)" >> $(SIGNOFF_ITEMS)
 
-signoff: gds views final
+signoff: eco-gds eco-views eco-final
 	@test -z '$(RECORD)' -o -z '$(RELEASE)' || \
 	  { echo "sign-off writes no record in a release run, which compares its figures with it: run make record on its own"; exit 1; }
-	@grep -q '^odb = "$(BE)/6_final.odb"' signoff/barwing_xtp.toml || \
-	  { echo "signoff/barwing_xtp.toml does not read $(BE)/6_final.odb"; exit 1; }
-	@rm -f $(SIGNOFF_ITEMS); mkdir -p $(BE)/logs
-	@echo "sign-off runs beside the project checks; its output goes to $(BE)/logs/signoff.log"
-	( signoff run signoff/barwing_xtp.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(BE)/logs/signoff.log 2>&1; \
-	  tail -n 1 $(BE)/logs/signoff.log | grep -q "^SIGNOFF PASS" $(call signoff_item,signoff) ) & \
+	@grep -q '^odb = "$(E)/6_final.odb"' $(SIGNOFF_CONFIG) || \
+	  { echo "$(SIGNOFF_CONFIG) does not read $(E)/6_final.odb"; exit 1; }
+	@rm -f $(SIGNOFF_ITEMS); mkdir -p $(E)/logs
+	@echo "sign-off runs beside the project checks; its output goes to $(E)/logs/signoff.log"
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(E)/logs/signoff.log 2>&1; \
+	  tail -n 1 $(E)/logs/signoff.log | grep -q "^SIGNOFF PASS" $(call signoff_item,signoff) ) & \
 	$(SIGNOFF_MAKE) check $(call signoff_item,check); \
-	$(SIGNOFF_MAKE) backend-checks $(call signoff_item,backend-checks); \
+	$(SIGNOFF_MAKE) BACKEND=$(E) -o $(E)/6_final.odb backend-checks $(call signoff_item,backend-checks); \
 	$(SIGNOFF_MAKE) scan-shift $(FINAL_NETLIST) $(call signoff_item,scan-shift); \
 	$(SIGNOFF_MAKE) reset-x $(FINAL_NETLIST) $(call signoff_item,reset-x); \
+	$(SIGNOFF_MAKE) eco-assertions $(call signoff_item,eco-assertions); \
+	$(SIGNOFF_MAKE) eco-paths $(call signoff_item,eco-paths); \
+	$(SIGNOFF_MAKE) eco-layers $(call signoff_item,eco-layers); \
 	wait
-	@cat $(BE)/logs/signoff.log
+	@cat $(E)/logs/signoff.log
 	@cat $(SIGNOFF_ITEMS)
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_ITEMS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_ITEMS)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_ITEMS)
 
 # figures of a whole run into runs/signoff.csv
-record: gds views final
-	signoff run signoff/barwing_xtp.toml -j $(SIGNOFF_JOBS) --record
+record: eco-gds eco-views eco-final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 image: runs/placed.png
 runs/placed.png: $(B)/4_4_detail_place.odb flow/lib/image.tcl flow/lib/image.py
@@ -205,3 +214,4 @@ ci:
 -include flow/units.mk
 -include tests/bench/bench.mk
 -include flow/record.mk
+-include eco/eco.mk

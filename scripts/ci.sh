@@ -39,12 +39,26 @@ mkdir -p build/ci
 step function verdict build/ci/function.log \
     signoff run signoff/barwing_xtp.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/function
 step bench-rules-fail make test-bench-rules
+
+# release 1.2: the reader mask on a patched copy of the sources
+# Its function checks run beside the placement, which keeps one core busy.
+step eco-sources make eco-sources
+verdict build/ci/eco_function.log \
+    signoff run signoff/barwing_xtp_eco.toml -j "$jobs" --only design,bench,mutants,coverage --out build/ci/eco_function \
+    > /dev/null 2>&1 &
+eco_function=$!
+step case-addresses-fail make test-case-addresses
+step eco-assertions make eco-assertions
+step eco-assertions-fail make test-eco-assertions
 step place make place
 step constraints-fail make test-constraints
 step floorplan make check
 step floorplan-fail make test-check
 step early verdict build/ci/early.log \
     signoff run signoff/barwing_xtp.toml -j "$jobs" --early build/flow/barwing_xtp/4_4_detail_place.odb --out build/ci/early
+
+step eco-function wait "$eco_function"
+cat build/ci/eco_function.log
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

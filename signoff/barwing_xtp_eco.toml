@@ -258,9 +258,10 @@ name = "estimator_mask_unconnected"
 build = '''sed -i "s/\.reader_mask   (reader_mask),/.reader_mask   (3'd0),/" build/eco/src/rtl/barwing_xtp.sv'''
 fails = "bench"
 
-# est_valid rising with the new estimate word breaks the servo stream's
-# assertion that the reader field holds from the cycle before
+# est_valid raised with reader 1's new estimate word as well as a cycle
+# later sends that estimate twice; the servo stream's assertion on the
+# reader field fires on it in make test-eco-assertions, built with --assert
 [[fault]]
 name = "estimate_valid_early"
-build = '''sed -i "s/est_valid <= hold_pending \&\& (hold_count == 2'd0);/est_valid <= final_write || (hold_pending \&\& (hold_count == 2'd0));/" build/eco/src/rtl/solver.sv'''
+build = '''sed -i "s/est_valid <= hold_pending \&\& (hold_count == 2'd0);/est_valid <= (final_write \&\& (final_reader == 2'd1)) || (hold_pending \&\& (hold_count == 2'd0));/" build/eco/src/rtl/solver.sv'''
 fails = "bench"
