@@ -17,10 +17,11 @@ nets_path = os.environ["ECO_NETS"]
 # (a register's name means its value; QN pins carry the inverse). Where
 # 1.1 has several nets with the same function, the nearest one is taken.
 # The decode terms are the address decoders of the 1.1 registers, found by
-# function on the final netlist.
+# function on the final netlist. Every tap is a net that 1.1 routes on M1 to
+# M4 alone, so that routing it again leaves M5 and above as they are.
 TAPS = {
     "data_word": ["_048591_"],
-    "reg_read": ["net2704", "_058388_"],
+    "reg_read": ["_058388_"],
     "address_7_4_zero": ["_048599_"],
     "address_1_0_zero": ["_058422_"],
     "write_address_3": ["_048578_", "_016309_"],
@@ -30,15 +31,14 @@ TAPS = {
     "reg_data_0_n": ["_002181_"],
     "reg_data_1_n": ["_002182_"],
     "reg_data_2_n": ["_002183_", "net5172"],
-    "rst": ["net3381", "net3382", "net3383", "_040816_"],
+    "rst": ["net3382", "_040816_"],
     "window_end": ["u_estimator.u_config_gate.enable"],
     "next_reader_0": ["_053060_"],
     "next_reader_0_n": ["_001142_"],
     "next_reader_1": ["_074902_"],
-    "next_reader_1_n": ["_013915_"],
-    "est_valid_n": ["net5204"],
-    "est_word_28_n": ["_002005_"],
-    "est_word_29_n": ["_014209_"],
+    "est_valid_n": ["_013973_"],
+    "est_word_28_n": ["net5183"],
+    "est_word_29_n": ["_014209_", "net5182"],
 }
 
 # patch
@@ -72,39 +72,46 @@ for r in range(3):
         (f"response_{r}_next", "inv", {"A": f"eco_response_{r}_n"}, f"eco_response_{r}_next"),
     ]
 PATCH += [("window_end_n", "inv", {"A": "window_end"}, "eco_window_end_n")]
-reader_terms = {0: ("next_reader_0_n", "next_reader_1_n"), 1: ("next_reader_0", "next_reader_1_n"), 2: ("next_reader_0_n", "next_reader_1")}
+# Readers 0 and 1 are decoded from next_reader's true and inverse nets,
+# reader 2 from its inverse alone, so that next_reader[1]'s inverse, which 1.1
+# routes on M5, is not taken.
+reader_terms = {0: ("next_reader_0", "next_reader_1"), 1: ("next_reader_0_n", "next_reader_1")}
 for r in range(3):
-    PATCH += [
+    if r in reader_terms:
+        load = [
+            (f"reader_{r}", "nor2", {"A": reader_terms[r][0], "B": reader_terms[r][1]}, f"eco_reader_{r}"),
+            (f"window_{r}_load_n", "nand2", {"A": "window_end", "B": f"eco_reader_{r}"}, f"eco_window_{r}_load_n"),
+            (f"window_{r}_load", "inv", {"A": f"eco_window_{r}_load_n"}, f"eco_window_{r}_load"),
+        ]
+    else:
+        load = [
+            (f"reader_{r}_n", "nand2", {"A": "next_reader_0_n", "B": "next_reader_1"}, f"eco_reader_{r}_n"),
+            (f"window_{r}_load", "nor2", {"A": "eco_window_end_n", "B": f"eco_reader_{r}_n"}, f"eco_window_{r}_load"),
+            (f"window_{r}_load_n", "inv", {"A": f"eco_window_{r}_load"}, f"eco_window_{r}_load_n"),
+        ]
+    PATCH += load + [
         # window mask r, loaded at a window end of reader r
-        (f"reader_{r}_n", "nand2", {"A": reader_terms[r][0], "B": reader_terms[r][1]}, f"eco_reader_{r}_n"),
-        (f"window_{r}_load", "nor2", {"A": "eco_window_end_n", "B": f"eco_reader_{r}_n"}, f"eco_window_{r}_load"),
-        (f"window_{r}_load_n", "inv", {"A": f"eco_window_{r}_load"}, f"eco_window_{r}_load_n"),
         (f"window_{r}_hold_n", "mux", {"A1": f"eco_window_{r}_load", "A2": f"eco_mask_{r}_n", "B1": f"eco_window_{r}_load_n", "B2": f"eco_window_{r}_n"}, f"eco_window_{r}_hold_n"),
         (f"window_{r}_next", "inv", {"A": f"eco_window_{r}_hold_n"}, f"eco_window_{r}_next"),
         (f"window_{r}", "flop", {"D": f"eco_window_{r}_next"}, f"eco_window_{r}_n"),
     ]
 PATCH += [
     # The window mask of the estimate's reader, registered a cycle ahead of
-    # est_valid as the RTL does, and the estimate offered to the FIFO: its
-    # loads take ~offered = ~est_valid | masked, an AO22 with paired inputs.
+    # est_valid as the RTL does, and the estimate offered to the FIFO:
+    # ~offered = ~est_valid | masked, an AO22 with paired inputs.
     ("reader_bit_0", "inv", {"A": "est_word_28_n"}, "eco_reader_bit_0"),
     ("reader_bit_1", "inv", {"A": "est_word_29_n"}, "eco_reader_bit_1"),
     ("masked_low_n", "mux", {"A1": "eco_reader_bit_0", "A2": "eco_window_1_n", "B1": "est_word_28_n", "B2": "eco_window_0_n"}, "eco_masked_low_n"),
     ("masked_n", "mux", {"A1": "eco_reader_bit_1", "A2": "eco_window_2_n", "B1": "est_word_29_n", "B2": "eco_masked_low_n"}, "eco_masked_n"),
     ("unmasked", "flop", {"D": "eco_masked_n"}, "eco_est_masked"),
     ("offered_n", "mux", {"A1": "est_valid_n", "A2": "est_valid_n", "B1": "eco_est_masked", "B2": "eco_est_masked"}, "eco_offered_n"),
-    ("offered_n_copy", "mux", {"A1": "est_valid_n", "A2": "est_valid_n", "B1": "eco_est_masked", "B2": "eco_est_masked"}, "eco_offered_n_copy"),
 ]
 
-# Existing pins moved to new nets: the servo stream's loads of est_valid_n
-# take the offered estimate, and each response flop's D takes the new next
-# value. The flop's old D net then feeds response_N_n. The AO22 is weaker
-# than the buffer that drove est_valid_n, so two copies share its loads:
-# the first takes the two on the FIFO count and pointer paths, which have
-# the least slack (115 and 169 ps at SS in 1.1).
-MOVES = [("est_valid_n", "_105219_/A", "eco_offered_n"), ("est_valid_n", "_105091_/A", "eco_offered_n"),
-         ("est_valid_n", "_105088_/B", "eco_offered_n_copy"), ("est_valid_n", "_125083_/A", "eco_offered_n_copy"),
-         ("est_valid_n", "_145619_/A2", "eco_offered_n_copy")]
+# Existing pins moved to new nets. The buffer that drives the servo
+# stream's loads of est_valid takes ~offered in place of est_valid's QN, so
+# that its long net to those loads keeps its wires, and each response flop's
+# D takes the new next value. The flop's old D net then feeds response_N_n.
+MOVES = [("est_valid_n", "place5204/A", "eco_offered_n")]
 for r in range(3):
     MOVES.append((f"response_{r}", f"rsp_word[{r}]/D", f"eco_response_{r}_next"))
 
@@ -112,7 +119,7 @@ for r in range(3):
 # admission, which has 115 ps at SS in 1.1 and gains the AO22, and the
 # registered mask bit beside it. Every other path of the patch ends at a
 # flop with more than 240 ps at SS.
-WEIGHTS = {"eco_offered_n": 6.0, "eco_offered_n_copy": 4.0, "eco_est_masked": 2.0}
+WEIGHTS = {"est_valid_n": 4.0, "eco_offered_n": 6.0, "eco_est_masked": 2.0}
 
 MASTERS = {"nand2": "NAND2x1", "nor2": "NOR2x1", "inv": "INVx2", "mux": "AO22x1", "flop": "SDFHx1"}
 
@@ -176,10 +183,6 @@ for tap, pin, new in MOVES:
         elif iterm.getNet().getName() != tap_nets[tap][0].getName():
             raise SystemExit(f"map_spares: {pin} is not on {tap}")
         moved_pins.setdefault(new, []).append(iterm)
-loads = {(it.getInst().getName(), it.getMTerm().getName()) for it in tap_nets["est_valid_n"][0].getITerms() if it.isInputSignal()}
-moved = {(it.getInst().getName(), it.getMTerm().getName()) for pins in moved_pins.values() for it in pins}
-if not loads <= moved:
-    raise SystemExit(f"map_spares: loads of est_valid_n left in place: {sorted(loads - moved)}")
 for r in range(3):
     TAPS.setdefault(f"response_{r}", [find_inst(f"rsp_word[{r}]").findITerm("D").getNet().getName()])
 
