@@ -17,16 +17,18 @@ nets_path = os.environ["ECO_NETS"]
 # (a register's name means its value; QN pins carry the inverse). Where
 # 1.1 has several nets with the same function, the nearest one is taken.
 # The decode terms are the address decoders of the 1.1 registers, found by
-# function on the final netlist. Every tap is a net that 1.1 routes on M1 to
+# function on the final netlist. Address bits are taken from their flops:
+# 1.1 has nets equal to write_address[3] while a data word is at the head,
+# but they are its next value, late on the reg_write path. Every tap is a net that 1.1 routes on M1 to
 # M4 alone, so that routing it again leaves M5 and above as they are.
 TAPS = {
     "data_word": ["_048591_"],
     "reg_read": ["_058388_"],
     "address_7_4_zero": ["_048599_"],
     "address_1_0_zero": ["_058422_"],
-    "write_address_3": ["_048578_", "_016309_"],
+    "write_address_3_n": ["_002811_"],
     "write_address_2_n": ["_002810_"],
-    "head_3": ["_040824_"],
+    "head_3_n": ["_002184_"],
     "head_2_n": ["_002183_", "net5172"],
     "reg_data_0_n": ["_002181_"],
     "reg_data_1_n": ["_002182_"],
@@ -50,8 +52,10 @@ TAPS = {
 PATCH = [
     # address 0x08, for writes (write_address) and reads (head)
     ("address_zero_n", "nand2", {"A": "address_7_4_zero", "B": "address_1_0_zero"}, "eco_address_zero_n"),
-    ("write_low_n", "nand2", {"A": "write_address_3", "B": "write_address_2_n"}, "eco_write_low_n"),
-    ("read_low_n", "nand2", {"A": "head_3", "B": "head_2_n"}, "eco_read_low_n"),
+    ("write_address_3", "inv", {"A": "write_address_3_n"}, "eco_write_address_3"),
+    ("head_3", "inv", {"A": "head_3_n"}, "eco_head_3"),
+    ("write_low_n", "nand2", {"A": "eco_write_address_3", "B": "write_address_2_n"}, "eco_write_low_n"),
+    ("read_low_n", "nand2", {"A": "eco_head_3", "B": "head_2_n"}, "eco_read_low_n"),
     ("write_mask_address", "nor2", {"A": "eco_address_zero_n", "B": "eco_write_low_n"}, "eco_write_mask_address"),
     ("read_mask_address", "nor2", {"A": "eco_address_zero_n", "B": "eco_read_low_n"}, "eco_read_mask_address"),
     # Only CTRL writes are ever held, so a data word at the head with the
@@ -152,11 +156,16 @@ def driver_point(net):
     return net_points(net)
 
 
+# Spares left out: the two groups of region x4y2 lie under the correlator's
+# pair clock and its neighbours' M2 wires, where the route held as special
+# wiring gave shorts at their output pins, which no 1.1 wire ever reached.
+EXCLUDED = ("spare_x4y2_",)
+
 # spares by kind, with their group's low net
 spares = {kind: [] for kind in MASTERS}
 for inst in block.getInsts():
     name = inst.getName()
-    if not name.startswith("spare_"):
+    if not name.startswith("spare_") or name.startswith(EXCLUDED):
         continue
     master = inst.getMaster().getName()
     for kind, prefix in MASTERS.items():
