@@ -1,9 +1,7 @@
 # Maps the reader mask onto release 1.1's spare cells.
 # usage: openroad -python -no_init -exit eco/map_spares.py
 # env: ECO_START (1.1's final database), ECO_TABLE (table written), ECO_EDITED (database written), ECO_NETS (nets to route)
-import math
 import os
-import random
 
 import odb
 
@@ -14,8 +12,7 @@ nets_path = os.environ["ECO_NETS"]
 
 # taps
 # Nets of 1.1 that the patch reads, with the function that each carries
-# (a register's name means its value; QN pins carry the inverse). Where
-# 1.1 has several nets with the same function, the nearest one is taken.
+# (a register's name means its value; QN pins carry the inverse).
 # The decode terms are the address decoders of the 1.1 registers, found by
 # function on the final netlist. Address bits are taken from their flops:
 # 1.1 has nets equal to write_address[3] while a data word is at the head,
@@ -33,7 +30,7 @@ TAPS = {
     "reg_data_0_n": ["_002181_"],
     "reg_data_1_n": ["_002182_"],
     "reg_data_2_n": ["_002183_", "net5172"],
-    "rst": ["net3382", "_040816_"],
+    "rst_n": ["net3380"],
     "window_end": ["u_estimator.u_config_gate.enable"],
     "next_reader_0": ["_053060_"],
     "next_reader_0_n": ["_001142_"],
@@ -50,6 +47,9 @@ TAPS = {
 # are on no scan chain. The mask register and the window masks keep the
 # spare flops' names.
 PATCH = [
+    # core reset, from an inverse net of the reset tree whose buffer has
+    # the drive for the three mask flops' gates
+    ("reset", "inv", {"A": "rst_n"}, "eco_rst"),
     # address 0x08, for writes (write_address) and reads (head)
     ("address_zero_n", "nand2", {"A": "address_7_4_zero", "B": "address_1_0_zero"}, "eco_address_zero_n"),
     ("write_address_3", "inv", {"A": "write_address_3_n"}, "eco_write_address_3"),
@@ -68,14 +68,19 @@ for r in range(3):
     PATCH += [
         # READER_MASK bit r: ~next = write ? ~data : ~mask, next = ~rst & that
         (f"mask_{r}_hold_n", "mux", {"A1": "eco_mask_write", "A2": f"reg_data_{r}_n", "B1": "eco_mask_write_n", "B2": f"eco_mask_{r}_n"}, f"eco_mask_{r}_hold_n"),
-        (f"mask_{r}_next", "nor2", {"A": "rst", "B": f"eco_mask_{r}_hold_n"}, f"eco_mask_{r}_next"),
+        (f"mask_{r}_next", "nor2", {"A": "eco_rst", "B": f"eco_mask_{r}_hold_n"}, f"eco_mask_{r}_next"),
         (f"mask_{r}", "flop", {"D": f"eco_mask_{r}_next"}, f"eco_mask_{r}_n"),
         # read response bit r: the 1.1 next value OR (read of 0x08 AND mask)
         (f"read_{r}", "nor2", {"A": "eco_mask_read_n", "B": f"eco_mask_{r}_n"}, f"eco_read_{r}"),
         (f"response_{r}_n", "nor2", {"A": f"response_{r}", "B": f"eco_read_{r}"}, f"eco_response_{r}_n"),
         (f"response_{r}_next", "inv", {"A": f"eco_response_{r}_n"}, f"eco_response_{r}_next"),
     ]
-PATCH += [("window_end_n", "inv", {"A": "window_end"}, "eco_window_end_n")]
+# window_end drives the LAMBDA and TEMPLATE clock gate's enable with a
+# NOR2, so the capture logic takes it through a buffer beside that gate.
+PATCH += [
+    ("window_end_buffer", "buf", {"A": "window_end"}, "eco_window_end"),
+    ("window_end_n", "inv", {"A": "eco_window_end"}, "eco_window_end_n"),
+]
 # Readers 0 and 1 are decoded from next_reader's true and inverse nets,
 # reader 2 from its inverse alone, so that next_reader[1]'s inverse, which 1.1
 # routes on M5, is not taken.
@@ -84,7 +89,7 @@ for r in range(3):
     if r in reader_terms:
         load = [
             (f"reader_{r}", "nor2", {"A": reader_terms[r][0], "B": reader_terms[r][1]}, f"eco_reader_{r}"),
-            (f"window_{r}_load_n", "nand2", {"A": "window_end", "B": f"eco_reader_{r}"}, f"eco_window_{r}_load_n"),
+            (f"window_{r}_load_n", "nand2", {"A": "eco_window_end", "B": f"eco_reader_{r}"}, f"eco_window_{r}_load_n"),
             (f"window_{r}_load", "inv", {"A": f"eco_window_{r}_load_n"}, f"eco_window_{r}_load"),
         ]
     else:
@@ -105,7 +110,9 @@ PATCH += [
     # ~offered = ~est_valid | masked, an AO22 with paired inputs.
     ("reader_bit_0", "inv", {"A": "est_word_28_n"}, "eco_reader_bit_0"),
     ("reader_bit_1", "inv", {"A": "est_word_29_n"}, "eco_reader_bit_1"),
-    ("masked_low_n", "mux", {"A1": "eco_reader_bit_0", "A2": "eco_window_1_n", "B1": "est_word_28_n", "B2": "eco_window_0_n"}, "eco_masked_low_n"),
+    # window mask 0 is taken 90 um from the select, through a buffer
+    ("window_0_buffer", "buf", {"A": "eco_window_0_n"}, "eco_window_0_far_n"),
+    ("masked_low_n", "mux", {"A1": "eco_reader_bit_0", "A2": "eco_window_1_n", "B1": "est_word_28_n", "B2": "eco_window_0_far_n"}, "eco_masked_low_n"),
     ("masked_n", "mux", {"A1": "eco_reader_bit_1", "A2": "eco_window_2_n", "B1": "est_word_29_n", "B2": "eco_masked_low_n"}, "eco_masked_n"),
     ("unmasked", "flop", {"D": "eco_masked_n"}, "eco_est_masked"),
     ("offered_n", "mux", {"A1": "est_valid_n", "A2": "est_valid_n", "B1": "eco_est_masked", "B2": "eco_est_masked"}, "eco_offered_n"),
@@ -119,13 +126,7 @@ MOVES = [("est_valid_n", "place5204/A", "eco_offered_n")]
 for r in range(3):
     MOVES.append((f"response_{r}", f"rsp_word[{r}]/D", f"eco_response_{r}_next"))
 
-# Nets with more weight in the cost: the est_valid path into the FIFO
-# admission, which has 115 ps at SS in 1.1 and gains the AO22, and the
-# registered mask bit beside it. Every other path of the patch ends at a
-# flop with more than 240 ps at SS.
-WEIGHTS = {"est_valid_n": 4.0, "eco_offered_n": 6.0, "eco_est_masked": 2.0}
-
-MASTERS = {"nand2": "NAND2x1", "nor2": "NOR2x1", "inv": "INVx2", "mux": "AO22x1", "flop": "SDFHx1"}
+MASTERS = {"nand2": "NAND2x1", "nor2": "NOR2x1", "inv": "INVx2", "buf": "BUFx2", "mux": "AO22x1", "flop": "SDFHx1"}
 
 db = odb.dbDatabase.create()
 odb.read_db(db, start)
@@ -195,103 +196,58 @@ for tap, pin, new in MOVES:
 for r in range(3):
     TAPS.setdefault(f"response_{r}", [find_inst(f"rsp_word[{r}]").findITerm("D").getNet().getName()])
 
-# nets of the patch: the cells on each, and fixed points
+# spares
+# Each cell's spare was first chosen by a search over the spares of its
+# kind that weighted each net's length by the 1.1 slack of its paths, and
+# the table was then corrected where routed and extracted trials missed
+# setup or the slew limit: the window end, the reset and window mask 0 go
+# through buffers, and no cell is in region x4y2. The flops are on core_clk
+# leaves as placed, with no clock gate added.
+PLACEMENT = {
+    "reset": "spare_x3y3_inv_1",
+    "address_zero_n": "spare_x4y3_nand2_0", "write_address_3": "spare_x3y3_inv_3", "head_3": "spare_x3y3_inv_0",
+    "write_low_n": "spare_x3y3_nand2_3", "read_low_n": "spare_x3y3_nand2_0",
+    "write_mask_address": "spare_x3y3_nor2_2", "read_mask_address": "spare_x3y3_nor2_0",
+    "mask_write_n": "spare_x3y3_nand2_2", "mask_write": "spare_x3y3_inv_2", "mask_read_n": "spare_x3y3_nand2_1",
+    "mask_0_hold_n": "spare_x3y3_mux_0", "mask_0_next": "spare_x3y3_nor2_1", "mask_0": "spare_x3y3_core_flop_0",
+    "read_0": "spare_x3y2_nor2_0", "response_0_n": "spare_x3y2_nor2_1", "response_0_next": "spare_x3y2_inv_1",
+    "mask_1_hold_n": "spare_x4y3_mux_1", "mask_1_next": "spare_x5y3_nor2_0", "mask_1": "spare_x5y3_core_flop_0",
+    "read_1": "spare_x4y3_nor2_2", "response_1_n": "spare_x4y3_nor2_3", "response_1_next": "spare_x4y3_inv_1",
+    "mask_2_hold_n": "spare_x3y3_mux_1", "mask_2_next": "spare_x3y3_nor2_3", "mask_2": "spare_x3y3_core_flop_1",
+    "read_2": "spare_x4y3_nor2_0", "response_2_n": "spare_x4y3_nor2_1", "response_2_next": "spare_x4y3_inv_0",
+    "window_end_buffer": "spare_x3y2_buf_2", "window_end_n": "spare_x5y3_inv_1",
+    "reader_0": "spare_x3y2_nor2_3", "window_0_load_n": "spare_x3y2_nand2_2", "window_0_load": "spare_x3y2_inv_2",
+    "window_0_hold_n": "spare_x3y2_mux_1", "window_0_next": "spare_x3y2_inv_3", "window_0": "spare_x3y2_core_flop_1",
+    "reader_1": "spare_x5y2_nor2_0", "window_1_load_n": "spare_x5y2_nand2_1", "window_1_load": "spare_x5y3_inv_0",
+    "window_1_hold_n": "spare_x5y3_mux_0", "window_1_next": "spare_x6y3_inv_1", "window_1": "spare_x6y3_core_flop_0",
+    "reader_2_n": "spare_x5y2_nand2_0", "window_2_load": "spare_x5y3_nor2_1", "window_2_load_n": "spare_x5y3_inv_3",
+    "window_2_hold_n": "spare_x5y3_mux_1", "window_2_next": "spare_x5y3_inv_2", "window_2": "spare_x5y3_core_flop_1",
+    "window_0_buffer": "spare_x3y2_buf_3", "reader_bit_0": "spare_x6y3_inv_0", "reader_bit_1": "spare_x6y3_inv_3",
+    "masked_low_n": "spare_x6y3_mux_0", "masked_n": "spare_x6y3_mux_1", "unmasked": "spare_x4y3_core_flop_0",
+    "offered_n": "spare_x4y3_mux_0",
+}
+kinds = {name: kind for name, kind, inputs, output in PATCH}
+if set(PLACEMENT) != set(kinds):
+    raise SystemExit(f"map_spares: cells without a spare or spares without a cell: {sorted(set(PLACEMENT) ^ set(kinds))}")
+assignment = {}
+for cell, spare in PLACEMENT.items():
+    inst = block.findInst(spare)
+    if inst is None or inst.getName() not in {s.getName() for s in spares[kinds[cell]]}:
+        raise SystemExit(f"map_spares: {spare} is not a usable spare of kind {kinds[cell]} for {cell}")
+    assignment[cell] = inst
+if len({s.getName() for s in assignment.values()}) != len(assignment):
+    raise SystemExit("map_spares: a spare is given to two cells")
+
+# edit
+FUNCTIONS = {"nand2": "Y = !(A & B)", "nor2": "Y = !(A | B)", "inv": "Y = !A", "buf": "Y = A", "mux": "Y = A1 & A2 | B1 & B2",
+             "flop": "QN = !D at core_clk"}
+OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "inv": "Y", "buf": "Y", "mux": "Y", "flop": "QN"}
+# Where 1.1 has several nets of a tap's function, the one whose driver is
+# nearest its new loads is taken.
 nets = {}
 for name, kind, inputs, output in PATCH:
     for pin, net in list(inputs.items()) + [("Y", output)]:
         nets.setdefault(net, []).append(name)
-fixed = {net: [center(it.getInst()) for it in pins] for net, pins in moved_pins.items()}
-tap_points = {tap: [driver_point(n) for n in tap_nets[tap]] for tap in tap_nets}
-
-
-def wire(net, place):
-    points = [place[c] for c in nets[net]] + fixed.get(net, [])
-    if net in tap_points:
-        best = None
-        for alternative in tap_points[net]:
-            cells = points
-            near = min(alternative, key=lambda p: min(abs(p[0] - q[0]) + abs(p[1] - q[1]) for q in cells))
-            xs = [p[0] for p in cells + [near]]
-            ys = [p[1] for p in cells + [near]]
-            length = max(xs) - min(xs) + max(ys) - min(ys)
-            best = length if best is None else min(best, length)
-        return best
-    xs = [p[0] for p in points]
-    ys = [p[1] for p in points]
-    return max(xs) - min(xs) + max(ys) - min(ys)
-
-
-def cost(assignment):
-    place = {cell: center(inst) for cell, inst in assignment.items()}
-    return sum(WEIGHTS.get(net, 1.0) * wire(net, place) for net in nets)
-
-
-# assignment
-# Cells start on the spares nearest their taps and are improved by swaps
-# and moves between spares of the same kind, which a cooling schedule
-# accepts. The seed is fixed, so the table repeats.
-rng = random.Random(1)
-kinds = {name: kind for name, kind, inputs, output in PATCH}
-assignment = {}
-used = set()
-for name, kind, inputs, output in PATCH:
-    targets = [p for pin, net in inputs.items() if net in tap_points for p in tap_points[net][0]]
-    tx = sum(p[0] for p in targets) / len(targets) if targets else 200.0
-    ty = sum(p[1] for p in targets) / len(targets) if targets else 115.0
-    choice = min((s for s in spares[kind] if s.getName() not in used),
-                 key=lambda s: abs(center(s)[0] - tx) + abs(center(s)[1] - ty))
-    assignment[name] = choice
-    used.add(choice.getName())
-current = cost(assignment)
-temperature = 20.0
-for step in range(60000):
-    cell = rng.choice(list(assignment))
-    kind = kinds[cell]
-    other = rng.choice(spares[kind])
-    holder = next((c for c, s in assignment.items() if s.getName() == other.getName()), None)
-    trial = dict(assignment)
-    if holder is None:
-        trial[cell] = other
-    else:
-        trial[cell], trial[holder] = assignment[holder], assignment[cell]
-    value = cost(trial)
-    if value < current or rng.random() < math.exp((current - value) / temperature):
-        assignment, current = trial, value
-    temperature = max(0.05, temperature * 0.9999)
-
-# Each cell then takes, in turn, the free spare or the swap that lowers
-# the cost most, until none does.
-cell_nets = {cell: [net for net, cells in nets.items() if cell in cells] for cell in assignment}
-
-
-def local(assignment, cells):
-    place = {cell: center(inst) for cell, inst in assignment.items()}
-    return sum(WEIGHTS.get(net, 1.0) * wire(net, place) for net in {n for c in cells for n in cell_nets[c]})
-
-
-improved = True
-while improved:
-    improved = False
-    for cell in sorted(assignment):
-        for other in spares[kinds[cell]]:
-            holder = next((c for c, s in assignment.items() if s.getName() == other.getName()), None)
-            if holder == cell:
-                continue
-            group = [cell] if holder is None else [cell, holder]
-            trial = dict(assignment)
-            if holder is None:
-                trial[cell] = other
-            else:
-                trial[cell], trial[holder] = assignment[holder], assignment[cell]
-            if local(trial, group) < local(assignment, group) - 1e-6:
-                assignment = trial
-                improved = True
-current = cost(assignment)
-print(f"map_spares: estimated patch wire {current:.1f} um (weighted)")
-
-# edit
-FUNCTIONS = {"nand2": "Y = !(A & B)", "nor2": "Y = !(A | B)", "inv": "Y = !A", "mux": "Y = A1 & A2 | B1 & B2", "flop": "QN = !D at core_clk"}
-OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "inv": "Y", "mux": "Y", "flop": "QN"}
 place = {cell: center(inst) for cell, inst in assignment.items()}
 chosen = {}
 for tap in TAPS:

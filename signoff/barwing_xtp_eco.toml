@@ -175,7 +175,7 @@ max = 0
 # the patch table's own count of nets whose pins change
 [[goal]]
 figure = "nets_rerouted"
-max = 85
+max = 88
 
 # faults on the changed RTL lines, planted in the patched copy
 [[fault]]
