@@ -16,8 +16,9 @@ nets_path = os.environ["ECO_NETS"]
 # The decode terms are the address decoders of the 1.1 registers, found by
 # function on the final netlist. Address bits are taken from their flops:
 # 1.1 has nets equal to write_address[3] while a data word is at the head,
-# but they are its next value, late on the reg_write path. Every tap is a net that 1.1 routes on M1 to
-# M4 alone, so that routing it again leaves M5 and above as they are.
+# but they are its next value, late on the reg_write path. Every tap is a
+# net that 1.1 routes on M1 to M4 alone, so that routing it again leaves M5
+# and above as they are.
 TAPS = {
     "data_word": ["_048591_"],
     "reg_read": ["_058388_"],
@@ -76,14 +77,13 @@ for r in range(3):
         (f"response_{r}_next", "inv", {"A": f"eco_response_{r}_n"}, f"eco_response_{r}_next"),
     ]
 # window_end drives the LAMBDA and TEMPLATE clock gate's enable with a
-# NOR2, so the capture logic takes it through a buffer beside that gate.
+# NOR2, so the capture logic takes it through a buffer.
 PATCH += [
     ("window_end_buffer", "buf", {"A": "window_end"}, "eco_window_end"),
     ("window_end_n", "inv", {"A": "eco_window_end"}, "eco_window_end_n"),
 ]
-# Readers 0 and 1 are decoded from next_reader's true and inverse nets,
-# reader 2 from its inverse alone, so that next_reader[1]'s inverse, which 1.1
-# routes on M5, is not taken.
+# The readers are decoded from both nets of next_reader[0] and the true
+# net of next_reader[1], since 1.1 routes that bit's inverse on M5.
 reader_terms = {0: ("next_reader_0", "next_reader_1"), 1: ("next_reader_0_n", "next_reader_1")}
 for r in range(3):
     if r in reader_terms:
