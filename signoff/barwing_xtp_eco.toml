@@ -25,8 +25,8 @@ built = "build/eco/views/barwing_xtp_*.sdc"
 [frozen]
 start = "build/backend/6_final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
-reason = "the reader mask is wired on release 1.1's spare cells, and only the patch nets are routed again, on M1 to M4"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "the reader mask is wired on release 1.1's spare cells, and only the patch nets are routed again, on M2 to M4 with their vias to M1, so the masks of V4 and above keep 1.1's shapes"
 
 [[mode]]
 name = "func"
