@@ -333,3 +333,86 @@ the row was first closed there.
        and the SLVT share are reported, not goals.
      - sign-off figures
      - closed: run 24, hold +8.1 ps at FF in both modes (run 23: +8.2 ps)
+
+Release 1.2
+-----------
+
+Rows 30 to 36 are the findings of the review of the release 1.2 plan, the
+reader mask as a metal-only change of release 1.1, in its order. The state
+is that of run 26, the candidate run of release 1.2, from the run or check
+beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 31 16 13
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - 30
+     - One copy of the mask taken at each window end is loaded twice more
+       before window w's estimate reaches the FIFO, 165 cycles after its
+       last decision word with windows every 64 cycles, so a write just
+       after that word masks or unmasks window w.
+     - serious
+     - Bit r is taken at reader r's own window end, at least 192 cycles
+       before its next one, and selected by the estimate's reader field.
+     - bench run mask (writes just before and just after the last decision
+       word with a backlog), faults capture_every_window_end,
+       capture_wrong_reader, capture_at_window_done
+     - closed: bench and faults pass on the patched RTL
+   * - 31
+     - Clearing the nets named by DRT-1231 and routing again did not
+       converge on run 14's database, and the router moves neighbours and
+       clock trunks whatever their wire type.
+     - serious
+     - The patch nets alone are routed in a session from the DEF in which
+       every other net is special wiring, and their wires are spliced into
+       the edited database.
+     - ECO route of run 26, frozen check, layers changed
+     - closed in run 26: 88 nets routed on M2 to M4 with no violation after seven router passes; V4 and above unchanged (frozen check with the corrected layer list)
+   * - 32
+     - 1.1 signs off at +15.4 ps of setup against a 15 ps goal and +8.1 ps
+       of hold against 6, and a metal-only change cannot size, swap or add
+       a cell.
+     - serious
+     - Untouched nets are held. Spares and taps are chosen by each new and
+       touched path's slack at SS (1.1's slack and the estimated wire),
+       est_valid is gated ahead of the buffer of its long net, and the
+       reader's mask bit is registered a cycle ahead of est_valid.
+     - new and touched paths before and after, sign-off goals
+     - closed in run 26: setup +15.2 ps at SS and hold +8.0 ps at FF (1.1: +15.4 and +8.1 ps); the new paths have at least +23.1 ps at SS
+   * - 33
+     - One release run does not fit a session, and ``--release`` needs the
+       change's recorded figures and committed views.
+     - serious
+     - A candidate run commits the 1.2 views and writes the change's record
+       in a run of its own, then the release run, which may span two
+       sessions on one build folder.
+     - runs table, release record
+     - candidate run 26 committed the views and the record; the release run is next
+   * - 34
+     - Stitching the mask flops ties their SE pins into a buffered scan
+       enable net, adds shift hold paths at FF and leaves the chain report
+       that the shift simulation reads out of date.
+     - serious
+     - The used spare flops stay off the chains under their spare names,
+       with SE and SI tied as placed, and are listed as unscanned.
+     - scan shift simulation on the change's final netlist, integration
+       notes
+     - closed in run 26: the seven used spare flops are on no chain, and the shift simulation passes through the 11 chains of the final netlist
+   * - 35
+     - A spare clock gate would add a tree cell and move sinks.
+     - minor
+     - No spare clock gate is used, and the clock tree is frozen.
+     - frozen check (clock_tree)
+     - closed in run 26: no cell added, removed, moved or resized, and the tree is as in 1.1
+   * - 36
+     - A bound on nets_rerouted equal to what the router moved cannot fail.
+     - minor
+     - The bound is the patch table's own count of nets whose pins change.
+     - frozen figures, goals
+     - closed: the bound is 88, the nets of the patch table

@@ -84,3 +84,11 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 24,ECO shift round (nothing to repair),67.7,0,8.1,,,,
 25,global route (release run of ec21baf; database equal to run 24's),20.5,0,12.0,0,,,
 25,final (extracted; sign-off run with --release; databases equal to run 24's),15.4,0,8.1,0,0,12547,83761
+26,reader mask route trial 1 (stopped by hand; untyped held shapes),,,,,4,,
+26,reader mask route trial 2 (stopped; shorts at the x4y2 spares' outputs),,,,,5,,
+26,reader mask route trial 3 (extracted; setup into the mask flops),-205.7,-595.3,8.1,,0,,
+26,reader mask route trial 4 (extracted; 13 pins over the slew limit),15.2,0,8.0,,0,,
+26,reader mask route trial 5 (extracted; read of 0x08),-24.8,-24.8,8.2,,0,,
+26,reader mask route trial 6 (extracted; mask flops and est_valid path),-71.1,-912.9,8.0,,0,,
+26,reader mask route trial 7 (extracted),15.2,0,8.0,,0,,
+26,final of release 1.2 (candidate run of ca8b87b; sign-off fails only the frozen layer list),15.2,0,8.0,0,0,12547,83761

@@ -21,14 +21,17 @@ same way from run 20, is `runs/routed_run20.png`; the resistance-aware global
 route of 1.1 puts far more wire on M6 and M7.
 
 **Status: release 1.1 is commit `ec21baf`, signed off in its release run, run
-25; release 1.0 is commit `f7c47b3` (release run 21).** Run 25 built
-commit `ec21baf` with make from a clean checkout in an empty build folder, and
-`make signoff RELEASE=1` ended in SIGNOFF PASS with `--release` and every
-project check passing; every database and view equals run 24's, whose views
-the commit holds (`runs/release_run25.rst`). `runs/signoff.csv` is
-run 24's `--record`, whose databases equal run 25's (a record run of run 25's build was stopped unfinished, so that no run went on at the end of the session), and `signoff/pending` is empty. The documents at release 1.1's
-figures came after the release commit and change no file that the build
-reads.
+25; release 1.0 is commit `f7c47b3` (release run 21). Release 1.2, the
+reader mask (`READER_MASK` at 0x08) as a metal-only change of release 1.1's
+final database, is not yet released or signed off.** Its candidate run, run 26
+on commit `ca8b87b`, routed the change with no violation and passed every
+sign-off check but one, `frozen`, whose layer list named the layers that may
+change where sign-off reads the layers that must not; with the list
+corrected (V4 and above), `signoff run --only frozen` on run 26's build
+passes. Every project check of `make signoff` passed. The release run, from a
+clean checkout in an empty build folder, is the next step
+(`runs/candidate_run26.rst`). `runs/signoff.csv` holds run 24's record for
+1.1 and run 26's for 1.2, and `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -78,6 +81,11 @@ checkout holds no tag, so each release is named by its commit:
     git checkout ec21baf        # release 1.1; f7c47b3 for release 1.0
     make place global-route detail-route eco final gds views
     make signoff RELEASE=1
+
+From release 1.2 on, `make signoff RELEASE=1` builds release 1.1, then the
+change and its views (`make eco`), and signs off the change with
+`signoff/barwing_xtp_eco.toml`; 1.1's files keep their content, so its
+databases are rebuilt equal to run 25's.
 
 Release 1.0 (commit `f7c47b3`) holds run 20's views, integration notes and
 lane report; its release run, run 21, took 2 hours 25 minutes at eight
@@ -143,6 +151,41 @@ stage and global route, `runs/release11_trial_run22.rst`.
 | total wire | 527 mm | 551 mm | |
 | clock wire, trunk / leaf (M4 to M7 share) | not recorded | 15.2 / 27.1 mm (98% / 79%) | |
 
+### Release 1.2: the reader mask
+
+Release 1.2 adds `READER_MASK` (register 0x08, "Barwing-XTP interface",
+Section Reader mask): while bit N is set, reader N's estimates are neither
+written to the output FIFO nor counted in `EST_DROPS`. It is built as an ECO
+on release 1.1's final database, which make rebuilds from the unchanged 1.1
+RTL and scripts: `eco/rtl.patch` (with the model's and case generator's
+patches) is applied to a copy of the sources, the copy is synthesized as 1.1
+is, `eco/map_spares.py` wires the change onto 56 of 1.1's spare cells and
+taps of its netlist, and `eco/route.tcl` routes the 88 nets whose pins change
+with every other net held as special wiring. The same cells stay in the same
+places; only M1 to M4 and V1 to V3 change. The change's configuration,
+`signoff/barwing_xtp_eco.toml`, carries the same locked limits, a `[frozen]`
+table on 1.1's database, 1.1's goals and the change's own (no cell added,
+removed, moved or resized, at most the patch table's 88 nets rerouted).
+
+| figure | release 1.1 (run 25, `ec21baf`) | release 1.2 candidate (run 26, `ca8b87b`) |
+|---|---|---|
+| spares used | none | 56 of 446: 7 SDFHx1 flops, 9 AO22x1, 8 NAND2x1, 14 NOR2x1, 16 INVx2, 2 BUFx2 (no clock gate) |
+| nets routed again | | 88: 56 new, 21 existing nets that gain or lose a pin, 11 spare tie nets |
+| masks changed against 1.1 | | 7: M1 (via landings), V1, M2, V2, M3, V3, M4; V4 and above unchanged |
+| placed cells, cell area | 83,761, 12,547 um2 | 83,761, 12,547 um2 |
+| setup at SS func / shift | +15.4 / +67.7 ps | +15.2 / +67.6 ps |
+| hold at FF, both modes | +8.1 ps | +8.0 ps |
+| new paths, worst setup at SS | | +23.1 ps (into a mask flop) |
+| clock-pin slew at TT | 36.4 ps | 36.4 ps |
+| power / cells' power at TT | 104.51 / 30.41 mW | 104.52 / 30.42 mW |
+| wire M2 / M3 / M4 | 136.32 / 204.18 / 121.32 mm | 136.67 / 204.77 / 122.24 mm |
+
+The spares, their functions and nets are listed in
+`build/eco/reports/patch_table.txt` of a build, the new and touched paths
+before and after in `build/eco/reports/paths.txt`, and the layers in
+`build/eco/reports/layers.txt`; the trials that set the spare table are in
+`runs/reader_mask_trials.rst`.
+
 The cells by class and the wire by layer are from the power records; the
 hold buffers, skew, insertion, lane skew, SLVT share and clock wire are from
 the project's back-end checks. Run 23, the first routed 1.1 candidate, met
@@ -165,6 +208,21 @@ each with `--release` and every project check passing.
 
 Open:
 
+- Release 1.2 is not released: its release run from a clean checkout in an
+  empty build folder, which rebuilds 1.1 first (about 5 h 20 min) and then
+  the change (about 25 min) and signs off with `--release`, has not run.
+  Run 26 signed off the change on run 25's build with one failure, the
+  `[frozen]` layer list, since corrected; its `--record` stands.
+- The reader mask's RTL registers the mask bit of the estimate's reader a
+  cycle ahead of `est_valid`, which relies on the solver loading `est_word`
+  at least a cycle before `est_valid` rises. Sign-off's bench runs without
+  assertions, so the RTL's assertion of it runs in `make eco-assertions`
+  alone; from a random start state before the first core reset it can fire
+  at time 0, so that run starts from zeros as sign-off's bench does.
+- The change's route holds every other net's shapes as plain special wiring,
+  so new wires keep the LEF spacing from clock nets, not the double spacing
+  of their non-default rule (sign-off checks the LEF's). The route's whole-die
+  passes hold 21.8 GB at eight threads.
 - Every incremental ECO route of run 24 (and so of run 25) stopped on
   DRT-1231 at a scan enable pin of a net that the round had not touched, and
   each was routed again from the guides, which moved the worst setup path by
@@ -230,7 +288,11 @@ reports each netlist's starting utilization against 54% within 2 points
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
 | `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew, hold buffers by class and clock wire by layer, and the same checks failing on bad inputs |
-| `make signoff` | the GDS and views, then the whole `signoff` run (logged in `build/backend/logs/signoff.log`) beside `make check`, the back-end checks and both netlist simulations on the final netlist, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so the make file stops on both, and `make record` writes the record in a run of its own |
+| `make signoff` | release 1.1, the change, its GDS and views, then the whole `signoff` run of the change's configuration (logged in `build/eco/logs/signoff.log`) beside `make check`, the back-end checks on the change's database, both netlist simulations on its final netlist, the assertion run and the paths and layers reports, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so the make file stops on both, and `make record` writes the record in a run of its own |
+| `make eco` | release 1.2's change on release 1.1's final database, in `build/eco`: the patched sources, their synthesis, the edit on the spares, the route of the patch nets, the final database, netlist and parasitics, the GDS, the views, the new and touched paths before and after, and the layers changed against 1.1's GDS |
+| `make eco-views-commit` | copies release 1.2's LEF, Liberty models and SDC files to `views/1.2/` |
+| `make eco-assertions`, `make test-eco-assertions` | the bench's eleven runs on the patched RTL built with assertions on, and the servo stream's assertion failing on a solver that raises `est_valid` with a new estimate word |
+| `make eco-cases`, `make test-case-addresses` | the `mask` case from the patched generator and model, and the check that no release 1.1 case writes or reads 0x08, failing on a copy that does |
 | `make routed-image` | `runs/routed.png` from the final GDS (committed from run 24's GDS) |
 | `make power-record`, `make test-power-record` | the power and size record of a signed-off run from sign-off's power table, activity and the final database (`RECORD_RUN`, `RECORD_SIGNOFF`, `RECORD_ODB`, `RECORD_OUT`), and the record failing on a power table with a macro's line removed |
 
