@@ -10,14 +10,23 @@ and their behavior are given in "Barwing-XTP interface", and the design in
 "Barwing-XTP specification".
 
 Every figure below names the run whose routed, extracted database it was
-measured on. These notes are those of release 1.1, and their figures come
-from run 24, which built the release 1.1 design (flow of commit
-``da10720``) from a clean checkout and wrote the views now committed.
-Release 1.1 is commit ``ec21baf``: its release run, run 25, built that
-commit from a clean checkout in an empty build folder and rebuilt every
-database and view of run 24 exactly, so each figure of run 24 is also run
-25's. Release 1.0 (commit ``f7c47b3``, runs 20 and 21) keeps
-its own notes in that commit; where a figure of 1.1 differs from 1.0's in a
+measured on. These notes are those of release 1.2 (candidate run 26). Release
+1.2 adds the reader mask (``READER_MASK``, "Barwing-XTP interface", Section
+Registers) to release 1.1 as a metal-only change of its final database
+("Barwing-XTP specification", Section Reader mask). Every cell of release 1.1
+keeps its place, 56 spare cells take the new logic, and only wires and vias
+of M1 to M4 change, so the outline, pins, supply grid and clock trees are
+those of release 1.1. Run 26 made the change on release run 25's database of
+release 1.1. Each section gives release 1.2's figures beside release 1.1's,
+or says that they are unchanged.
+
+The figures of release 1.1 come from run 24, which built the release 1.1
+design (flow of commit ``da10720``) from a clean checkout and wrote the views
+in ``views/``. Release 1.1 is commit ``ec21baf``: its release run, run 25,
+built that commit from a clean checkout in an empty build folder and rebuilt
+every database and view of run 24 exactly, so each figure of run 24 is also
+run 25's. Release 1.0 (commit ``f7c47b3``, runs 20 and 21) keeps its own
+notes in that commit; where a figure of 1.1 differs from 1.0's in a
 way that the SoC must follow, the section gives both.
 
 Outline and keep-out
@@ -53,7 +62,7 @@ and cut layer there. The LEF leaves the keep-out unobstructed on every layer,
 so the SoC can place the sample PLL inside the block's rectangle, and its
 wiring leaves the keep-out to the west or the south. The block uses no layer
 above M7, and the LEF has no obstruction on M8 or M9, which are free over the
-whole block.
+whole block. Release 1.2 has the same outline, keep-out and obstructions.
 
 Pins
 ----
@@ -61,7 +70,8 @@ Pins
 Signal pins are 0.288 um deep and 0.024 um wide, on M4 on the west and east
 edges and on M5 on the north and south edges. The positions are pin centers
 along the edge, from the LEF of run 24, which equals release 1.0's but for
-its first line.
+its first line. The LEF of release 1.2 (run 26) also equals release 1.1's but
+for its first line.
 
 .. list-table::
    :header-rows: 1
@@ -175,16 +185,20 @@ straps 0.12 um wide every 2.7 um, M6 straps 0.288 um wide every 5.4 um and the
 M7 straps, and the macros are reached from the M5 straps over their M4 supply
 bars.
 
-.. list-table:: Power and static IR drop, run 24, TT (0.70 V)
+.. list-table:: Power and static IR drop, TT (0.70 V)
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.1 (run 24)
+     - release 1.2 (run 26)
    * - power at the sustained workload
      - 104.5 mW (release 1.0: 147.4 mW)
+     - 104.5 mW
    * - worst static drop on ``VDD``, from the M7 straps
      - 4.84 mV (0.69%), at an aligner macro
+     - 4.84 mV (0.69%), at the same aligner macro
    * - worst static drop on ``VSS``, from the M7 straps
+     - 4.63 mV (0.66%), at the same macro
      - 4.63 mV (0.66%), at the same macro
 
 The drop counts 4 mW for each of the nine fakeram_256x128 macros and 3 mW for
@@ -262,6 +276,12 @@ from 161.4 and 212.7 ps to 134.7 and 186.5 ps at FF. The skew grows from
 the specification. The SoC balances the detector and servo blocks against
 the release 1.1 views.
 
+Release 1.2 keeps the tree of release 1.1. Its seven flops are spare flops
+that were already sinks on their leaves, so the clock tree check of run 26
+counts the same 11,295 sinks and reads the same earliest sink, latest sink
+and skew at SS and FF as the table. The clock tree paths of the release 1.2
+model move by less than 0.1 ps at every corner.
+
 Lane contract
 -------------
 
@@ -288,6 +308,9 @@ held within +/-60 ps. The figures of each lane at SS and FF are given in
      - 180.0
      - 169.5
      - 10.1 to 18.9
+
+The lane capture report of release 1.2 (run 26) gives the same figures for
+every lane at both corners, since the change routes no lane net.
 
 Port timing
 -----------
@@ -343,6 +366,14 @@ difference, what the block's own timing adds with the 5% OCV of the
 specification and the ``BUFx2_ASAP7_75t_R`` driver at the data pins, still
 counted from the pins. For an early clock-to-output row the difference is the
 block's early delay less the model's arc for the same output edge.
+
+The table is that of release 1.1. For release 1.2, ``make model-compare``
+(run 26) finds the same agreement, every check arc exactly and every
+clock-to-output arc within 0.8 ps, and every figure of the table within 1.0
+ps. The largest changes are on the setup arc of the decision ports, whose
+model grows from 185.9 to 186.7 ps at SS (difference +38.2 ps) and from
+94.3 to 95.3 ps at TT (difference +27.3 ps), and on the setup arc of
+``scan_en`` at SS, whose difference grows from +45.4 to +45.9 ps.
 
 .. list-table:: Model arcs (ps) and the block's difference (ps), run 24
    :header-rows: 1
@@ -652,8 +683,9 @@ The model has these limits, which the SoC must allow for:
   the block times it in neither mode. Its arcs to the lane clocks cross
   domains, and the model times them as plain checks.
 - The model holds the port arcs only. The block's own worst hold slack is
-  +8.1 ps at FF (run 24, both modes), on paths inside the block, so an SoC that times
-  the block flat, with its own clock arrival at ``core_clk`` and its own
+  +8.1 ps at FF in release 1.1 (run 24) and +8.0 ps in release 1.2 (run
+  26), in both modes and on paths inside the block, so an SoC that times the
+  block flat, with its own clock arrival at ``core_clk`` and its own
   extraction, has that margin and no more for the block's inside.
 
 In run 24's final netlist no input other than a clock reaches an SRAM pin,
@@ -755,13 +787,52 @@ Every scan flop drives its chain from QN, so a chain of odd length inverts. A
 lane chain starts with its 16 falling-edge capture flops, and its ``scan_in`` is
 timed from the falling edge. The chains never mix clock domains, so the block
 has no lockup latches, and a SoC that joins chains of different domains adds its
-own. The lane control flops, which are cleared asynchronously, are on no
-chain. Once the tree is built, each chain keeps its flops but is reordered
-by clock leaf, from the latest leaf to the earliest, so that a shift seldom
+own. Once the tree is built, each chain keeps its flops but is reordered by
+clock leaf, from the latest leaf to the earliest, so that a shift seldom
 crosses into a later-clocked flop. Release 1.0's core chains held 1,430,
 1,400, 1,409, 1,402, 1,400, 1,399, 1,400 and 1,400 flops, so chain 1 now
 inverts and chain 2 no longer does; a SoC test program written for release
 1.0 must follow the table above.
+
+Release 1.2 changes no chain. The scan shift simulation of run 26's final
+netlist passes every chain with the lengths and inversions of the table.
+
+Apart from the spare flops left unused, the flops below are on no chain, so
+a test program neither loads nor unloads them.
+
+.. list-table:: Flops on no chain, release 1.2 (run 26 final netlist)
+   :header-rows: 1
+
+   * - flops
+     - cell
+     - count
+     - instances
+   * - lane control flops
+     - DFFASRHQNx1
+     - 42, 14 in each lane
+     - ``started``, ``rise_seen`` and ``fall_seen`` of ``g_lane[N].u_lane``,
+       and ``settled``, ``overflow_flag``, ``write_binary[3:0]`` and
+       ``u_write_sync.d[4:0]`` of its ``u_fifo``
+   * - ``READER_MASK`` bits 0, 1 and 2
+     - SDFHx1
+     - 3
+     - ``spare_x3y3_core_flop_0``, ``spare_x5y3_core_flop_0``,
+       ``spare_x3y3_core_flop_1``
+   * - window masks of readers 0, 1 and 2
+     - SDFHx1
+     - 3
+     - ``spare_x3y2_core_flop_1``, ``spare_x6y3_core_flop_0``,
+       ``spare_x5y3_core_flop_1``
+   * - registered mask bit of the estimate (``est_unmasked``)
+     - SDFHx1
+     - 1
+     - ``spare_x4y3_core_flop_0``
+
+The lane control flops are cleared asynchronously, and the kit has no scan
+flop with an asynchronous clear. The seven flops of release 1.2 are spare
+scan flops of release 1.1. They keep their spare names, stay on their
+``core_clk`` leaves and keep SE and SI tied low, like the 36 spare flops
+left, so the chains of release 1.1 are not cut.
 
 Spare cells
 -----------
@@ -841,6 +912,352 @@ no group. The lane spares are in regions x0y2 (four) and x1y3 (two), beside
 the lane trees. The positions of every spare are in
 ``build/backend/reports/spares.txt`` of each run.
 
+Spares used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes 56 of the 446 spare cells for the reader mask, in six
+regions of rows y2 and y3 from x3 to x6: 16 INVx2, 14 NOR2x1, 9 AO22x1, 8
+NAND2x1, 7 SDFHx1 and 2 BUFx2. No spare clock gate and no lane spare is
+used, and every tie cell stays. The function, place and nets of each spare
+used are in ``build/eco/reports/patch_table.txt`` of each run of release
+1.2.
+
+.. list-table:: Spare cells used by release 1.2 by region, run 26
+   :header-rows: 1
+
+   * - region
+     - INVx2
+     - NOR2x1
+     - AO22x1
+     - NAND2x1
+     - SDFHx1
+     - BUFx2
+     - all
+   * - x3y3
+     - 4
+     - 4
+     - 2
+     - 4
+     - 2
+     - 0
+     - 16
+   * - x4y3
+     - 2
+     - 4
+     - 2
+     - 1
+     - 1
+     - 0
+     - 10
+   * - x5y3
+     - 4
+     - 2
+     - 2
+     - 0
+     - 2
+     - 0
+     - 10
+   * - x6y3
+     - 3
+     - 0
+     - 2
+     - 0
+     - 1
+     - 0
+     - 6
+   * - x3y2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 2
+     - 11
+   * - x5y2
+     - 0
+     - 1
+     - 0
+     - 2
+     - 0
+     - 0
+     - 3
+   * - all
+     - 16
+     - 14
+     - 9
+     - 8
+     - 7
+     - 2
+     - 56
+
+The 390 spares left are 78 BUFx2, 72 NAND2x1, 66 NOR2x1, 64 INVx2, 40
+ICGx2, 36 SDFHx1 (33 on ``core_clk`` leaves and 3 on the lane trees), 31
+AO22x1 and 3 SDFLx1. Region x4y2 keeps all 22 of its spares. In the routed
+trials of release 1.2 the route with release 1.1's wiring held gave shorts
+at the output pins of its two groups, which lie under the M2 wires of the
+correlator's pair clock. A later metal change should take its spares from
+other regions.
+
+.. list-table:: Spare cells left by region, release 1.2, run 26 (rows from north to south)
+   :header-rows: 1
+
+   * - region row
+     - x0
+     - x1
+     - x2
+     - x3
+     - x4
+     - x5
+     - x6
+     - x7
+   * - y4
+     - 0
+     - 11
+     - 22
+     - 22
+     - 22
+     - 22
+     - 33
+     - 11
+   * - y3
+     - 11
+     - 2
+     - 11
+     - 6
+     - 12
+     - 12
+     - 16
+     - 11
+   * - y2
+     - 15
+     - 11
+     - 11
+     - 11
+     - 22
+     - 8
+     - 22
+     - 11
+   * - y1
+     - 11
+     - 11
+     - 11
+     - 11
+     - 0
+     - 0
+     - 11
+     - 0
+   * - y0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+
+Paths of the reader mask
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader mask adds five groups of paths, all inside the block and on
+``core_clk``. ``make eco-paths`` times the worst path through the driver of
+each routed patch net, setup at SS and hold at FF in the functional mode, on
+the final databases of both releases. Of the 88 nets, the 56 new ones are
+grouped below by the path that they serve, and the 21 nets of release 1.1
+that gain or lose a pin are listed one by one. The 11 tie nets of the spare
+groups used carry constants and are untimed.
+
+.. list-table:: New paths of release 1.2, run 26 (``make eco-paths``), worst of each group
+   :header-rows: 1
+
+   * - path
+     - new nets
+     - setup at SS (ps)
+     - endpoint
+     - hold at FF (ps)
+     - endpoint
+   * - register write into the ``READER_MASK`` flops (core reset, decode of 0x08, write strobe, next values)
+     - 13
+     - +23.1
+     - ``spare_x5y3_core_flop_0/D`` (``READER_MASK`` bit 1)
+     - +61.2
+     - ``spare_x3y3_core_flop_0/D`` (``READER_MASK`` bit 0)
+   * - window-end capture into the window masks (``READER_MASK`` outputs, window-end strobe, reader decode, load strobes, next values)
+     - 20
+     - +294.8
+     - ``spare_x5y3_core_flop_1/D`` (window mask 2)
+     - +42.7
+     - ``spare_x3y2_core_flop_1/D`` (window mask 0)
+   * - select into the registered bit (window mask outputs and buffer, reader field, multiplexers)
+     - 8
+     - +398.6
+     - ``spare_x4y3_core_flop_0/D`` (``est_unmasked``)
+     - +42.7
+     - ``spare_x3y2_core_flop_1/D`` (window mask 0)
+   * - gate on ``est_valid`` ahead of the buffer that drives the servo stream's loads (``est_unmasked``, inverse of ``est_offered``)
+     - 2
+     - +70.7
+     - ``u_servo_out.g_entry[5].data[16]/D``
+     - +120.0
+     - ``u_servo_out.g_entry[4].data[31]/D``
+   * - read of 0x08 into the response flops ``rsp_word[2:0]`` (decode, read strobe, mask bits, next values)
+     - 13
+     - +30.5
+     - ``rsp_word[1]/D``
+     - +59.5
+     - ``rsp_word[2]/D``
+
+The worst new setup path, +23.1 ps at SS, is the register write into
+``READER_MASK`` bit 1, whose flop is in region x5y3, about 57 um east of the
+write decode in region x3y3. The worst new hold path, +42.7 ps at FF, is the
+hold loop of window mask 0 from its own output back to its D input.
+
+.. list-table:: Nets of release 1.1 touched by release 1.2, run 26 (``make eco-paths``), worst path through the driver (ps)
+   :header-rows: 1
+
+   * - net
+     - function
+     - setup at SS, 1.1
+     - setup at SS, 1.2
+     - hold at FF, 1.1
+     - hold at FF, 1.2
+   * - ``_048591_``
+     - data word at the head
+     - +150.3
+     - +105.8
+     - +71.3
+     - +90.6
+   * - ``_058388_``
+     - register read
+     - +357.7
+     - +130.1
+     - +115.4
+     - +134.5
+   * - ``_048599_``
+     - address bits 7:4 zero
+     - +229.5
+     - +77.1
+     - +83.5
+     - +89.8
+   * - ``_058422_``
+     - address bits 1:0 zero
+     - +248.4
+     - +23.1
+     - +118.5
+     - +126.6
+   * - ``_002811_``
+     - write address bit 3, inverse
+     - +153.3
+     - +111.4
+     - +19.9
+     - +30.4
+   * - ``_002810_``
+     - write address bit 2, inverse
+     - +88.6
+     - +59.9
+     - +24.1
+     - +32.9
+   * - ``_002184_``
+     - head bit 3, inverse
+     - +231.9
+     - +58.7
+     - +40.7
+     - +60.7
+   * - ``_002183_``
+     - head bit 2 and register data bit 2, inverse
+     - +245.8
+     - +91.3
+     - +10.5
+     - +27.7
+   * - ``_002181_``
+     - register data bit 0, inverse
+     - +130.6
+     - +88.5
+     - +22.9
+     - +37.9
+   * - ``_002182_``
+     - register data bit 1, inverse
+     - +91.4
+     - +23.1
+     - +36.9
+     - +52.6
+   * - ``net3380``
+     - core reset, inverse
+     - +165.9
+     - +162.2
+     - +65.8
+     - +68.9
+   * - ``u_estimator.u_config_gate.enable``
+     - window-end strobe
+     - +714.9
+     - +339.9
+     - +52.3
+     - +63.5
+   * - ``_053060_``
+     - ``next_reader[0]``
+     - +686.0
+     - +498.9
+     - +65.0
+     - +119.5
+   * - ``_001142_``
+     - ``next_reader[0]``, inverse
+     - +581.8
+     - +485.5
+     - +27.9
+     - +51.1
+   * - ``_074902_``
+     - ``next_reader[1]``
+     - +711.9
+     - +294.8
+     - +80.9
+     - +142.4
+   * - ``_013973_``
+     - ``est_valid``, inverse (moved from the servo buffer)
+     - +69.3
+     - +70.7
+     - +32.5
+     - +31.7
+   * - ``net5183``
+     - ``est_word[28]``, inverse
+     - +581.0
+     - +398.6
+     - +58.9
+     - +62.9
+   * - ``net5182``
+     - ``est_word[29]``, inverse
+     - +672.8
+     - +554.4
+     - +28.8
+     - +33.8
+   * - ``_017097_``
+     - next value of ``rsp_word[0]`` (moved)
+     - +287.3
+     - +59.5
+     - +38.1
+     - +93.5
+   * - ``_017096_``
+     - next value of ``rsp_word[1]`` (moved)
+     - +268.8
+     - +58.7
+     - +32.1
+     - +91.4
+   * - ``_017095_``
+     - next value of ``rsp_word[2]`` (moved)
+     - +248.4
+     - +127.9
+     - +31.8
+     - +59.5
+
+Each tapped net of release 1.1 now also drives a new path, so its worst
+setup slack at SS becomes that of the new path where that is lower, down to
++23.1 ps on the decode of address bits 1:0 and on register data bit 1. Hold
+at FF rises on every touched net but ``_013973_``, whose worst hold falls by
+0.8 ps to +31.7 ps. Every path of the reader mask keeps the margins of the
+specification, +15 ps of setup at SS and +6 ps of hold at FF. The block's
+worst paths are still paths of release 1.1, with +15.2 ps of setup at SS
+and +8.0 ps of hold at FF in both modes (run 26 sign-off, against +15.4 ps
+and +8.1 ps in run 24).
 Views
 -----
 
@@ -895,3 +1312,87 @@ resolves them at each corner, so a port figure timed from these files can
 differ from sign-off's by about 1 ps. In run 14 the functional setup slack at
 SS is 7.2 ps from either, and the hold slack 12.0 ps from the SDC view against
 10.8 ps.
+
+Release 1.2 has views of its own, built in the same way from its final
+database (``build/eco/6_final.odb`` and its SPEF) by ``make eco-views`` into
+``build/eco/views/``. ``make eco-views-commit`` copies the LEF, the three
+Liberty files and the two SDC files into ``views/1.2/``, and the first line
+of each names the database and run 26 (``ECO_VIEW_RUN``). The GDS of release
+1.2 is ``build/eco/6_final.gds``, streamed from its DEF as release 1.1's is,
+and its netlist and SPEF are ``build/eco/views/barwing_xtp.v`` and
+``build/eco/views/barwing_xtp.spef``. Against the views of release 1.1, those
+of run 26 differ as follows:
+
+- The LEF and the shift SDC are equal but for their first line.
+- The functional SDC differs only in the reference pin of the ``core_clk``
+  port budgets, the register nearest the mean clock arrival, which moves
+  from ``accumulator[4]`` to ``accumulator[5]`` of the same correlator lag
+  (142 lines).
+- No Liberty arc moves by more than 2.5 ps at SS, 1.0 ps at TT and 0.7 ps at
+  FF. The largest change is the setup arc of ``det_valid`` at SS, whose
+  falling edge grows from 184.2 to 186.7 ps, so the worst setup arc of the
+  decision ports at SS is 186.7 ps in place of 185.9 ps. The clock tree
+  paths of ``core_clk`` move by less than 0.1 ps.
+
+``make eco-layers`` compares the GDS of release 1.2 with release 1.1's shape
+by shape, flat at the top cell, with shapes counted unmerged. In run 26 seven
+layers change, from M1 to M4. The M1 shapes are the landing pads of the V1
+vias, since the patch nets are routed on M2 to M4. M5 and above, V4 and above
+and every base layer are unchanged, so release 1.2 needs new masks for M1, V1,
+M2, V2, M3, V3 and M4 alone.
+
+.. list-table:: GDS layers changed against release 1.1, run 26
+   :header-rows: 1
+
+   * - layer
+     - GDS layer
+     - shapes removed
+     - shapes added
+     - area removed (um2)
+     - area added (um2)
+   * - M1
+     - 19/0
+     - 159
+     - 210
+     - 0.063
+     - 0.083
+   * - V1
+     - 21/0
+     - 159
+     - 210
+     - 0.052
+     - 0.068
+   * - M2
+     - 20/0
+     - 997
+     - 2,647
+     - 3.065
+     - 10.093
+   * - V2
+     - 25/0
+     - 401
+     - 1,474
+     - 0.130
+     - 0.478
+   * - M3
+     - 30/0
+     - 780
+     - 4,189
+     - 4.008
+     - 16.205
+   * - V3
+     - 35/0
+     - 68
+     - 1,231
+     - 0.029
+     - 0.532
+   * - M4
+     - 40/0
+     - 106
+     - 1,860
+     - 1.086
+     - 24.670
+
+The route of run 26 laid 2,285.8 um of wire on the 88 patch nets (508.9 um
+on M2, 813.5 um on M3 and 963.4 um on M4), and ended with no violation and
+no open net.

@@ -301,10 +301,14 @@ leaves. The estimator keeps one bit per reader instead:
    * - ``window_mask[r]``
      - ``estimator``
      - loaded from ``reader_mask[r]`` at the end of reader r's own windows only
-   * - ``est_masked``
+   * - ``est_unmasked``
      - ``servo_out``
-     - the ``window_mask`` bit chosen by the estimate's reader field
-       (``est_word[29:28]``), not stored
+     - the inverse of the ``window_mask`` bit chosen by the estimate's reader
+       field (``est_word[29:28]``), registered in every cycle
+   * - ``est_offered``
+     - ``servo_out``
+     - ``est_valid`` and ``est_unmasked``, in place of ``est_valid`` where an
+       estimate is admitted to the output FIFO
 
 Bit r is loaded on the window-end strobe that also latches ``LAMBDA`` and the
 template, two cycles after the last decision word is consumed. The data word
@@ -316,6 +320,88 @@ window's value until the estimate arrives. A start or stop waits for the
 estimate of every window that ended before it, so a restart, which returns
 the reader sequence to reader 0, never reloads a bit under a waiting
 estimate.
+
+The bit of the estimate's reader is selected and registered a cycle ahead of
+``est_valid``, so that the selection stays off the admission path, where
+``est_valid`` already decides the FIFO write, the drop and the count. The
+solver loads ``est_word`` at least a cycle before ``est_valid`` rises and
+holds it while ``est_valid`` is high, so the registered bit always belongs to
+the estimate that ``est_valid`` offers. The reader field is 2 at most, so bit
+29 alone selects reader 2. A masked estimate is neither written nor dropped,
+and ``EST_DROPS`` counts only an offered estimate that finds the six estimate
+entries of the FIFO taken.
+
+The mask relies on that order of ``est_word`` and ``est_valid``, and
+``servo_out`` asserts it. The assertion requires ``est_word[29:28]`` to hold
+from the cycle before ``est_valid`` rises through every cycle in which
+``est_valid`` is high. The sign-off bench is built without assertions. ``make
+eco-assertions`` therefore builds the same bench on the patched RTL with
+assertions on (Verilator ``--assert``) and runs each of its eleven runs, and
+``make signoff`` and CI both run it. ``make test-eco-assertions`` shows that
+the assertion fails a copy whose solver raises ``est_valid`` with reader 1's
+new word as well as a cycle later.
+
+Metal-only change
+^^^^^^^^^^^^^^^^^
+
+Release 1.2 changes release 1.1's final database, which ``make`` still
+builds from the 1.1 sources and scripts as they are. The RTL change is a patch
+that ``make`` applies to a copy of those sources, and the patched RTL is
+synthesized only to be compared with the final netlist. No cell is added,
+removed, moved or resized. ``eco/map_spares.py`` wires the change into 56 of
+the spare cells of release 1.1 by a fixed table (16 INVx2, 14 NOR2x1, 9
+AO22x1, 8 NAND2x1, 7 SDFHx1 and 2 BUFx2). Eight AO22x1 serve as 2:1
+multiplexers, each with its select on one pair of inputs and the select's
+inverse on the other, and the ninth as an OR gate with paired inputs. The
+seven flops stay on their ``core_clk`` leaves with SE and SI tied low, and the
+``READER_MASK`` bits and the window masks keep the spare flops' names. No
+spare clock gate is used.
+
+The change reads 19 values of release 1.1 from nets that already carry them
+(the taps): the address decode terms and address bits of the 1.1 registers,
+the data word and read strobes, the register data bits, the core reset, the
+window-end strobe, ``next_reader``, ``est_valid`` and ``est_word[29:28]``.
+Every tap is a net that release 1.1 routes on M1 to M4 alone, so that routing
+it again leaves M5 and above as they are. The address bits are taken from
+their flops, because the nets of 1.1 that equal the address while a data word
+is at the head carry its next value, which is late on the register write path.
+``next_reader[1]`` is read from its true net, since 1.1 routes its inverse on
+M5. Four pins of release 1.1 move to new nets. The buffer that drives the
+servo stream's loads of ``est_valid`` takes the inverse of ``est_offered`` in
+place of the inverse of ``est_valid``, so that its long net to those loads
+keeps its wires. The D pin of each of the response flops ``rsp_word[2:0]``
+takes the 1.1 next value ORed with the mask bit on a read of 0x08.
+
+Each cell's spare was first chosen by a search over the spares of its kind
+that weighted the length of each net by the release 1.1 slack of its paths, so
+that the nets on paths with little slack stay short. The table was then
+corrected where routed and extracted trials missed setup or the slew limit.
+The window-end strobe and window mask 0 reach their far loads through spare
+buffers, and the core reset is taken from an inverse net of the reset tree
+through a spare inverter. The two spare groups of region x4y2 are not used.
+They lie under the M2 wires of the correlator's pair clock and its neighbours,
+and the route with those wires held gave shorts at their output pins.
+
+Only the 88 nets whose pins change are routed: the 56 new nets, the 21 nets of
+release 1.1 that gain or lose a pin, and the 11 tie nets of the spare groups
+used. The route (``eco/route.tcl``) holds every other net as special wiring,
+which the router can neither move nor rip up, routes the listed nets on M2 to
+M4, checks each of them for opens and copies their wires into the edited
+database. ``make eco-paths`` then times each new and touched net's worst setup
+path at SS and hold path at FF on both databases, and ``make eco-layers``
+compares the GDS with release 1.1's layer by layer.
+
+The change has its own sign-off configuration, with the limits and goals of
+release 1.1 and a frozen table whose start is release 1.1's final database.
+Sign-off holds the ports, the placement, the base layers (the same cells in
+the same places, fill included), the clock tree, the pin shapes, the pin order
+and the outline to that database. Its goals allow no cell added, removed,
+moved or resized, and at most 88 nets rerouted, the count of the patch table.
+The frozen table also holds the wires and vias of V4 and above to release
+1.1's. The route changes wires and vias on M1 to M4 and V1 to V3 alone, and
+``make eco-layers`` shows that every other layer of the GDS is unchanged. Equivalence
+compares the final netlist with the synthesis of the patched RTL, and the RTL
+check compares it with the patched RTL itself.
 
 Sizing parameter LAGS
 ---------------------

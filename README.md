@@ -184,7 +184,10 @@ The spares, their functions and nets are listed in
 `build/eco/reports/patch_table.txt` of a build, the new and touched paths
 before and after in `build/eco/reports/paths.txt`, and the layers in
 `build/eco/reports/layers.txt`; the trials that set the spare table are in
-`runs/reader_mask_trials.rst`.
+`runs/reader_mask_trials.rst`. The 1.2 views are in `views/1.2/` (their LEF
+equals 1.1's but for its first line); their models agree with the block of
+run 26 within 0.8 ps in the model's conditions, as 1.1's do
+(`runs/model_compare_run26.txt`).
 
 The cells by class and the wire by layer are from the power records; the
 hold buffers, skew, insertion, lane skew, SLVT share and clock wire are from
@@ -313,6 +316,6 @@ design is flat, so there is no timing across levels to check.
 `doc/specification.rst` is the specification with its floorplan, clocking and
 the planned cells by unit; `doc/interface.rst` states what is seen at the
 ports and registers; `doc/integration.rst` holds the integration notes;
-`doc/lane_report.rst` the lane capture report of run 24; `doc/design_review.rst` the
+`doc/lane_report.rst` the lane capture report of run 26 (release 1.2's candidate; its lane figures equal run 24's); `doc/design_review.rst` the
 review findings and the surviving mutants with the tests or runs that cover
 them; `runs/` the run table and a record of each run that decided something.
