@@ -207,7 +207,12 @@ synthesis to GDS with the fixed outline, the designed core clock tree, the
 lane capture branches, the scan stitch and the ECO stage on extracted wires
 in both modes; the hand-off views and their comparison with the block;
 release 1.0, signed off in run 21, and release 1.1, signed off in run 25,
-each with `--release` and every project check passing.
+each with `--release` and every project check passing. For release 1.2:
+the register, the model, the `mask` bench run and 17 faults on the changed
+RTL lines, with the bench, mutants (30 of 30, 20 of 20) and coverage (100%)
+passing on the patched RTL; the patch on 56 spare cells, proved by sign-off's
+`equiv` and `rtl`; the route of its 88 nets with every other net held; the
+1.2 views and record of run 26; and the documents at run 26's figures.
 
 Open:
 
