@@ -131,6 +131,12 @@ in both (``u_estimator.u_solver.projection_sum[2][23]``), 0.2 ps later in
 1.2; that path has no net of the patch, and the cause of the 0.2 ps was not
 traced.
 
+The spares used, with each one's function and nets, are in
+``runs/reader_mask_spares_run26.txt``, and each new and touched net's worst
+setup path at SS and hold path at FF, on 1.1's database (before) and 1.2's
+(after), in ``runs/reader_mask_paths_run26.txt``; the integration notes
+group them by function.
+
 Layers
 ------
 
