@@ -186,6 +186,7 @@ signoff: eco-gds eco-views eco-final
 	$(SIGNOFF_MAKE) eco-assertions $(call signoff_item,eco-assertions); \
 	$(SIGNOFF_MAKE) eco-paths $(call signoff_item,eco-paths); \
 	$(SIGNOFF_MAKE) eco-layers $(call signoff_item,eco-layers); \
+	$(SIGNOFF_MAKE) eco-ndr $(call signoff_item,eco-ndr); \
 	wait
 	@cat $(E)/logs/signoff.log
 	@cat $(SIGNOFF_ITEMS)

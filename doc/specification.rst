@@ -389,7 +389,12 @@ which the router can neither move nor rip up, routes the listed nets on M2 to
 M4, checks each of them for opens and copies their wires into the edited
 database. ``make eco-paths`` then times each new and touched net's worst setup
 path at SS and hold path at FF on both databases, and ``make eco-layers``
-compares the GDS with release 1.1's layer by layer.
+compares the GDS with release 1.1's layer by layer. The held wiring keeps the
+LEF's spacing only, so the router does not hold new wires at the double
+spacing of the 20 clock nets with a non-default rule; ``make eco-ndr``
+measures every patch shape's distance from those nets against the rule's
+spacing on its layer after the route (on run 26's database the nearest lies
+298 nm from one, against 36 nm).
 
 The change has its own sign-off configuration, with the limits and goals of
 release 1.1 and a frozen table whose start is release 1.1's final database.

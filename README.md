@@ -75,10 +75,11 @@ which ends at an aligner SRAM's clock pin.
 
 ## Releases
 
-Each release is built from its commit in an empty build folder. The
-checkout holds no tag, so each release is named by its commit:
+Each release is built from its commit in an empty build folder; the tags
+`release-1.0` (commit `f7c47b3`) and `release-1.1` (commit `ec21baf`) name
+them:
 
-    git checkout ec21baf        # release 1.1; f7c47b3 for release 1.0
+    git checkout release-1.1    # or release-1.0
     make place global-route detail-route eco final gds views
     make signoff RELEASE=1
 
@@ -228,9 +229,16 @@ Open:
   alone; from a random start state before the first core reset it can fire
   at time 0, so that run starts from zeros as sign-off's bench does.
 - The change's route holds every other net's shapes as plain special wiring,
-  so new wires keep the LEF spacing from clock nets, not the double spacing
-  of their non-default rule (sign-off checks the LEF's). The route's whole-die
-  passes hold 21.8 GB at eight threads.
+  so the router keeps new wires at the LEF spacing from clock nets, not at the
+  double spacing of their non-default rule (sign-off checks the LEF's).
+  `make eco-ndr` measures it after the route: on run 26's database the
+  nearest of the 88 patch nets' 9,359 routing-layer shapes lies 298 nm from
+  one of the 20 clock nets with a rule (`clknet_0_core_clk_registers`, on M1),
+  against 36 nm of rule spacing, so no patch wire is under a rule's spacing;
+  `make test-eco-ndr` sees the check fail on a copy whose rules ask for 1 um.
+  The route itself still does not honour the rules, so a later change could
+  break them and only the check would show it. The route's whole-die passes
+  hold 21.8 GB at eight threads.
 - Every incremental ECO route of run 24 (and so of run 25) stopped on
   DRT-1231 at a scan enable pin of a net that the round had not touched, and
   each was routed again from the guides, which moved the worst setup path by
@@ -296,10 +304,11 @@ reports each netlist's starting utilization against 54% within 2 points
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
 | `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew, hold buffers by class and clock wire by layer, and the same checks failing on bad inputs |
-| `make signoff` | release 1.1, the change, its GDS and views, then the whole `signoff` run of the change's configuration (logged in `build/eco/logs/signoff.log`) beside `make check`, the back-end checks on the change's database, both netlist simulations on its final netlist, the assertion run and the paths and layers reports, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so the make file stops on both, and `make record` writes the record in a run of its own |
-| `make eco` | release 1.2's change on release 1.1's final database, in `build/eco`: the patched sources, their synthesis, the edit on the spares, the route of the patch nets, the final database, netlist and parasitics, the GDS, the views, the new and touched paths before and after, and the layers changed against 1.1's GDS |
+| `make signoff` | release 1.1, the change, its GDS and views, then the whole `signoff` run of the change's configuration (logged in `build/eco/logs/signoff.log`) beside `make check`, the back-end checks on the change's database, both netlist simulations on its final netlist, the assertion run, the paths and layers reports and the spacing check of the patch nets against the clock rules, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so the make file stops on both, and `make record` writes the record in a run of its own |
+| `make eco` | release 1.2's change on release 1.1's final database, in `build/eco`: the patched sources, their synthesis, the edit on the spares, the route of the patch nets, the final database, netlist and parasitics, the GDS, the views, the new and touched paths before and after, and the layers changed against 1.1's GDS, and the spacing of the patch nets from the clock nets with a non-default rule |
 | `make eco-views-commit` | copies release 1.2's LEF, Liberty models and SDC files to `views/1.2/` |
 | `make eco-assertions`, `make test-eco-assertions` | the bench's eleven runs on the patched RTL built with assertions on, and the servo stream's assertion failing on a solver that raises `est_valid` with a new estimate word |
+| `make eco-ndr`, `make test-eco-ndr` | the spacing of the patch nets' shapes from the clock nets that carry a non-default rule, against the rule's spacing on each layer, and the same check failing on a copy whose rules ask for 1 um |
 | `make eco-cases`, `make test-case-addresses` | the `mask` case from the patched generator and model, and the check that no release 1.1 case writes or reads 0x08, failing on a copy that does |
 | `make routed-image` | `runs/routed.png` from the final GDS (committed from run 24's GDS) |
 | `make power-record`, `make test-power-record` | the power and size record of a signed-off run from sign-off's power table, activity and the final database (`RECORD_RUN`, `RECORD_SIGNOFF`, `RECORD_ODB`, `RECORD_OUT`), and the record failing on a power table with a macro's line removed |
