@@ -393,7 +393,7 @@ beside it.
        in a run of its own, then the release run, which may span two
        sessions on one build folder.
      - runs table, release record
-     - candidate run 26 committed the views and the record; the release run is next
+     - open: candidate run 26 committed the views and the record; release run 27 rebuilt 1.1 through the 1.1 ECO's first closing round equal to run 25 and was stopped at that boundary, to go on from the closing rounds on the same build folder
    * - 34
      - Stitching the mask flops ties their SE pins into a buffered scan
        enable net, adds shift hold paths at FF and leaves the chain report

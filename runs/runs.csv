@@ -92,3 +92,5 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 26,reader mask route trial 6 (extracted; mask flops and est_valid path),-71.1,-912.9,8.0,,0,,
 26,reader mask route trial 7 (extracted),15.2,0,8.0,,0,,
 26,final of release 1.2 (candidate run of ca8b87b; sign-off fails only the frozen layer list),15.2,0,8.0,0,0,12547,83761
+27,release run of 16ee6b8 part 1: ECO func round (databases through it equal to run 25's),-1.7,-1.7,8.0,,,,
+27,release run part 1: ECO closing round 1 (equal to run 25's; run stopped as round 2 began),10.6,0,7.5,,,,

@@ -28,9 +28,11 @@ on commit `ca8b87b`, routed the change with no violation and passed every
 sign-off check but one, `frozen`, whose layer list named the layers that may
 change where sign-off reads the layers that must not; with the list
 corrected (V4 and above), `signoff run --only frozen` on run 26's build
-passes. Every project check of `make signoff` passed. The release run, from a
-clean checkout in an empty build folder, is the next step
-(`runs/candidate_run26.rst`). `runs/signoff.csv` holds run 24's record for
+passes. Every project check of `make signoff` passed. Its release run, run 27, from a
+clean checkout of `16ee6b8` in an empty build folder, has rebuilt release 1.1
+through the 1.1 ECO's first closing round with every database equal to run
+25's, and was stopped there at a stage boundary; it goes on from that
+boundary on the same checkout and build folder (`runs/release_run27.rst`). `runs/signoff.csv` holds run 24's record for
 1.1 and run 26's for 1.2, and `signoff/pending` is empty.
 
 ## Targets and results
@@ -217,9 +219,13 @@ passing on the patched RTL; the patch on 56 spare cells, proved by sign-off's
 
 Open:
 
-- Release 1.2 is not released: its release run from a clean checkout in an
-  empty build folder, which rebuilds 1.1 first (about 5 h 20 min) and then
-  the change (about 25 min) and signs off with `--release`, has not run.
+- Release 1.2 is not released: its release run, run 27, rebuilds 1.1 first
+  and then the change and signs off with `--release`; on this machine each
+  stage took about 1.3 times run 25's time (about 7 h projected for the 1.1
+  rebuild), so
+  the run was stopped after the 1.1 ECO's first closing round and goes on
+  from the closing rounds, which its recipe runs again from the func round's
+  database (`runs/release_run27.rst`).
   Run 26 signed off the change on run 25's build with one failure, the
   `[frozen]` layer list, since corrected; its `--record` stands.
 - The reader mask's RTL registers the mask bit of the estimate's reader a
