@@ -15,7 +15,7 @@ export RTL_FILES
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth scan floorplan macros pins pdn tapcell stitch place report check test-check early signoff record image clean-flow test-constraints ci FORCE
+.PHONY: all synth scan floorplan macros pins pdn tapcell stitch place report check test-check early signoff record image clean-flow test-constraints ci signoff-inputs test-signoff-inputs FORCE
 all: report
 
 # stage targets
@@ -170,7 +170,7 @@ SIGNOFF_ITEMS = $(E)/logs/signoff_items.txt
 FINAL_NETLIST = NETLIST=$(E)/6_final.v NETLIST_BUILD=$(E)/netlist
 signoff_item = && echo "PASS $(1)" >> $(SIGNOFF_ITEMS) || echo "FAIL $(1)" >> $(SIGNOFF_ITEMS)
 
-signoff: eco-gds eco-views eco-final
+signoff: eco-sources eco-synth eco-gds eco-views eco-final
 	@test -z '$(RECORD)' -o -z '$(RELEASE)' || \
 	  { echo "sign-off writes no record in a release run, which compares its figures with it: run make record on its own"; exit 1; }
 	@grep -q '^odb = "$(E)/6_final.odb"' $(SIGNOFF_CONFIG) || \
@@ -193,8 +193,27 @@ signoff: eco-gds eco-views eco-final
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_ITEMS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_ITEMS)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_ITEMS)
 
+# Every build file that the change's configuration reads must be made by
+# make signoff from an empty build folder (the patched sources and their
+# synthesis were not, in the first release run of 1.2). The check reads
+# make's rule database and runs nothing; its test spoils a copy of this
+# file with the sources and synthesis left out of the sign-off rule.
+signoff-inputs:
+	python3 scripts/signoff_inputs.py $(SIGNOFF_CONFIG) signoff RELEASE=1
+
+test-signoff-inputs:
+	mkdir -p $(B)/tests
+	sed 's/^signoff: eco-sources eco-synth /signoff: /' Makefile > $(B)/tests/Makefile.spoiled
+	@if grep -q '^signoff: eco-sources' $(B)/tests/Makefile.spoiled; then echo "the spoiled copy still makes the sources"; exit 1; fi
+	@if python3 scripts/signoff_inputs.py $(SIGNOFF_CONFIG) signoff -f $(B)/tests/Makefile.spoiled RELEASE=1 \
+	  > $(B)/tests/signoff_inputs_spoiled.txt 2>&1; then \
+	  cat $(B)/tests/signoff_inputs_spoiled.txt; echo "the check passed a sign-off rule that makes no synthesis"; exit 1; \
+	fi
+	grep "^FAIL build/eco/synth/1_synth.v" $(B)/tests/signoff_inputs_spoiled.txt
+	grep "^FAIL build/eco/src/rtl/" $(B)/tests/signoff_inputs_spoiled.txt
+
 # figures of a whole run into runs/signoff.csv
-record: eco-gds eco-views eco-final
+record: eco-sources eco-synth eco-gds eco-views eco-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 image: runs/placed.png

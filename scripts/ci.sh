@@ -39,6 +39,8 @@ mkdir -p build/ci
 step function verdict build/ci/function.log \
     signoff run signoff/barwing_xtp.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/function
 step bench-rules-fail make test-bench-rules
+step signoff-inputs make signoff-inputs
+step signoff-inputs-fail make test-signoff-inputs
 
 # release 1.2: the reader mask on a patched copy of the sources
 # Its function checks run beside the placement, which keeps one core busy.
