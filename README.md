@@ -23,17 +23,21 @@ route of 1.1 puts far more wire on M6 and M7.
 **Status: release 1.1 is commit `ec21baf`, signed off in its release run, run
 25; release 1.0 is commit `f7c47b3` (release run 21). Release 1.2, the
 reader mask (`READER_MASK` at 0x08) as a metal-only change of release 1.1's
-final database, is not yet released or signed off.** Its candidate run, run 26
-on commit `ca8b87b`, routed the change with no violation and passed every
-sign-off check but one, `frozen`, whose layer list named the layers that may
-change where sign-off reads the layers that must not; with the list
-corrected (V4 and above), `signoff run --only frozen` on run 26's build
-passes. Every project check of `make signoff` passed. Its release run, run 27, from a
-clean checkout of `16ee6b8` in an empty build folder, has rebuilt release 1.1
-through the 1.1 ECO's first closing round with every database equal to run
-25's, and was stopped there at a stage boundary; it goes on from that
-boundary on the same checkout and build folder (`runs/release_run27.rst`). `runs/signoff.csv` holds run 24's record for
-1.1 and run 26's for 1.2, and `signoff/pending` is empty.
+final database, is not yet released.** Its first release run, run 27 of
+commit `16ee6b8`, rebuilt release 1.1 and the change from an empty build
+folder with every database and view equal to runs 25 and 26, and then
+failed sign-off, since `make signoff` did not build the patched sources and
+their synthesis, which the change's configuration reads
+(`runs/release_run27.rst`). Commit `a880232` builds them and adds `make
+signoff-inputs`, which checks every build file that the configuration names
+against make's rules. On run 27's build folder, `make signoff RELEASE=1` of
+`a880232` (run 28, not a release run) passed: SIGNOFF PASS with
+`--release`, 32 checks passed, and the nine project checks passed
+(`runs/signoff_run28.rst`). The release run of `a880232`, run 29, began in
+a clean checkout with an empty build folder and goes on from the 1.1 ECO
+on the same checkout and build folder (`runs/release_run29.rst`).
+`runs/signoff.csv` holds run 24's record for 1.1 and run 26's for 1.2, and
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -170,7 +174,7 @@ places; only M1 to M4 and V1 to V3 change. The change's configuration,
 table on 1.1's database, 1.1's goals and the change's own (no cell added,
 removed, moved or resized, at most the patch table's 88 nets rerouted).
 
-| figure | release 1.1 (run 25, `ec21baf`) | release 1.2 candidate (run 26, `ca8b87b`) |
+| figure | release 1.1 (run 25, `ec21baf`) | release 1.2 (candidate run 26, `ca8b87b`; rebuilt equal in run 27, signed off with `--release` on that build in run 28) |
 |---|---|---|
 | spares used | none | 56 of 446: 7 SDFHx1 flops, 9 AO22x1, 8 NAND2x1, 14 NOR2x1, 16 INVx2, 2 BUFx2 (no clock gate) |
 | nets routed again | | 88: 56 new, 21 existing nets that gain or lose a pin, 11 spare tie nets |
@@ -215,19 +219,21 @@ the register, the model, the `mask` bench run and 17 faults on the changed
 RTL lines, with the bench, mutants (30 of 30, 20 of 20) and coverage (100%)
 passing on the patched RTL; the patch on 56 spare cells, proved by sign-off's
 `equiv` and `rtl`; the route of its 88 nets with every other net held; the
-1.2 views and record of run 26; and the documents at run 26's figures.
+1.2 views and record of run 26; the documents at run 26's figures; and
+SIGNOFF PASS with `--release` and every project check passing for commit
+`a880232` on release run 27's build folder, whose databases equal run 26's
+(run 28).
 
 Open:
 
-- Release 1.2 is not released: its release run, run 27, rebuilds 1.1 first
-  and then the change and signs off with `--release`; on this machine each
-  stage took about 1.3 times run 25's time (about 7 h projected for the 1.1
-  rebuild), so
-  the run was stopped after the 1.1 ECO's first closing round and goes on
-  from the closing rounds, which its recipe runs again from the func round's
-  database (`runs/release_run27.rst`).
-  Run 26 signed off the change on run 25's build with one failure, the
-  `[frozen]` layer list, since corrected; its `--record` stands.
+- Release 1.2 is not released. Its first release run, run 27 of `16ee6b8`,
+  failed sign-off on files that `make signoff` did not build (the patched
+  sources and their synthesis); `a880232` builds them, and its sign-off on
+  run 27's build folder (run 28) passed with `--release`. The release run of
+  `a880232`, run 29, rebuilds 1.1 and the change from an empty build folder
+  and spans two sessions (`runs/release_run29.rst`). Run 26 signed off the
+  change on run 25's build with one failure, the `[frozen]` layer list,
+  since corrected; its `--record` stands.
 - The reader mask's RTL registers the mask bit of the estimate's reader a
   cycle ahead of `est_valid`, which relies on the solver loading `est_word`
   at least a cycle before `est_valid` rises. Sign-off's bench runs without
@@ -297,7 +303,7 @@ reports each netlist's starting utilization against 54% within 2 points
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, also run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the bench rule test, the flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, and `signoff run --early` on the placed database |
+| `make ci` | the test command, also run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the bench rule test, the sign-off inputs check and its failing test, the flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, and `signoff run --early` on the placed database |
 | `make place` | synthesis, scan insertion, floorplan, macros, pins, power grid, taps, global placement, scan stitching, repair and detailed placement, in `build/flow/barwing_xtp` |
 | `make unit-cells` | each unit synthesized alone, with the cells by unit against the flat count |
 | `make check`, `make test-check` | floorplan and scan targets on the placed design (starting utilization among them), and the same check failing on a moved macro and on a netlist grown by two banks after the outline was sized |
@@ -311,6 +317,7 @@ reports each netlist's starting utilization against 54% within 2 points
 | `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew, hold buffers by class and clock wire by layer, and the same checks failing on bad inputs |
 | `make signoff` | release 1.1, the change, its GDS and views, then the whole `signoff` run of the change's configuration (logged in `build/eco/logs/signoff.log`) beside `make check`, the back-end checks on the change's database, both netlist simulations on its final netlist, the assertion run, the paths and layers reports and the spacing check of the patch nets against the clock rules, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so the make file stops on both, and `make record` writes the record in a run of its own |
+| `make signoff-inputs`, `make test-signoff-inputs` | every build file that the change's sign-off configuration and design description name, found among the targets that `make signoff` reaches in make's rule database (`make -p -n -B`, nothing run), and the same check failing on a copy of the make file whose sign-off rule leaves out the patched sources and their synthesis |
 | `make eco` | release 1.2's change on release 1.1's final database, in `build/eco`: the patched sources, their synthesis, the edit on the spares, the route of the patch nets, the final database, netlist and parasitics, the GDS, the views, the new and touched paths before and after, and the layers changed against 1.1's GDS, and the spacing of the patch nets from the clock nets with a non-default rule |
 | `make eco-views-commit` | copies release 1.2's LEF, Liberty models and SDC files to `views/1.2/` |
 | `make eco-assertions`, `make test-eco-assertions` | the bench's eleven runs on the patched RTL built with assertions on, and the servo stream's assertion failing on a solver that raises `est_valid` with a new estimate word |
