@@ -34,8 +34,10 @@ against make's rules. On run 27's build folder, `make signoff RELEASE=1` of
 `a880232` (run 28, not a release run) passed: SIGNOFF PASS with
 `--release`, 32 checks passed, and the nine project checks passed
 (`runs/signoff_run28.rst`). The release run of `a880232`, run 29, began in
-a clean checkout with an empty build folder and goes on from the 1.1 ECO
-on the same checkout and build folder (`runs/release_run29.rst`).
+a clean checkout with an empty build folder, has rebuilt release 1.1
+through the 1.1 ECO's func round with every database equal to run 25's, and
+goes on from the closing rounds on the same checkout and build folder
+(`runs/release_run29.rst`).
 `runs/signoff.csv` holds run 24's record for 1.1 and run 26's for 1.2, and
 `signoff/pending` is empty.
 
@@ -231,7 +233,8 @@ Open:
   sources and their synthesis); `a880232` builds them, and its sign-off on
   run 27's build folder (run 28) passed with `--release`. The release run of
   `a880232`, run 29, rebuilds 1.1 and the change from an empty build folder
-  and spans two sessions (`runs/release_run29.rst`). Run 26 signed off the
+  and spans two sessions: its first part ended after the 1.1 ECO's func
+  round, every database equal to run 25's (`runs/release_run29.rst`). Run 26 signed off the
   change on run 25's build with one failure, the `[frozen]` layer list,
   since corrected; its `--record` stands.
 - The reader mask's RTL registers the mask bit of the estimate's reader a
