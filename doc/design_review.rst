@@ -393,7 +393,7 @@ beside it.
        in a run of its own, then the release run, which may span two
        sessions on one build folder.
      - runs table, release record
-     - open: candidate run 26 committed the views and the record; release run 27 (two sessions on one build folder) rebuilt 1.1 and the change equal to runs 25 and 26 and failed sign-off, since make signoff did not build the patched sources and synthesis; with that fixed and checked (make signoff-inputs), run 28 signed off on run 27's build with --release, and release run 29 spans two sessions (first part through the 1.1 func round, equal to run 25)
+     - closed in run 29: candidate run 26 committed the views and the record; release run 27 (two sessions on one build folder) rebuilt 1.1 and the change equal to runs 25 and 26 and failed sign-off, since make signoff did not build the patched sources and synthesis; with that fixed and checked (make signoff-inputs), release run 29 of a880232 spanned two sessions on one build folder, rebuilt every database and view equal to runs 25 and 26, and passed sign-off with --release and every project check
    * - 34
      - Stitching the mask flops ties their SE pins into a buffered scan
        enable net, adds shift hold paths at FF and leaves the chain report

@@ -10,14 +10,17 @@ and their behavior are given in "Barwing-XTP interface", and the design in
 "Barwing-XTP specification".
 
 Every figure below names the run whose routed, extracted database it was
-measured on. These notes are those of release 1.2 (candidate run 26). Release
+measured on. These notes are those of release 1.2 (commit ``a880232``,
+figures of candidate run 26, which release run 29 rebuilt exactly). Release
 1.2 adds the reader mask (``READER_MASK``, "Barwing-XTP interface", Section
 Registers) to release 1.1 as a metal-only change of its final database
 ("Barwing-XTP specification", Section Reader mask). Every cell of release 1.1
 keeps its place, 56 spare cells take the new logic, and only wires and vias
 of M1 to M4 change, so the outline, pins, supply grid and clock trees are
 those of release 1.1. Run 26 made the change on release run 25's database of
-release 1.1. Each section gives release 1.2's figures beside release 1.1's,
+release 1.1; release run 29 built commit ``a880232`` from a clean checkout
+in an empty build folder, rebuilt every database and view of runs 25 and 26
+exactly, and signed it off, so each figure of run 26 is also run 29's. Each section gives release 1.2's figures beside release 1.1's,
 or says that they are unchanged.
 
 The figures of release 1.1 come from run 24, which built the release 1.1

@@ -99,3 +99,5 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,
 28,sign-off of a880232 on run 27's build folder (make signoff RELEASE=1; SIGNOFF PASS; not a release run),15.2,0,8.0,0,0,12547,83761
 29,release run of a880232 part 1: detail route (databases through it equal to run 25's),,,,,,,
 29,release run part 1: ECO func round (equal to run 25's; part 1 ended here),-1.7,-1.7,8.0,,,,
+29,release run part 2: ECO closing rounds and shift round (ECO report equal to run 25's),15.4,0,8.1,,,,
+29,release run part 2: final of 1.1 and of the change (equal to runs 25 and 26; make signoff RELEASE=1: SIGNOFF PASS; release 1.2),15.2,0,8.0,0,0,12547,83761

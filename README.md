@@ -20,24 +20,21 @@ the keep-out for the channel's sample PLL. Release 1.0's picture, drawn the
 same way from run 20, is `runs/routed_run20.png`; the resistance-aware global
 route of 1.1 puts far more wire on M6 and M7.
 
-**Status: release 1.1 is commit `ec21baf`, signed off in its release run, run
-25; release 1.0 is commit `f7c47b3` (release run 21). Release 1.2, the
-reader mask (`READER_MASK` at 0x08) as a metal-only change of release 1.1's
-final database, is not yet released.** Its first release run, run 27 of
-commit `16ee6b8`, rebuilt release 1.1 and the change from an empty build
-folder with every database and view equal to runs 25 and 26, and then
-failed sign-off, since `make signoff` did not build the patched sources and
-their synthesis, which the change's configuration reads
-(`runs/release_run27.rst`). Commit `a880232` builds them and adds `make
-signoff-inputs`, which checks every build file that the configuration names
-against make's rules. On run 27's build folder, `make signoff RELEASE=1` of
-`a880232` (run 28, not a release run) passed: SIGNOFF PASS with
-`--release`, 32 checks passed, and the nine project checks passed
-(`runs/signoff_run28.rst`). The release run of `a880232`, run 29, began in
-a clean checkout with an empty build folder, has rebuilt release 1.1
-through the 1.1 ECO's func round with every database equal to run 25's, and
-goes on from the closing rounds on the same checkout and build folder
-(`runs/release_run29.rst`).
+**Status: release 1.2 is commit `a880232`, signed off in its release run,
+run 29; release 1.1 is commit `ec21baf` (release run 25) and release 1.0
+is commit `f7c47b3` (release run 21).** Release 1.2 adds the reader mask
+(`READER_MASK` at 0x08) as a metal-only change of release 1.1's final
+database. Its release run, run 29, built commit `a880232` from a clean
+checkout in an empty build folder over two sessions on the same checkout
+and build folder, rebuilt release 1.1 and the change with every database
+and view equal to runs 25 and 26, and passed: SIGNOFF PASS with
+`--release`, 32 checks passed, and the nine project checks of `make
+signoff` passed (`runs/release_run29.rst`). The first release run of 1.2,
+run 27 of commit `16ee6b8`, failed sign-off, since `make signoff` did not
+build the patched sources and their synthesis, which the change's
+configuration reads (`runs/release_run27.rst`); `a880232` builds them and
+adds `make signoff-inputs`, which checks every build file that the
+configuration names against make's rules.
 `runs/signoff.csv` holds run 24's record for 1.1 and run 26's for 1.2, and
 `signoff/pending` is empty.
 
@@ -84,17 +81,25 @@ which ends at an aligner SRAM's clock pin.
 ## Releases
 
 Each release is built from its commit in an empty build folder; the tags
-`release-1.0` (commit `f7c47b3`) and `release-1.1` (commit `ec21baf`) name
-them:
+`release-1.0` (commit `f7c47b3`), `release-1.1` (commit `ec21baf`) and
+`release-1.2` (commit `a880232`) name them. Releases 1.0 and 1.1:
 
     git checkout release-1.1    # or release-1.0
     make place global-route detail-route eco final gds views
     make signoff RELEASE=1
 
-From release 1.2 on, `make signoff RELEASE=1` builds release 1.1, then the
-change and its views (`make eco`), and signs off the change with
-`signoff/barwing_xtp_eco.toml`; 1.1's files keep their content, so its
-databases are rebuilt equal to run 25's.
+Release 1.2:
+
+    git checkout release-1.2
+    make signoff RELEASE=1
+
+There `make signoff RELEASE=1` builds release 1.1, then the change and its
+views, and signs off the change with `signoff/barwing_xtp_eco.toml`; 1.1's
+files keep their content, so its databases are rebuilt equal to run 25's.
+Run 29 built 1.2 so, in stages (place, global route, detailed route, 1.1's
+ECO by its file `build/backend/6_3_eco.odb`, final, gds, views, the change,
+sign-off; `runs/release_run29.rst`), in 5 h 12 min of stage time at the
+flow's thread counts (six for placement, eight for the back end).
 
 Release 1.0 (commit `f7c47b3`) holds run 20's views, integration notes and
 lane report; its release run, run 21, took 2 hours 25 minutes at eight
@@ -176,7 +181,7 @@ places; only M1 to M4 and V1 to V3 change. The change's configuration,
 table on 1.1's database, 1.1's goals and the change's own (no cell added,
 removed, moved or resized, at most the patch table's 88 nets rerouted).
 
-| figure | release 1.1 (run 25, `ec21baf`) | release 1.2 (candidate run 26, `ca8b87b`; rebuilt equal in run 27, signed off with `--release` on that build in run 28) |
+| figure | release 1.1 (run 25, `ec21baf`) | release 1.2 (run 29, `a880232`; equal to candidate run 26, `ca8b87b`) |
 |---|---|---|
 | spares used | none | 56 of 446: 7 SDFHx1 flops, 9 AO22x1, 8 NAND2x1, 14 NOR2x1, 16 INVx2, 2 BUFx2 (no clock gate) |
 | nets routed again | | 88: 56 new, 21 existing nets that gain or lose a pin, 11 spare tie nets |
@@ -221,22 +226,15 @@ the register, the model, the `mask` bench run and 17 faults on the changed
 RTL lines, with the bench, mutants (30 of 30, 20 of 20) and coverage (100%)
 passing on the patched RTL; the patch on 56 spare cells, proved by sign-off's
 `equiv` and `rtl`; the route of its 88 nets with every other net held; the
-1.2 views and record of run 26; the documents at run 26's figures; and
-SIGNOFF PASS with `--release` and every project check passing for commit
-`a880232` on release run 27's build folder, whose databases equal run 26's
-(run 28).
+1.2 views and record of run 26 (whose one sign-off failure, the `[frozen]`
+layer list, is corrected; its `--record` stands); the documents at run 26's
+figures; and release 1.2 itself, commit `a880232`, signed off in its release
+run, run 29, from a clean checkout and an empty build folder with
+`--release` and every project check passing, every database and view equal
+to runs 25 and 26.
 
 Open:
 
-- Release 1.2 is not released. Its first release run, run 27 of `16ee6b8`,
-  failed sign-off on files that `make signoff` did not build (the patched
-  sources and their synthesis); `a880232` builds them, and its sign-off on
-  run 27's build folder (run 28) passed with `--release`. The release run of
-  `a880232`, run 29, rebuilds 1.1 and the change from an empty build folder
-  and spans two sessions: its first part ended after the 1.1 ECO's func
-  round, every database equal to run 25's (`runs/release_run29.rst`). Run 26 signed off the
-  change on run 25's build with one failure, the `[frozen]` layer list,
-  since corrected; its `--record` stands.
 - The reader mask's RTL registers the mask bit of the estimate's reader a
   cycle ahead of `est_valid`, which relies on the solver loading `est_word`
   at least a cycle before `est_valid` rises. Sign-off's bench runs without
@@ -246,7 +244,8 @@ Open:
 - The change's route holds every other net's shapes as plain special wiring,
   so the router keeps new wires at the LEF spacing from clock nets, not at the
   double spacing of their non-default rule (sign-off checks the LEF's).
-  `make eco-ndr` measures it after the route: on run 26's database the
+  `make eco-ndr` measures it after the route: on run 26's database (and
+  again in runs 28 and 29) the
   nearest of the 88 patch nets' 9,359 routing-layer shapes lies 298 nm from
   one of the 20 clock nets with a rule (`clknet_0_core_clk_registers`, on M1),
   against 36 nm of rule spacing, so no patch wire is under a rule's spacing;
@@ -282,8 +281,9 @@ Open:
   50,000; the specification plans the cells by unit.
 - Mutant 32 survives and cannot be seen at the ports with a reset of any
   length (review row 19).
-- Detailed routing and the ECO hold about 34 GB at eight threads, so they run
-  alone on a 48 GB machine, and the release run takes 5 h 41 min.
+- Detailed routing and the ECO hold about 35 GB at eight threads, so they run
+  alone on a 48 GB machine; release 1.1's run took 5 h 41 min and release
+  1.2's (run 29) 5 h 12 min of stage time, over two sessions.
 - The 42 lane flops with asynchronous clear (the Gray write pointer, the
   started flag and the run synchronizer of each lane) are on no scan chain,
   as the specification plans.
