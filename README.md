@@ -240,7 +240,15 @@ Open:
   at least a cycle before `est_valid` rises. Sign-off's bench runs without
   assertions, so the RTL's assertion of it runs in `make eco-assertions`
   alone; from a random start state before the first core reset it can fire
-  at time 0, so that run starts from zeros as sign-off's bench does.
+  at time 0, so that run starts from zeros as sign-off's bench does. A probe
+  on run 29's assertion bench (the workload run with Verilator's random
+  initial values, seeds 1 to 11; not a project check) fired at time 0 in
+  seeds 1, 5, 6, 7 and 9 and nowhere later, and passed the whole run in the
+  other six: until the core reset has passed its two-stage synchronizer,
+  `rst` comes from flops with random values, so the assertion's `disable
+  iff (rst)` is off while every register is still random. A qualifier that
+  waits for the first reset would change the patched RTL of release 1.2,
+  and has not been added.
 - The change's route holds every other net's shapes as plain special wiring,
   so the router keeps new wires at the LEF spacing from clock nets, not at the
   double spacing of their non-default rule (sign-off checks the LEF's).
