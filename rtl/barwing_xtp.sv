@@ -1,5 +1,9 @@
+`ifndef XTP_LAGS
+`define XTP_LAGS 6
+`endif
+
 module barwing_xtp #(
-  parameter int LAGS = 6
+  parameter int LAGS = `XTP_LAGS
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -65,6 +69,8 @@ module barwing_xtp #(
   logic [31:0]       rsp_word;
   logic [8*LAGS-1:0] cfg_template;
   logic [3:0]        cfg_lambda;
+  logic [2:0]        reader_mask;
+  logic [2:0]        window_mask;
   logic [15:0]       status;
   logic              status_request;
   logic              est_valid;
@@ -188,7 +194,8 @@ module barwing_xtp #(
     .rsp_valid    (rsp_valid),
     .rsp_word     (rsp_word),
     .cfg_template (cfg_template),
-    .cfg_lambda   (cfg_lambda)
+    .cfg_lambda   (cfg_lambda),
+    .reader_mask  (reader_mask)
   );
 
   run_ctrl u_run_ctrl (
@@ -226,6 +233,8 @@ module barwing_xtp #(
     .step_last     (step_last),
     .cfg_template  (cfg_template),
     .cfg_lambda    (cfg_lambda),
+    .reader_mask   (reader_mask),
+    .window_mask   (window_mask),
     .est_valid     (est_valid),
     .est_word      (est_word),
     .busy          (busy)
@@ -237,6 +246,7 @@ module barwing_xtp #(
     .scan_en        (scan_en),
     .est_valid      (est_valid),
     .est_word       (est_word),
+    .window_mask    (window_mask),
     .rsp_valid      (rsp_valid),
     .rsp_word       (rsp_word),
     .status_request (status_request),

@@ -11,6 +11,8 @@ module estimator #(
   input  logic              step_last,
   input  logic [8*LAGS-1:0] cfg_template,
   input  logic [3:0]        cfg_lambda,
+  input  logic [2:0]        reader_mask,
+  output logic [2:0]        window_mask,
   output logic              est_valid,
   output logic [31:0]       est_word,
   output logic              busy
@@ -87,6 +89,17 @@ module estimator #(
     end else if (window_done) begin
       turn_reader <= next_reader;
       next_reader <= (next_reader == 2'd2) ? 2'd0 : next_reader + 2'd1;
+    end
+  end
+
+  // Each reader's mask bit is taken at the end of that reader's own window
+  // and held until its next one, at least 192 cycles later, so that the
+  // estimate leaving 165 cycles after the window end still finds it.
+  for (genvar r = 0; r < 3; r++) begin : g_window_mask
+    always_ff @(posedge clk) begin
+      if (window_end && (next_reader == 2'(r))) begin
+        window_mask[r] <= reader_mask[r];
+      end
     end
   end
 

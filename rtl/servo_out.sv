@@ -4,6 +4,7 @@ module servo_out (
   input  logic        scan_en,
   input  logic        est_valid,
   input  logic [31:0] est_word,
+  input  logic [2:0]  window_mask,
   input  logic        rsp_valid,
   input  logic [31:0] rsp_word,
   input  logic        status_request,
@@ -23,6 +24,9 @@ module servo_out (
   logic [2:0]  read_pointer;
   logic        status_pending;
   logic [15:0] status_word;
+  logic        est_masked;
+  logic        est_unmasked;
+  logic        est_offered;
   logic        est_write;
   logic        other_valid;
   logic        other_write;
@@ -37,8 +41,23 @@ module servo_out (
   // admission
   // Estimates may use six entries. A read response or status word may use
   // all eight, counting an estimate written in the same cycle.
-  assign est_write = est_valid && (count < 4'd6);
-  assign est_drop = est_valid && !est_write;
+  // reader mask
+  // est_word is loaded at least a cycle before est_valid rises and holds
+  // while it is high, so the mask bit of the estimate's reader is taken a
+  // cycle ahead, off the admission path. The reader field is 2 at most, so
+  // bit 29 alone selects reader 2.
+  assign est_masked = est_word[29] ? window_mask[2] : (est_word[28] ? window_mask[1] : window_mask[0]);
+
+  always_ff @(posedge clk) begin
+    est_unmasked <= !est_masked;
+  end
+
+  assert property (@(posedge clk) disable iff (rst) est_valid |-> $stable(est_word[29:28]))
+    else $error("servo_out: the reader field changed as est_valid rose");
+
+  assign est_offered = est_valid && est_unmasked;
+  assign est_write = est_offered && (count < 4'd6);
+  assign est_drop = est_offered && !est_write;
   assign other_valid = rsp_valid || status_pending;
   assign other_write = other_valid && ((count + 4'(est_write)) < 4'd8);
   assign rsp_drop = other_valid && !other_write;

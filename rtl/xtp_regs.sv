@@ -18,7 +18,8 @@ module xtp_regs #(
   output logic              rsp_valid,
   output logic [31:0]       rsp_word,
   output logic [8*LAGS-1:0] cfg_template,
-  output logic [3:0]        cfg_lambda
+  output logic [3:0]        cfg_lambda,
+  output logic [2:0]        reader_mask
 );
 
   localparam logic [7:0] IdAddress = 8'h00;
@@ -28,6 +29,7 @@ module xtp_regs #(
   localparam logic [7:0] EstDropsAddress = 8'h04;
   localparam logic [7:0] RspDropsAddress = 8'h05;
   localparam logic [7:0] WindowsAddress = 8'h06;
+  localparam logic [7:0] MaskAddress = 8'h08;
   localparam logic [7:0] TemplateAddress = 8'h10;
   localparam logic [15:0] IdValue = {8'h7B, 8'(LAGS)};
 
@@ -80,6 +82,15 @@ module xtp_regs #(
     assign cfg_template[8*k+:8] = template_value;
   end
 
+  // reader mask
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reader_mask <= '0;
+    end else if (reg_write && (reg_address == MaskAddress)) begin
+      reader_mask <= reg_data[2:0];
+    end
+  end
+
   // counters
   // a drop in the cycle of a clear is counted after it
   always_ff @(posedge clk) begin
@@ -118,6 +129,7 @@ module xtp_regs #(
       EstDropsAddress: read_value = est_drops;
       RspDropsAddress: read_value = rsp_drops;
       WindowsAddress: read_value = windows;
+      MaskAddress: read_value = {13'd0, reader_mask};
       default: begin
         for (int k = 0; k < LAGS; k++) begin
           if (reg_address == TemplateAddress + 8'(k)) begin
