@@ -1,4 +1,4 @@
-FLOW_BUILD ?= build/flow/barwing_xtp
+FLOW_BUILD ?= build/barwing_xtp12/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_BUILD
@@ -7,11 +7,13 @@ B := $(FLOW_BUILD)
 S := $(B)/stamps
 STAMP := flow/lib/stamp.sh
 RUN_OPENROAD = $(OPENROAD) -no_init -exit
-LIB := flow/lib/common.tcl flow/barwing_xtp/setup.tcl
+LIB := flow/lib/common.tcl flow/barwing_xtp12/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-RTL_FILES := $(shell $(PYTHON) -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
-export RTL_FILES
+DESIGN_JSON := designs/barwing_xtp12.json
+RTL_FILES := $(shell $(PYTHON) -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_JSON)"))["files"] for f in glob.glob(p))))')
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
+export RTL_FILES RTL_DEFINES
 
 .DELETE_ON_ERROR:
 
@@ -36,7 +38,7 @@ $(S)/%.sha: FORCE
 	@$(STAMP) $@ "$(SECTIONS)" $(INPUTS)
 
 $(S)/synth.sha: SECTIONS = libraries synthesis
-$(S)/synth.sha: INPUTS = $(RTL_FILES) flow/lib/synth.tcl flow/lib/abc.script flow/lib/synth_odb.tcl $(LIB)
+$(S)/synth.sha: INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl flow/lib/abc.script flow/lib/synth_odb.tcl $(LIB)
 $(B)/1_synth.odb: $(S)/synth.sha | $(B)/logs
 	yosys -q -l $(B)/logs/1_synth.log -c flow/lib/synth.tcl
 	$(RUN_OPENROAD) flow/lib/synth_odb.tcl > $(B)/logs/1_synth_odb.log 2>&1
@@ -49,25 +51,25 @@ $(B)/2_scan.odb: $(S)/scan.sha | $(B)/logs
 
 $(S)/floorplan.sha: $(B)/2_scan.odb
 $(S)/floorplan.sha: SECTIONS = libraries floorplan
-$(S)/floorplan.sha: INPUTS = $(B)/2_scan.odb flow/lib/floorplan.tcl flow/barwing_xtp/floorplan.tcl $(LIB)
+$(S)/floorplan.sha: INPUTS = $(B)/2_scan.odb flow/lib/floorplan.tcl flow/barwing_xtp12/floorplan.tcl $(LIB)
 $(B)/3_1_floorplan.odb: $(S)/floorplan.sha | $(B)/logs
 	$(RUN_OPENROAD) flow/lib/floorplan.tcl > $(B)/logs/3_1_floorplan.log 2>&1
 
 $(S)/macros.sha: $(B)/3_1_floorplan.odb
 $(S)/macros.sha: SECTIONS = libraries floorplan
-$(S)/macros.sha: INPUTS = $(B)/3_1_floorplan.odb flow/lib/macros.tcl flow/barwing_xtp/macros.tcl $(LIB)
+$(S)/macros.sha: INPUTS = $(B)/3_1_floorplan.odb flow/lib/macros.tcl flow/barwing_xtp12/macros.tcl $(LIB)
 $(B)/3_2_macros.odb: $(S)/macros.sha | $(B)/logs
 	$(RUN_OPENROAD) flow/lib/macros.tcl > $(B)/logs/3_2_macros.log 2>&1
 
 $(S)/pins.sha: $(B)/3_2_macros.odb
 $(S)/pins.sha: SECTIONS = libraries floorplan
-$(S)/pins.sha: INPUTS = $(B)/3_2_macros.odb flow/lib/pins.tcl flow/barwing_xtp/pins.tcl $(LIB)
+$(S)/pins.sha: INPUTS = $(B)/3_2_macros.odb flow/lib/pins.tcl flow/barwing_xtp12/pins.tcl $(LIB)
 $(B)/3_3_pins.odb: $(S)/pins.sha | $(B)/logs
 	$(RUN_OPENROAD) flow/lib/pins.tcl > $(B)/logs/3_3_pins.log 2>&1
 
 $(S)/pdn.sha: $(B)/3_3_pins.odb
 $(S)/pdn.sha: SECTIONS = libraries floorplan
-$(S)/pdn.sha: INPUTS = $(B)/3_3_pins.odb flow/lib/pdn.tcl flow/barwing_xtp/pdn.tcl $(LIB)
+$(S)/pdn.sha: INPUTS = $(B)/3_3_pins.odb flow/lib/pdn.tcl flow/barwing_xtp12/pdn.tcl $(LIB)
 $(B)/3_4_pdn.odb: $(S)/pdn.sha | $(B)/logs
 	$(RUN_OPENROAD) flow/lib/pdn.tcl > $(B)/logs/3_4_pdn.log 2>&1
 
@@ -147,7 +149,7 @@ test-constraints: $(B)/4_2_scan_stitch.odb
 	grep -o "check_setup: rd1_data\[0\]" $(B)/logs/bad_constraints.log
 
 early: $(B)/4_4_detail_place.odb
-	signoff run signoff/barwing_xtp.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 2
+	signoff run signoff/barwing_xtp12.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 2
 
 # sign-off of the routed block
 # The block's release is 1.2, the reader mask as a metal-only change of

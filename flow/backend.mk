@@ -1,4 +1,4 @@
-BACKEND ?= build/backend
+BACKEND ?= build/barwing_xtp12/backend
 BE := $(BACKEND)
 BE_RUN = FLOW_BUILD=$(BE) $(RUN_OPENROAD)
 BE_LIB := flow/lib/corners.tcl $(LIB)
@@ -33,7 +33,7 @@ $(BE)/4_4_detail_place.odb: $(BE)/stamps/placed.sha | $(BE)/logs
 	cp $(B)/4_4_detail_place.odb $@
 
 cts_output := $(BE)/5_1_cts.odb
-cts_inputs := $(BE)/4_4_detail_place.odb flow/lib/cts.tcl flow/barwing_xtp/clock.tcl flow/barwing_xtp/spares.tcl \
+cts_inputs := $(BE)/4_4_detail_place.odb flow/lib/cts.tcl flow/barwing_xtp12/clock.tcl flow/barwing_xtp12/spares.tcl \
   flow/lib/scan.tcl flow/lib/scan_order.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/cts.sha: $(BE)/4_4_detail_place.odb
 $(BE)/5_1_cts.odb: $(BE)/stamps/cts.sha | $(BE)/logs
@@ -61,12 +61,12 @@ $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
 # Setup, hold and slew are repaired on extracted wires, func first and then
 # shift, and only the touched nets are routed again. Func first swaps data
 # cells to slower flavours where their slack allows. Each phase is a session
-# of its own (flow/barwing_xtp/eco.tcl, which sources leakage.tcl for the
+# of its own (flow/barwing_xtp12/eco.tcl, which sources leakage.tcl for the
 # swaps), and so is each route attempt, since a router stopped by a pin
 # without access leaves its state behind. A round with nothing to repair or
 # swap copies its input, which keeps the input's date, so the output is
 # touched.
-eco_phase = ECO_MODE=$(1) ECO_PHASE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(BE_RUN) flow/barwing_xtp/eco.tcl
+eco_phase = ECO_MODE=$(1) ECO_PHASE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(BE_RUN) flow/barwing_xtp12/eco.tcl
 eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/6_3_eco_$(1)_pins.txt; \
 	$(call eco_phase,$(1),extract,$(2),$(3)) > $(BE)/logs/$(3)_extract.log 2>&1 || exit 1; \
 	$(call eco_phase,$(1),repair,$(2),$(3)) > $(BE)/logs/$(3)_repair.log 2>&1 || exit 1; \
@@ -81,7 +81,7 @@ eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/6_3_eco_$(1)_pins.txt; \
 	touch $(BE)/$(3).odb
 
 eco_func_output := $(BE)/6_3_eco_func.odb
-eco_func_inputs := $(BE)/6_2_detail_route.odb flow/barwing_xtp/eco.tcl flow/barwing_xtp/leakage.tcl $(SDC) $(BE_LIB)
+eco_func_inputs := $(BE)/6_2_detail_route.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/eco_func.sha: $(BE)/6_2_detail_route.odb
 $(BE)/6_3_eco_func.odb: $(BE)/stamps/eco_func.sha | $(BE)/logs
 	$(call eco_round,func,6_2_detail_route,6_3_eco_func)
@@ -102,7 +102,7 @@ eco_short = awk '$$1 == "func" && $$2 == "after" && $$4 == "setup_wns_ps" && ($$
 	$$1 == "func" && $$2 == "after" && $$3 == "slew_violations" && $$4 + $$6 > 0 { short = 1 } \
 	END { exit !short }' $(BE)/reports/eco.txt
 eco_close_output := $(BE)/6_3_eco_close.odb
-eco_close_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp/eco.tcl flow/barwing_xtp/leakage.tcl $(SDC) $(BE_LIB)
+eco_close_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/eco_close.sha: $(BE)/6_3_eco_func.odb
 $(BE)/6_3_eco_close.odb: $(BE)/stamps/eco_close.sha | $(BE)/logs
 	cp $(BE)/reports/eco.txt $(BE)/reports/eco_rounds.txt
@@ -117,7 +117,7 @@ $(BE)/6_3_eco_close.odb: $(BE)/stamps/eco_close.sha | $(BE)/logs
 	cp $(BE)/$$input.odb $@
 
 eco_output := $(BE)/6_3_eco.odb
-eco_inputs := $(BE)/6_3_eco_close.odb flow/barwing_xtp/eco.tcl flow/barwing_xtp/leakage.tcl $(SDC) $(BE_LIB)
+eco_inputs := $(BE)/6_3_eco_close.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/eco.sha: $(BE)/6_3_eco_close.odb
 $(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
 	$(call eco_round,shift,6_3_eco_close,6_3_eco)

@@ -1,6 +1,6 @@
 RECORD_RUN ?=
 RECORD_SIGNOFF ?= build/signoff/barwing_xtp
-RECORD_ODB ?= build/backend/6_final.odb
+RECORD_ODB ?= build/barwing_xtp12/backend/6_final.odb
 RECORD_LIMITS ?= signoff/barwing_xtp.limits.toml
 RECORD_BUILD ?= build/record
 record_space := $(subst ,, )

@@ -1,5 +1,5 @@
 # usage: CHECK_ODB=... CHECK_SPEF=... CHECK_CORNER=SS|TT|FF openroad -exit scripts/capture_slew.tcl
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 suppress_message STA 1212
 suppress_message STA 1111
 

@@ -1,5 +1,5 @@
 # usage: CHECK_ODB=... CHECK_CORNER=SS|FF [CHECK_SPEF=...] openroad -exit scripts/check_clock_tree.tcl
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 suppress_message STA 1212
 suppress_message STA 1111
 

@@ -1,6 +1,6 @@
 # Holds a placed database and the flow's settings to the floorplan and scan
 # targets. Every failed item prints FAIL, and any failure or error exits 1.
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 source flow/lib/scan.tcl
 
 set failures 0

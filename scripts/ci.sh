@@ -57,7 +57,7 @@ step constraints-fail make test-constraints
 step floorplan make check
 step floorplan-fail make test-check
 step early verdict build/ci/early.log \
-    signoff run signoff/barwing_xtp.toml -j "$jobs" --early build/flow/barwing_xtp/4_4_detail_place.odb --out build/ci/early
+    signoff run signoff/barwing_xtp.toml -j "$jobs" --early build/flow/barwing_xtp12/4_4_detail_place.odb --out build/ci/early
 
 step eco-function wait "$eco_function"
 cat build/ci/eco_function.log

@@ -1,5 +1,5 @@
 # usage: CHECK_ODB=... CHECK_SPEF=... CHECK_CORNER=SS|TT|FF CHECK_MODEL=LIB openroad -exit scripts/model_compare.tcl
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 suppress_message STA 1212
 suppress_message STA 1111

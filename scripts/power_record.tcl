@@ -1,5 +1,5 @@
 # usage: RECORD_ODB=... RECORD_TABLE=... openroad -no_init -exit scripts/power_record.tcl
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 set_thread_count 4
 
 foreach variable {RECORD_ODB RECORD_TABLE} {

@@ -1,5 +1,5 @@
 yosys -import
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 set build $::env(FLOW_BUILD)
 set libs [corner_libs $corner]
 

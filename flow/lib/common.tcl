@@ -1,4 +1,4 @@
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $threads
 

@@ -5,8 +5,8 @@ set_backend_rc
 read_constraints
 set_dont_use $dont_use
 
-source flow/barwing_xtp/clock.tcl
-source flow/barwing_xtp/spares.tcl
+source flow/barwing_xtp12/clock.tcl
+source flow/barwing_xtp12/spares.tcl
 
 # The chains were stitched before the tree, so a shift often crossed from an
 # early leaf into a later one, which took 865 hold buffers on scan inputs in

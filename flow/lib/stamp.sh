@@ -7,7 +7,7 @@ set -e
 stamp=$1
 sections=$2
 shift 2
-setup=flow/barwing_xtp/setup.tcl
+setup=flow/barwing_xtp12/setup.tcl
 mkdir -p "$(dirname "$stamp")"
 files=$(sha256sum "$@")
 settings=$(awk -v wanted=" $sections " '

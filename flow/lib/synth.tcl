@@ -1,5 +1,5 @@
 yosys -import
-source flow/barwing_xtp/setup.tcl
+source flow/barwing_xtp12/setup.tcl
 set build $::env(FLOW_BUILD)
 set libs [corner_libs $corner]
 
@@ -12,6 +12,9 @@ foreach lib $libs {
 set slang_args [list --top $design --compat=vcs --ignore-assertions --keep-hierarchy]
 foreach master $macro_masters {
   lappend slang_args --blackboxed-module $master
+}
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init

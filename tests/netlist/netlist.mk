@@ -1,4 +1,4 @@
-FLOW_BUILD ?= build/flow/barwing_xtp
+FLOW_BUILD ?= build/barwing_xtp12/flow
 NETLIST_BUILD ?= build/netlist
 PYTHON ?= python3
 export NETLIST_BUILD

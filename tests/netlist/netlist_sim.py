@@ -8,7 +8,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-FLOW_BUILD = ROOT / (os.environ.get("FLOW_BUILD") or "build/flow/barwing_xtp")
+FLOW_BUILD = ROOT / (os.environ.get("FLOW_BUILD") or "build/barwing_xtp12/flow")
 BUILD = ROOT / (os.environ.get("NETLIST_BUILD") or "build/netlist")
 REGFILE_MODEL = ROOT / "models/fakeregfile_128x64.v"
 

@@ -181,7 +181,7 @@ switch $phase {
     # swapped database still goes through the route and after phases.
     set swapped 0
     if {$mode eq "func"} {
-      source flow/barwing_xtp/leakage.tcl
+      source flow/barwing_xtp12/leakage.tcl
       if {$swapped} {
         eco_figures swapped
       }
