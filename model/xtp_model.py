@@ -8,7 +8,9 @@ moment of a lane event) is left to the caller.
 
 import numpy as np
 
+# the RTL default of XTP_LAGS; barwing_xtp12 is built with 12
 LAGS = 6
+LAGS_ACCEPTED = range(6, 13)
 WINDOW_STEPS = 64
 HISTORY_WINDOWS = 256
 ALIGNER_STEPS = 512
@@ -22,8 +24,6 @@ REG_RSP_DROPS = 0x05
 REG_WINDOWS = 0x06
 REG_READER_MASK = 0x08
 REG_TEMPLATE = 0x10
-
-ID_VALUE = 0x7B00 | LAGS
 
 CTRL_START = 1 << 0
 CTRL_STOP = 1 << 1
@@ -126,6 +126,10 @@ class ReaderSolver:
         return offset_of(self.theta), quality_of(error_energy, observation_energy)
 
 
+def id_value(lags):
+    return 0x7B00 | lags
+
+
 def estimate_word(reader, offset, quality):
     return (reader << 28) | ((offset & 0xFFFF) << 12) | (quality & 0xFFF)
 
@@ -141,8 +145,9 @@ def status_word(status):
 class Datapath:
     """Correlators, sliding sums, projections and solvers of one run."""
 
-    def __init__(self, lane_words):
+    def __init__(self, lane_words, lags=LAGS):
         # lane_words: array (3, steps) of 32-bit words, sample j in bits 8j+7:8j
+        self.lags = lags
         words = np.asarray(lane_words, dtype=np.int64)
         samples = np.zeros((3, words.shape[1] * 4), dtype=np.int64)
         for j in range(4):
@@ -150,10 +155,10 @@ class Datapath:
             samples[:, j::4] = np.where(byte >= 128, byte - 256, byte)
         samples[samples == -128] = -127
         self.samples = samples
-        self.bits = np.full((3, LAGS - 1 + samples.shape[1]), -1, dtype=np.int64)
+        self.bits = np.full((3, lags - 1 + samples.shape[1]), -1, dtype=np.int64)
         self.step = 0
         self.history = []
-        self.sliding = np.zeros((3, 3, LAGS), dtype=np.int64)
+        self.sliding = np.zeros((3, 3, lags), dtype=np.int64)
         self.solvers = [ReaderSolver() for _ in range(3)]
         self.windows = 0
 
@@ -165,7 +170,7 @@ class Datapath:
         for track in range(3):
             for j in range(4):
                 bit = (word >> (4 * track + j)) & 1
-                self.bits[track, LAGS - 1 + 4 * k + j] = 1 if bit else -1
+                self.bits[track, self.lags - 1 + 4 * k + j] = 1 if bit else -1
         self.step += 1
         if self.step % WINDOW_STEPS:
             return None
@@ -174,9 +179,10 @@ class Datapath:
     def window_sums(self, window):
         first = window * WINDOW_STEPS * 4
         last = first + WINDOW_STEPS * 4
-        sums = np.zeros((3, 3, LAGS), dtype=np.int64)
-        for lag in range(LAGS):
-            bits = self.bits[:, LAGS - 1 + first - lag:LAGS - 1 + last - lag]
+        lags = self.lags
+        sums = np.zeros((3, 3, lags), dtype=np.int64)
+        for lag in range(lags):
+            bits = self.bits[:, lags - 1 + first - lag:lags - 1 + last - lag]
             sums[:, :, lag] = self.samples[:, first:last] @ bits.T
         return sums
 
@@ -195,7 +201,7 @@ class Datapath:
         g = [value - 256 if value >= 128 else value for value in templates]
         observations = []
         for track in range(3):
-            z = sum(g[lag] * int(self.sliding[reader, track, lag]) for lag in range(LAGS))
+            z = sum(g[lag] * int(self.sliding[reader, track, lag]) for lag in range(self.lags))
             observations.append(sat(z >> 10, 24))
         offset, quality = self.solvers[reader].turn(observations, shift_of(lambda_register))
         return estimate_word(reader, offset, quality)
@@ -204,12 +210,15 @@ class Datapath:
 class Barwing:
     """Stream-level model: parser, registers, start and stop, datapath."""
 
-    def __init__(self):
+    def __init__(self, lags=LAGS):
+        if lags not in LAGS_ACCEPTED:
+            raise ValueError("LAGS is %d, the specification accepts 6 to 12" % lags)
+        self.lags = lags
         self.core_reset()
 
     def core_reset(self):
         self.lambda_register = 4
-        self.templates = [16] * LAGS
+        self.templates = [16] * self.lags
         self.sticky = 0
         self.est_drops = 0
         self.rsp_drops = 0
@@ -232,7 +241,7 @@ class Barwing:
 
     def read(self, address, afe_run=None):
         if address == REG_ID:
-            return ID_VALUE
+            return id_value(self.lags)
         if address == REG_STATUS:
             return self.status(afe_run)
         if address == REG_LAMBDA:
@@ -245,7 +254,7 @@ class Barwing:
             return self.windows & 0xFFFF
         if address == REG_READER_MASK:
             return self.reader_mask
-        if REG_TEMPLATE <= address < REG_TEMPLATE + LAGS:
+        if REG_TEMPLATE <= address < REG_TEMPLATE + self.lags:
             return self.templates[address - REG_TEMPLATE]
         return 0
 
@@ -263,13 +272,13 @@ class Barwing:
             self.lambda_register = data & 15
         elif address == REG_READER_MASK:
             self.reader_mask = data & 7
-        elif REG_TEMPLATE <= address < REG_TEMPLATE + LAGS:
+        elif REG_TEMPLATE <= address < REG_TEMPLATE + self.lags:
             self.templates[address - REG_TEMPLATE] = data & 0xFF
 
     def start(self):
         if self.next_lane_words is None:
             raise ValueError("start without lane words for the run")
-        self.datapath = Datapath(self.next_lane_words)
+        self.datapath = Datapath(self.next_lane_words, self.lags)
         self.next_lane_words = None
         self.running = True
         self.windows = 0
