@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/barwing_xtp/setup.tcl",
+    "config": "flow/barwing_xtp12/setup.tcl",
     "sdc": [
       "constraints/barwing_xtp_func.sdc"
     ]
