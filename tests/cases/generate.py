@@ -68,9 +68,32 @@ STEP_TIMEOUT = 4096
 # the window of the workload from which the estimates are made sensitive to the sliding sums
 WRAP_SETTLE_WINDOW = 250
 
+# A projection passes the observation's range once the sliding sums reach 2^33 / (12 x 127), at
+# 5,636,424 or 173.4 windows of full-scale sums, so the clamp acts from window 174 at 12 lags.
+FULL_SCALE_WINDOWS = 180
+
 # the largest latency, counted in steps sent by the AFE. The lane crossing and the
 # decision input each hold a few steps, so the aligner holds close to but never over 512.
 LATENCY_MAX = 504
+
+
+def pack_words(values):
+    """Lane words from samples (3, 4 x steps), sample j of a step in bits 8j+7:8j."""
+    values = np.clip(values, -128, 127) & 0xFF
+    words = np.zeros((3, values.shape[1] // 4), dtype=np.int64)
+    for j in range(4):
+        words |= values[:, j::4] << (8 * j)
+    return words
+
+
+def pack_decisions(written):
+    """Decision words from the written bits (3 tracks, 4 x steps), 1 for +1."""
+    written = written.astype(np.int64)
+    decisions = np.zeros(written.shape[1] // 4, dtype=np.int64)
+    for track in range(3):
+        for j in range(4):
+            decisions |= written[track, j::4] << (4 * track + j)
+    return decisions
 
 
 class Configuration:
@@ -233,20 +256,15 @@ class Case:
             values[picks < 0.04] = -128
             values[(picks >= 0.04) & (picks < 0.08)] = 127
             values[(picks >= 0.08) & (picks < 0.12)] = 0
-        values = np.clip(values, -128, 127) & 0xFF
-        words = np.zeros((3, steps), dtype=np.int64)
-        for j in range(4):
-            words |= values[:, j::4] << (8 * j)
-        decisions = np.zeros(steps, dtype=np.int64)
-        written = (bits[:, history:] > 0).astype(np.int64)
-        for track in range(3):
-            for j in range(4):
-                decisions |= written[track, j::4] << (4 * track + j)
-        return words, decisions
+        return pack_words(values), pack_decisions(bits[:, history:] > 0)
 
     def prepare(self, steps, period_ps=1250, extreme=False, amplitude=40.0, halt=None):
         offsets = self.rng.uniform(-0.45, 0.45, size=3)
         words, decisions = self.lane_words(steps, offsets, amplitude=amplitude, extreme=extreme)
+        self.load(words, decisions, period_ps=period_ps, halt=halt)
+
+    def load(self, words, decisions, period_ps=1250, halt=None):
+        steps = words.shape[1]
         base = len(self.lanes[0])
         for reader in range(3):
             self.lanes[reader].extend(int(w) for w in words[reader])
@@ -1057,6 +1075,37 @@ def mask(case):
     finish(case)
 
 
+def saturation(case):
+    """Projections beyond the observation's range at full-scale sums, of either sign."""
+    power_up(case)
+
+    # Reader 0 sees +127 and reader 1 -127 on every sample, reader 2 noise.
+    # Tracks -1 and 0 are written all ones and track +1 at random, so that
+    # every sliding sum of tracks -1 and 0 grows by 256 x 127 a window.
+    windows = FULL_SCALE_WINDOWS + 8
+    steps = windows * 64 + 16
+    samples = np.zeros((3, 4 * steps), dtype=np.int64)
+    samples[0] = 127
+    samples[1] = -127
+    samples[2] = np.rint(case.rng.normal(0.0, 6.0, size=4 * steps)).astype(np.int64)
+    written = np.ones((3, 4 * steps), dtype=np.int64)
+    written[2] = case.rng.integers(0, 2, size=4 * steps)
+    case.template([127] * case.lags, lam=3)
+    case.load(pack_words(samples), pack_decisions(written))
+    case.start()
+    case.latency(LATENCY_MAX, LATENCY_BUILD)
+    case.decisions(FULL_SCALE_WINDOWS * 64, packets=0.002, writes=False)
+
+    # the template's sign turns over, and so does each clamp
+    case.template([-128] * case.lags, lam=3)
+    case.decisions(4 * 64)
+    case.write(xm.REG_TEMPLATE + case.lags - 1, 0)
+    case.decisions(4 * 64 + 16)
+    case.read(xm.REG_WINDOWS)
+    case.stop()
+    finish(case)
+
+
 CASES = {
     "workload": (workload, 1),
     "resets": (resets, 2),
@@ -1071,18 +1120,29 @@ CASES = {
     "mask": (mask, 11),
 }
 
+# the projection is clamped only above 8 lags
+CASES_ABOVE_8 = {
+    "saturation": (saturation, 12),
+}
+
+
+def cases_of(lags):
+    return dict(CASES, **CASES_ABOVE_8) if lags > 8 else CASES
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lags", type=int, default=xm.LAGS, choices=sorted(CONFIGURATIONS))
     parser.add_argument("names", nargs="*", metavar="NAME")
     options = parser.parse_args()
-    unknown = sorted(set(options.names) - set(CASES))
+    cases = cases_of(options.lags)
+    unknown = sorted(set(options.names) - set(cases))
     if unknown:
-        parser.error("unknown case %s; the cases are %s" % (", ".join(unknown), ", ".join(sorted(CASES))))
+        parser.error("unknown case %s; the cases at %d lags are %s"
+                     % (", ".join(unknown), options.lags, ", ".join(sorted(cases))))
     folder = HERE if options.lags == xm.LAGS else os.path.join(HERE, "lags%d" % options.lags)
-    for name in options.names or sorted(CASES):
-        recipe, seed = CASES[name]
+    for name in options.names or sorted(cases):
+        recipe, seed = cases[name]
         case = Case(seed, options.lags)
         recipe(case)
         case.write_files(os.path.join(folder, name))
