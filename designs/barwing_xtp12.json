@@ -69,7 +69,8 @@
       "+test=lags12/mixed1 +seed=8",
       "+test=lags12/mixed2 +seed=9",
       "+test=lags12/mixed3 +seed=10",
-      "+test=lags12/mask +seed=11"
+      "+test=lags12/mask +seed=11",
+      "+test=lags12/saturation +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
