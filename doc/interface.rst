@@ -7,7 +7,10 @@ adjacent tracks on a decision stream. It correlates them, keeps sliding sums
 over the last 256 windows, fits each reader's track sensitivities with a
 recursive least-squares solver and sends each reader's cross-track offset and
 fit quality to the servo controller. This document states what is seen at the
-ports and in the registers. The block is built with ``LAGS`` = 6.
+ports and in the registers. The block is built in two configurations,
+``barwing_xtp`` with ``LAGS`` = 6 and ``barwing_xtp12`` with ``LAGS`` = 12.
+They differ only in the ``ID`` value and the range of ``TEMPLATE`` (see
+Registers), and everything else stated here applies to both.
 
 Ports
 -----
@@ -281,7 +284,7 @@ ignored. An address not listed reads 0, and writes to it are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x7B06
+     - 0x7B00 + ``LAGS``
      - 0x7B in 15:8, ``LAGS`` in 7:0
    * - 0x01
      - ``CTRL``
@@ -370,6 +373,25 @@ ignored. An address not listed reads 0, and writes to it are ignored.
    * - 13
      - ``STEP_TIMEOUT``
      - sticky, a decision word waited 4096 cycles for its step
+
+.. list-table:: Registers that depend on the configuration
+   :header-rows: 1
+
+   * - configuration
+     - ``LAGS``
+     - ``ID``
+     - ``TEMPLATE`` addresses
+     - first unlisted address above ``TEMPLATE``
+   * - ``barwing_xtp``
+     - 6
+     - 0x7B06
+     - 0x10 to 0x15
+     - 0x16
+   * - ``barwing_xtp12``
+     - 12
+     - 0x7B0C
+     - 0x10 to 0x1B
+     - 0x1C
 
 ``LAMBDA`` and ``TEMPLATE`` are read by the datapath at the end of each window:
 the values written by packets ahead of the window's last decision word are
@@ -473,6 +495,9 @@ at the end of window w, is
 ``z[r][t](w) = sum over l of g[l] * S[r][t][l](w)``
 
 and the observation handed to the solver is ``y[r][t](w) = sat24(z >>> 10)``.
+With ``LAGS`` = 6, z >>> 10 always fits 24 bits. With ``LAGS`` = 12 it can
+exceed them when the template and the sliding sums of every lag are large
+together, and y is then clamped.
 
 Solver
 ~~~~~~

@@ -17,7 +17,8 @@ see Size). Its ports,
 registers, packets, output words, resets and exact arithmetic are given in
 "Barwing-XTP interface" and are not repeated here. The sizing parameter
 ``LAGS`` is 6, chosen from the first synthesis count as described under
-"Sizing parameter LAGS".
+"Sizing parameter LAGS". The derivative ``barwing_xtp12`` is the same design
+at ``LAGS`` = 12 (see Derivative barwing_xtp12).
 
 Data flow
 ---------
@@ -283,9 +284,9 @@ readers' estimates are unchanged.
 
 The mask applies to a window as ``LAMBDA`` and the template do, by the value
 written ahead of the window's last decision word. An estimate reaches
-``servo_out`` 165 cycles after that word, but windows end as often as every
-64 cycles while the aligner drains a backlog, and the register can be written
-between them. A single copy taken at each window end would therefore be
+``servo_out`` 165 cycles after that word (177 at 12 lags), but windows end as
+often as every 64 cycles while the aligner drains a backlog, and the register
+can be written between them. A single copy taken at each window end would therefore be
 overwritten by the next two windows before the estimate that it belongs to
 leaves. The estimator keeps one bit per reader instead:
 
@@ -315,8 +316,8 @@ template, two cycles after the last decision word is consumed. The data word
 of a write that follows the last decision word is consumed in that cycle at
 the earliest, so the bit still takes the old value. Reader r's next window
 ends at least 192 cycles later (three windows of at least 64 steps, one step
-a cycle), after its estimate has left at 165 cycles, so each bit holds its
-window's value until the estimate arrives. A start or stop waits for the
+a cycle), after its estimate has left at 165 cycles (177 at 12 lags), so each
+bit holds its window's value until the estimate arrives. A start or stop waits for the
 estimate of every window that ended before it, so a restart, which returns
 the reader sequence to reader 0, never reloads a bit under a waiting
 estimate.
@@ -464,6 +465,125 @@ sliding sums and their share of the projection logic, keeps one macro per
 bank, and leaves the floorplan's macro rows as planned. The cells of each unit
 at 6 lags are given under Size.
 
+Derivative barwing_xtp12
+------------------------
+
+``barwing_xtp12`` is the block at ``LAGS`` = 12, the top of the accepted
+range, for heads whose pulse response is longer. It is built from the same
+sources as ``barwing_xtp`` and has the same ports, clocks, modes, port budgets
+and targets. At the ports it differs only in the ``ID`` value and the range of
+``TEMPLATE`` ("Barwing-XTP interface", Section Registers). The top module is
+``barwing_xtp`` in both configurations, because the bench instantiates it by
+that name, so the views of each configuration carry the level name in their
+file names and a chip library holds one configuration of the cell.
+
+``LAGS`` is a parameter of the top module whose default is the define
+``XTP_LAGS``, or 6 when the define is not set. The design description selects
+the configuration: ``design.json`` leaves ``XTP_LAGS`` unset and
+``designs/barwing_xtp12.json`` sets it to 12, for synthesis and the bench
+alike. A define is used because the bench may not override a parameter of the
+design. Elaboration stops on a value outside 6 to 12.
+
+.. list-table:: Configurations
+   :header-rows: 1
+
+   * - quantity
+     - ``barwing_xtp``
+     - ``barwing_xtp12``
+   * - ``LAGS``
+     - 6
+     - 12
+   * - ``ID``
+     - 0x7B06
+     - 0x7B0C
+   * - ``TEMPLATE`` addresses
+     - 0x10 to 0x15
+     - 0x10 to 0x1B
+   * - accumulators
+     - 54
+     - 108
+   * - written bits kept per track
+     - 9
+     - 15
+   * - bits per window
+     - 96
+     - 192
+   * - history macros
+     - 9 fakeram_256x128
+     - 18 fakeram_256x128
+   * - aligner macros
+     - 6 fakeregfile_128x64
+     - 6 fakeregfile_128x64
+   * - projection word
+     - 34 bits
+     - 35 bits
+   * - bank cycles per window, measured
+     - 18 of 64
+     - 30 of 64
+   * - estimate latency, measured
+     - 165 cycles
+     - 177 cycles
+   * - bench cases
+     - ``tests/cases/NAME``
+     - ``tests/cases/lags12/NAME``
+
+Word lengths at 12 lags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The words follow the table under Word lengths, and only the projection grows.
+The correlator gives 16 bits per lag, 192 bits for a reader-track pair, and
+the sliding sums keep 24 bits. The projection is bounded by
+12 x 128 x 8,323,072 = 1.28 x 10^10 < 2^34, so it takes 35 bits signed. The
+history bank derives the same width from the same bound
+(``Z_WIDTH`` = 35 at ``LAGS`` = 12, 34 at 6 to 8).
+
+z >>> 10 then spans 25 bits, so y = sat24(z >>> 10) is clamped to 24 bits and
+the solver's words stay as they are. The clamp acts only when the template and
+the sliding sums of every lag are large together. With 127 on every lag, y
+reaches 2^23 - 1 once the sliding sums average 2^33 / (12 x 127) = 5,636,424,
+68% of their range, which takes 174 windows of full-scale window sums. The
+bench run ``saturation`` drives the projections of two readers past the range
+of y in both directions. The precision argument of Word lengths holds as it
+is, because it depends on the template's root-sum-square and not on the number
+of lags.
+
+History banks at 12 lags
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window's 192 bits take two fakeram_256x128 per bank, 18 in all. The two
+macros of a bank share the slot address, the chip enable and the write
+enable. The window word fills bits 191:0 of the pair, and bits 255:192 are
+written as zeros. The six aligner macros are as in ``barwing_xtp``, so the
+block holds 24 macros, 26,966 um2 of them (18 x 1,404 and 6 x 281), and the
+static IR analysis counts 18 x 4 + 6 x 3 = 90 mW of macro power.
+
+Each window, a bank runs its update pass one lag a cycle and then, if its
+reader's turn comes next, its projection pass. From the start strobe to the
+done strobe it takes 2 x ``LAGS`` + 6 cycles, so 30 cycles at 12 lags against
+18 at 6. Windows start at least 64 cycles apart, so a bank is busy for at most
+30 of every 64 cycles. The update pass writes the new window in its 14th
+cycle, and the macros are enabled for 13 cycles a window (12 reads of the slot
+and the write). These figures were measured in simulation of the bench run
+``workload`` at both lag counts over its 270 windows, with a monitor around the
+unchanged bench.
+
+Estimate latency at 12 lags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench times every estimate that is not queued behind other words, from
+the cycle in which its window's last decision word is taken to the first cycle
+in which ``srv_valid`` offers it, and fails if two such estimates differ. Every run of the derivative's bench gives 177
+cycles, 12 more than at 6 lags, because each of the bank's two passes takes
+six more cycles. The solver turn keeps its 139 cycles. The reader mask rests
+on each estimate leaving before its reader's next window end, at least 192
+cycles after the same decision word (see Reader mask), which leaves 15
+cycles. The interface's bound of 250 cycles holds in both configurations.
+
+The derivative's bench runs are the ten runs of ``barwing_xtp``, ``mask`` and
+``saturation``, which only a configuration above 8 lags has. Their cases are
+written by ``tests/cases/generate.py --lags 12`` from the model at 12 lags,
+with lane data from a 14-tap pulse response and a 12-coefficient template.
+
 Memories
 --------
 
@@ -593,8 +713,9 @@ deviation of 0.29 LSB, larger for real signals) carried through the sums.
 
 The P update multiplies by 1 + 2^-m + 2^-2m in place of 1/lambda. The relative
 difference is 2^-3m, which is 12.5% at m = 1, 1.6% at m = 2 and under 0.2% from
-m = 3. At 9 to 12 lags the projection needs 35 bits, and y then saturates only
-when the template and every sliding sum are at full scale together.
+m = 3. At 9 to 12 lags the projection needs 35 bits and y is clamped. The
+clamp acts only when the template and the sliding sums of every lag are large
+together (see Derivative barwing_xtp12).
 
 Lane FIFO depth
 ---------------
