@@ -94,7 +94,8 @@ module estimator #(
 
   // Each reader's mask bit is taken at the end of that reader's own window
   // and held until its next one, at least 192 cycles later, so that the
-  // estimate leaving 165 cycles after the window end still finds it.
+  // estimate leaving 165 cycles (6 lags) to 177 cycles (12 lags) after the
+  // window end still finds it.
   for (genvar r = 0; r < 3; r++) begin : g_window_mask
     always_ff @(posedge clk) begin
       if (window_end && (next_reader == 2'(r))) begin
