@@ -52,7 +52,19 @@ module servo_out (
     est_unmasked <= !est_masked;
   end
 
-  assert property (@(posedge clk) disable iff (rst) est_valid |-> $stable(est_word[29:28]))
+  // The reset synchronizer's flops start at random before the first core
+  // reset, so rst can be low while every register is still random. The check
+  // waits until rst has been high at a clock edge. reset_seen has no other
+  // load, and synthesis, which reads no assertion, removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) est_valid |-> $stable(est_word[29:28]))
     else $error("servo_out: the reader field changed as est_valid rose");
 
   assign est_offered = est_valid && est_unmasked;
