@@ -68,7 +68,8 @@
       "+test=errors +seed=7",
       "+test=mixed1 +seed=8",
       "+test=mixed2 +seed=9",
-      "+test=mixed3 +seed=10"
+      "+test=mixed3 +seed=10",
+      "+test=mask +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
@@ -78,12 +79,7 @@
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
-  "flow": {
-    "config": "flow/barwing_xtp/setup.tcl",
-    "sdc": [
-      "constraints/barwing_xtp_func.sdc"
-    ]
-  },
+  "flow": null,
   "goal": {
     "figure": "bench_samples_per_cycle",
     "claimed": null

@@ -2,22 +2,11 @@ include = "signoff/barwing_xtp.limits.toml"
 design = "design.json"
 patience = 4
 
-[files]
-synth = "build/flow/barwing_xtp/1_synth.v"
-odb = "build/backend/6_final.odb"
-gds = "build/backend/6_final.gds"
-
-[[rebuilt]]
-committed = "views/barwing_xtp.lef"
-built = "build/backend/views/barwing_xtp.lef"
-
-[[rebuilt]]
-committed = "views/barwing_xtp_*.lib"
-built = "build/backend/views/barwing_xtp_*.lib"
-
-[[rebuilt]]
-committed = "views/barwing_xtp_*.sdc"
-built = "build/backend/views/barwing_xtp_*.sdc"
+# The 6-lag configuration's function checks (lock, design, bench, mutants,
+# coverage, faults) run on the product line's sources. Its layout is built
+# from the release commits (1.0 f7c47b3, 1.1 ec21baf, 1.2 a880232), whose
+# configurations name the databases, views and goals, so no build file is
+# named here.
 
 [[mode]]
 name = "func"
@@ -121,27 +110,91 @@ from = ["core_rst_n", "rd0_rst_n", "rd1_rst_n", "rd2_rst_n"]
 modes = ["shift"]
 reason = "in shift scan_mode passes the reset pins around the reset synchronizers and scan_en holds every scan flop on its scan input, so the raw resets reach the flops only through held scan muxes"
 
-[[goal]]
-figure = "power_mw"
-max = 132.0
+# reader mask
+[[fault]]
+name = "mask_address_moved"
+build = '''sed -i "s/MaskAddress = 8'h08/MaskAddress = 8'h09/" rtl/xtp_regs.sv'''
+fails = "bench"
 
-[[goal]]
-figure = "cells_power_mw"
-value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 31.4
+[[fault]]
+name = "mask_reset_lost"
+build = '''sed -i "s/reader_mask <= '0;/reader_mask <= reader_mask;/" rtl/xtp_regs.sv'''
+fails = "bench"
 
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.015
+[[fault]]
+name = "mask_write_decode"
+build = '''sed -i "s/end else if (reg_write \&\& (reg_address == MaskAddress)) begin/end else if (reg_address == MaskAddress) begin/" rtl/xtp_regs.sv'''
+fails = "bench"
 
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.006
+[[fault]]
+name = "mask_reserved_bits"
+build = '''sed -i "s/reader_mask <= reg_data\[2:0\];/reader_mask <= reg_data[2:0] | reg_data[5:3];/" rtl/xtp_regs.sv'''
+fails = "bench"
 
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.006
+[[fault]]
+name = "mask_read_missing"
+build = '''sed -i "/MaskAddress: read_value/d" rtl/xtp_regs.sv'''
+fails = "bench"
 
-[[goal]]
-figure = "clock_slew_ps"
-max = 50.0
+[[fault]]
+name = "capture_every_window_end"
+build = '''sed -i "s/if (window_end \&\& (next_reader == 2'(r))) begin/if (window_end) begin/" rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "capture_wrong_reader"
+build = '''sed -i "s/(next_reader == 2'(r))/(next_reader == 2'((r + 1) % 3))/" rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "capture_at_window_done"
+build = '''sed -i "s/if (window_end \&\& (next_reader/if (window_done \&\& (next_reader/" rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "capture_wrong_bit"
+build = '''sed -i "s/window_mask\[r\] <= reader_mask\[r\];/window_mask[r] <= reader_mask[2 - r];/" rtl/estimator.sv'''
+fails = "bench"
+
+[[fault]]
+name = "select_swapped"
+build = '''sed -i "s/est_word\[29\] ? window_mask\[2\] : (est_word\[28\]/est_word[28] ? window_mask[2] : (est_word[29]/" rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "select_stuck"
+build = '''sed -i "s/assign est_masked = .*;/assign est_masked = window_mask[0];/" rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "mask_ignored"
+build = '''sed -i "s/assign est_offered = est_valid \&\& est_unmasked;/assign est_offered = est_valid;/" rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "write_ignores_mask"
+build = '''sed -i "s/assign est_write = est_offered \&\&/assign est_write = est_valid \&\&/" rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "drop_counted_while_masked"
+build = '''sed -i "s/assign est_drop = est_offered \&\& !est_write;/assign est_drop = est_valid \&\& (count >= 4'd6);/" rtl/servo_out.sv'''
+fails = "bench"
+
+[[fault]]
+name = "window_mask_narrowed"
+build = '''sed -i "s/logic \[2:0\]        window_mask;/logic [1:0]        window_mask;/" rtl/barwing_xtp.sv'''
+fails = "bench"
+
+[[fault]]
+name = "estimator_mask_unconnected"
+build = '''sed -i "s/\.reader_mask   (reader_mask),/.reader_mask   (3'd0),/" rtl/barwing_xtp.sv'''
+fails = "bench"
+
+# est_valid raised with reader 1's new estimate word as well as a cycle
+# later sends that estimate twice; the servo stream's assertion on the
+# reader field fires on it in make test-assertions, built with --assert
+[[fault]]
+name = "estimate_valid_early"
+build = '''sed -i "s/est_valid <= hold_pending \&\& (hold_count == 2'd0);/est_valid <= (final_write \&\& (final_reader == 2'd1)) || (hold_pending \&\& (hold_count == 2'd0));/" rtl/solver.sv'''
+fails = "bench"
