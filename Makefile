@@ -152,10 +152,10 @@ early: $(B)/4_4_detail_place.odb
 	signoff run signoff/barwing_xtp12.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 2
 
 # sign-off of the routed block
-# The block's release is 1.2, the reader mask as a metal-only change of
-# release 1.1's final database (eco/eco.mk), so make signoff builds 1.1,
-# then the change, and signs off the change's database with its own
-# configuration. Every item runs even when an earlier one has failed. The
+# make signoff builds the derivative's back end and views and signs them off
+# with its configuration. The 6-lag layout of releases 1.0 to 1.2 is built
+# from the release commits, whose make files hold their own sign-off rules.
+# Every item runs even when an earlier one has failed. The
 # sign-off run (SIGNOFF_JOBS threads) runs beside the project checks, which
 # read the same final database and netlist and write only under their own
 # build folders. RECORD=1 also writes the run's figures to
@@ -163,59 +163,59 @@ early: $(B)/4_4_detail_place.odb
 # nothing open, and compares the figures with the record, so sign-off
 # refuses RECORD=1 and RELEASE=1 in one run. The items call make through
 # SIGNOFF_MAKE, because make -n runs each line that names $(MAKE) and would
-# start the whole sign-off run. The back-end checks take the change's
-# folder as their back end, with its final database held as built.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIG := signoff/barwing_xtp_eco.toml
+# start the whole sign-off run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIG := signoff/barwing_xtp12.toml
+SIGNOFF_BUILT := $(B)/1_synth.v final gds views
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
-SIGNOFF_ITEMS = $(E)/logs/signoff_items.txt
-FINAL_NETLIST = NETLIST=$(E)/6_final.v NETLIST_BUILD=$(E)/netlist
+SIGNOFF_ITEMS = $(BE)/logs/signoff_items.txt
+FINAL_NETLIST = NETLIST=$(BE)/6_final.v NETLIST_BUILD=$(BE)/netlist
 signoff_item = && echo "PASS $(1)" >> $(SIGNOFF_ITEMS) || echo "FAIL $(1)" >> $(SIGNOFF_ITEMS)
 
-signoff: eco-sources eco-synth eco-gds eco-views eco-final
-	@test -z '$(RECORD)' -o -z '$(RELEASE)' || \
-	  { echo "sign-off writes no record in a release run, which compares its figures with it: run make record on its own"; exit 1; }
-	@grep -q '^odb = "$(E)/6_final.odb"' $(SIGNOFF_CONFIG) || \
-	  { echo "$(SIGNOFF_CONFIG) does not read $(E)/6_final.odb"; exit 1; }
-	@rm -f $(SIGNOFF_ITEMS); mkdir -p $(E)/logs
-	@echo "sign-off runs beside the project checks; its output goes to $(E)/logs/signoff.log"
-	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(E)/logs/signoff.log 2>&1; \
-	  tail -n 1 $(E)/logs/signoff.log | grep -q "^SIGNOFF PASS" $(call signoff_item,signoff) ) & \
+# synthesis writes its netlist beside its database
+$(B)/1_synth.v: $(B)/1_synth.odb ;
+
+# The guard stops make before any stage is built.
+$(if $(and $(RECORD),$(RELEASE),$(filter signoff,$(MAKECMDGOALS))),\
+  $(error sign-off writes no record in a release run, which compares its figures with it: run make record on its own))
+
+signoff: $(SIGNOFF_BUILT)
+	@grep -q '^odb = "$(BE)/6_final.odb"' $(SIGNOFF_CONFIG) || \
+	  { echo "$(SIGNOFF_CONFIG) does not read $(BE)/6_final.odb"; exit 1; }
+	@rm -f $(SIGNOFF_ITEMS); mkdir -p $(BE)/logs
+	@echo "sign-off runs beside the project checks; its output goes to $(BE)/logs/signoff.log"
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(BE)/logs/signoff.log 2>&1; \
+	  tail -n 1 $(BE)/logs/signoff.log | grep -q "^SIGNOFF PASS" $(call signoff_item,signoff) ) & \
 	$(SIGNOFF_MAKE) check $(call signoff_item,check); \
-	$(SIGNOFF_MAKE) BACKEND=$(E) -o $(E)/6_final.odb backend-checks $(call signoff_item,backend-checks); \
+	$(SIGNOFF_MAKE) backend-checks $(call signoff_item,backend-checks); \
 	$(SIGNOFF_MAKE) scan-shift $(FINAL_NETLIST) $(call signoff_item,scan-shift); \
 	$(SIGNOFF_MAKE) reset-x $(FINAL_NETLIST) $(call signoff_item,reset-x); \
-	$(SIGNOFF_MAKE) eco-assertions $(call signoff_item,eco-assertions); \
-	$(SIGNOFF_MAKE) eco-paths $(call signoff_item,eco-paths); \
-	$(SIGNOFF_MAKE) eco-layers $(call signoff_item,eco-layers); \
-	$(SIGNOFF_MAKE) eco-ndr $(call signoff_item,eco-ndr); \
+	$(SIGNOFF_MAKE) assertions $(call signoff_item,assertions); \
 	wait
-	@cat $(E)/logs/signoff.log
+	@cat $(BE)/logs/signoff.log
 	@cat $(SIGNOFF_ITEMS)
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_ITEMS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_ITEMS)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_ITEMS)
 
-# Every build file that the change's configuration reads must be made by
-# make signoff from an empty build folder (the patched sources and their
-# synthesis were not, in the first release run of 1.2). The check reads
-# make's rule database and runs nothing; its test spoils a copy of this
-# file with the sources and synthesis left out of the sign-off rule.
+# Every build file that the configuration reads must be made by make
+# signoff from an empty build folder. The check reads make's rule database
+# and runs nothing; its test spoils a copy of this file whose sign-off rule
+# leaves out the synthesized netlist.
 signoff-inputs:
 	python3 scripts/signoff_inputs.py $(SIGNOFF_CONFIG) signoff RELEASE=1
 
 test-signoff-inputs:
 	mkdir -p $(B)/tests
-	sed 's/^signoff: eco-sources eco-synth /signoff: /' Makefile > $(B)/tests/Makefile.spoiled
-	@if grep -q '^signoff: eco-sources' $(B)/tests/Makefile.spoiled; then echo "the spoiled copy still makes the sources"; exit 1; fi
+	sed 's|^SIGNOFF_BUILT := $$(B)/1_synth.v |SIGNOFF_BUILT := |' Makefile > $(B)/tests/Makefile.spoiled
+	@if grep -q '^SIGNOFF_BUILT := $$(B)/1_synth.v' $(B)/tests/Makefile.spoiled; then echo "the spoiled copy still makes the netlist"; exit 1; fi
 	@if python3 scripts/signoff_inputs.py $(SIGNOFF_CONFIG) signoff -f $(B)/tests/Makefile.spoiled RELEASE=1 \
 	  > $(B)/tests/signoff_inputs_spoiled.txt 2>&1; then \
-	  cat $(B)/tests/signoff_inputs_spoiled.txt; echo "the check passed a sign-off rule that makes no synthesis"; exit 1; \
+	  cat $(B)/tests/signoff_inputs_spoiled.txt; echo "the check passed a sign-off rule that makes no synthesized netlist"; exit 1; \
 	fi
-	grep "^FAIL build/eco/synth/1_synth.v" $(B)/tests/signoff_inputs_spoiled.txt
-	grep "^FAIL build/eco/src/rtl/" $(B)/tests/signoff_inputs_spoiled.txt
+	grep "^FAIL $(B)/1_synth.v" $(B)/tests/signoff_inputs_spoiled.txt
 
 # figures of a whole run into runs/signoff.csv
-record: eco-sources eco-synth eco-gds eco-views eco-final
+record: $(SIGNOFF_BUILT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 image: runs/placed.png
@@ -236,4 +236,3 @@ ci:
 -include flow/units.mk
 -include tests/bench/bench.mk
 -include flow/record.mk
--include eco/eco.mk

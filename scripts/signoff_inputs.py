@@ -13,10 +13,7 @@ prerequisites of TARGET, and reports each such file as made or not:
 
 - a plain path is made when it is a target reached from TARGET;
 - a pattern (with * or ?) is made when a target reached from TARGET lies
-  in the folder of its first wildcard part;
-- a target named "applied" stands for every file under its folder, since
-  its recipe writes that whole tree (build/eco/src/applied: the patched
-  sources and model).
+  in the folder of its first wildcard part.
 
 Only targets with a rule of their own count; a file that make names as a
 prerequisite but lists as "Not a target" is not made by anything.
@@ -117,7 +114,6 @@ def main():
         sys.exit(2)
     graph = rule_graph(target, make_args)
     made = {t for t in reached(graph, target) if t in graph}
-    trees = [os.path.dirname(t) + "/" for t in made if os.path.basename(t) == "applied"]
     missing = 0
     for p in paths:
         if any(c in p for c in "*?["):
@@ -128,9 +124,6 @@ def main():
         else:
             ok = p in made
             how = "a target"
-        if not ok and any(p.startswith(t) for t in trees):
-            ok = True
-            how = "the tree of " + next(t for t in trees if p.startswith(t)) + "applied"
         print(f"{'PASS' if ok else 'FAIL'} {p}: {'made' if ok else 'not made'} by {target} ({how})")
         missing += not ok
     print(f"{len(paths) - missing} of {len(paths)} configured build files made by {target}")
