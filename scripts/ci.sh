@@ -1,27 +1,41 @@
 #!/usr/bin/env bash
-# the project's test command: function checks, the flow through placement with its constraint,
-# floorplan and scan checks, and the early sign-off run on the placed database
+# usage: scripts/ci.sh [function] [flow], both when none is named
 set -u
 cd "$(dirname "$0")/.."
 
-jobs="${CI_JOBS:-8}"
+jobs="${CI_JOBS:-4}"
+groups="${*:-function flow}"
 passed=0
 failed=0
 failures=""
+ci_start=$SECONDS
+
+for group in $groups; do
+    case "$group" in
+        function|flow) ;;
+        *) echo "unknown group $group: the groups are function and flow"; exit 2 ;;
+    esac
+done
+
+count() {
+    local name="$1" status="$2" seconds="$3"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAILED in $seconds s"
+    fi
+}
 
 step() {
     local name="$1"
     shift
     echo "=== $name: $*"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "=== $name: FAILED in $((SECONDS - start)) s"
-    fi
+    "$@"
+    count "$name" $? $((SECONDS - start))
 }
 
 # a signoff run passes here on exit 0 with a last line of PASS, OPEN or PARTIAL
@@ -30,38 +44,68 @@ verdict() {
     shift
     "$@" > "$log" 2>&1
     local status=$?
-    cat "$log"
     [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# A background step writes its status and time, which finish reads after
+# the step has ended.
+declare -A background
+begin() {
+    local name="$1"
+    shift
+    echo "=== $name: started: $*"
+    rm -f "build/ci/$name.status"
+    ( start=$SECONDS; "$@"; echo "$? $((SECONDS - start))" > "build/ci/$name.status" ) &
+    background[$name]=$!
+}
+
+finish() {
+    local name="$1" status=1 seconds=0
+    wait "${background[$name]}"
+    [ -f "build/ci/$name.status" ] && read -r status seconds < "build/ci/$name.status"
+    cat "build/ci/$name.log"
+    count "$name" "$status" "$seconds"
 }
 
 mkdir -p build/ci
 
-step function verdict build/ci/function.log \
-    signoff run signoff/barwing_xtp.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/function
-step bench-rules-fail make test-bench-rules
-step signoff-inputs make signoff-inputs
-step signoff-inputs-fail make test-signoff-inputs
+if [[ " $groups " == *" function "* ]]; then
+    # both configurations' function checks side by side
+    begin function-barwing_xtp verdict build/ci/function-barwing_xtp.log \
+        signoff run signoff/barwing_xtp.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/function-barwing_xtp
+    begin function-barwing_xtp12 verdict build/ci/function-barwing_xtp12.log \
+        signoff run signoff/barwing_xtp12.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/function-barwing_xtp12
+    finish function-barwing_xtp
+    finish function-barwing_xtp12
 
-# release 1.2: the reader mask on a patched copy of the sources
-# Its function checks run beside the placement, which keeps one core busy.
-step eco-sources make eco-sources
-verdict build/ci/eco_function.log \
-    signoff run signoff/barwing_xtp_eco.toml -j "$jobs" --only design,bench,mutants,coverage --out build/ci/eco_function \
-    > /dev/null 2>&1 &
-eco_function=$!
-step case-addresses-fail make test-case-addresses
-step eco-assertions make eco-assertions
-step eco-assertions-fail make test-eco-assertions
-step place make place
-step constraints-fail make test-constraints
-step floorplan make check
-step floorplan-fail make test-check
-step early verdict build/ci/early.log \
-    signoff run signoff/barwing_xtp.toml -j "$jobs" --early build/flow/barwing_xtp12/4_4_detail_place.odb --out build/ci/early
+    for design in design.json designs/barwing_xtp12.json; do
+        level=barwing_xtp
+        [ "$design" = design.json ] || level=$(basename "$design" .json)
+        step "bench-rules-$level" make --no-print-directory test-bench-rules BENCH_DESIGNS="$design"
+        step "case-addresses-$level" make --no-print-directory test-case-addresses BENCH_DESIGNS="$design"
+        step "assertions-$level" make --no-print-directory assertions BENCH_DESIGNS="$design"
+        step "assertions-fail-$level" make --no-print-directory test-assertions BENCH_DESIGNS="$design"
+    done
+    step signoff-inputs make --no-print-directory signoff-inputs
+    step signoff-inputs-fail make --no-print-directory test-signoff-inputs
+else
+    echo "=== function: not run, not named on the command line"
+fi
 
-step eco-function wait "$eco_function"
-cat build/ci/eco_function.log
+if [[ " $groups " == *" flow "* ]]; then
+    # the derivative's flow through placement
+    step place make --no-print-directory place
+    step constraints-fail make --no-print-directory test-constraints
+    step floorplan make --no-print-directory check
+    step floorplan-fail make --no-print-directory test-check
+    step early verdict build/ci/early.log \
+        signoff run signoff/barwing_xtp12.toml -j "$jobs" --early build/barwing_xtp12/flow/4_4_detail_place.odb --out build/ci/early
+    cat build/ci/early.log
+else
+    echo "=== flow: not run, not named on the command line"
+fi
 
 [ -z "$failures" ] || echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
+echo "groups run: $groups"
+echo "$passed passed, $failed failed in $((SECONDS - ci_start)) s"
 [ "$failed" -eq 0 ]
