@@ -80,26 +80,37 @@ which ends at an aligner SRAM's clock pin.
 
 ## Releases
 
-Each release is built from its commit in an empty build folder; the tags
-`release-1.0` (commit `f7c47b3`), `release-1.1` (commit `ec21baf`) and
-`release-1.2` (commit `a880232`) name them. Releases 1.0 and 1.1:
+Each release of the 6-lag block is built from its own commit in an empty
+build folder. Main's flow builds the derivative, and release 1.2's patch on
+1.1's database and the committed 6-lag views have left main, so no release
+is rebuilt from main.
 
-    git checkout release-1.1    # or release-1.0
+| release | commit | tag, where a clone has it | build from the commit |
+|---|---|---|---|
+| 1.0 | `f7c47b3` | `release-1.0` | `make place global-route detail-route eco final gds views`, then `make signoff RELEASE=1` |
+| 1.1 | `ec21baf` | `release-1.1` | `make place global-route detail-route eco final gds views`, then `make signoff RELEASE=1` |
+| 1.2 | `a880232` | `release-1.2` | `make signoff RELEASE=1` |
+
+A clone of the repository holds no tags, so a release is checked out by its
+commit (here release 1.1):
+
+    git clone --no-tags REPOSITORY barwing-xtp
+    cd barwing-xtp
+    git checkout ec21baf
     make place global-route detail-route eco final gds views
     make signoff RELEASE=1
 
-Release 1.2:
+A fix to a release is made on a branch from its commit (for example `git
+checkout -b release-1.1-fix ec21baf`), and main is not changed for it.
 
-    git checkout release-1.2
-    make signoff RELEASE=1
-
-There `make signoff RELEASE=1` builds release 1.1, then the change and its
-views, and signs off the change with `signoff/barwing_xtp_eco.toml`; 1.1's
-files keep their content, so its databases are rebuilt equal to run 25's.
-Run 29 built 1.2 so, in stages (place, global route, detailed route, 1.1's
-ECO by its file `build/backend/6_3_eco.odb`, final, gds, views, the change,
-sign-off; `runs/release_run29.rst`), in 5 h 12 min of stage time at the
-flow's thread counts (six for placement, eight for the back end).
+In commit `a880232`, `make signoff RELEASE=1` builds release 1.1, then the
+change and its views, and signs off the change with
+`signoff/barwing_xtp_eco.toml`; 1.1's files keep their content, so its
+databases are rebuilt equal to run 25's. Run 29 built 1.2 so, in stages
+(place, global route, detailed route, 1.1's ECO by its file
+`build/backend/6_3_eco.odb`, final, gds, views, the change, sign-off;
+`runs/release_run29.rst`), in 5 h 12 min of stage time at the flow's thread
+counts (six for placement, eight for the back end).
 
 Release 1.0 (commit `f7c47b3`) holds run 20's views, integration notes and
 lane report; its release run, run 21, took 2 hours 25 minutes at eight
@@ -198,9 +209,9 @@ The spares, their functions and nets are listed in
 `build/eco/reports/patch_table.txt` of a build, the new and touched paths
 before and after in `build/eco/reports/paths.txt`, and the layers in
 `build/eco/reports/layers.txt`; the trials that set the spare table are in
-`runs/reader_mask_trials.rst`. The 1.2 views are in `views/1.2/` (their LEF
-equals 1.1's but for its first line); their models agree with the block of
-run 26 within 0.8 ps in the model's conditions, as 1.1's do
+`runs/reader_mask_trials.rst`. The 1.2 views are in `views/1.2/` of commit
+`a880232` (their LEF equals 1.1's but for its first line); their models agree
+with the block of run 26 within 0.8 ps in the model's conditions, as 1.1's do
 (`runs/model_compare_run26.txt`).
 
 The cells by class and the wire by layer are from the power records; the
@@ -233,34 +244,35 @@ run, run 29, from a clean checkout and an empty build folder with
 `--release` and every project check passing, every database and view equal
 to runs 25 and 26.
 
+On main, the servo stream's assertion on the reader field, which holds the
+reader mask's premise that the solver loads `est_word` at least a cycle
+before `est_valid` rises, waits until `rst` has been high at a clock edge.
+Before the first core reset the reset synchronizer's flops start random, so
+`rst` could be low while every register was random, and the workload run
+with Verilator's random initial values fired at time 0 in seeds 1, 5, 6, 7
+and 9. The qualifier is a flop that only the assertion reads, so synthesis
+leaves it out (the servo stream synthesized alone has the same 1,854 cells
+with and without it). `make assertions` now runs every bench run of each
+configuration with `--assert` from zeros and the workload from random starts
+in seeds 1 to 11, and all 22 runs of the 6-lag configuration pass
+(`runs/assertion_random_starts.rst`); the 12-lag runs wait for their cases.
+Release 1.2 keeps the assertion without the qualifier, and its assertion
+run starts from zeros.
+
 Open:
 
-- The reader mask's RTL registers the mask bit of the estimate's reader a
-  cycle ahead of `est_valid`, which relies on the solver loading `est_word`
-  at least a cycle before `est_valid` rises. Sign-off's bench runs without
-  assertions, so the RTL's assertion of it runs in `make eco-assertions`
-  alone; from a random start state before the first core reset it can fire
-  at time 0, so that run starts from zeros as sign-off's bench does. A probe
-  on run 29's assertion bench (the workload run with Verilator's random
-  initial values, seeds 1 to 11; not a project check) fired at time 0 in
-  seeds 1, 5, 6, 7 and 9 and nowhere later, and passed the whole run in the
-  other six: until the core reset has passed its two-stage synchronizer,
-  `rst` comes from flops with random values, so the assertion's `disable
-  iff (rst)` is off while every register is still random. A qualifier that
-  waits for the first reset would change the patched RTL of release 1.2,
-  and has not been added.
-- The change's route holds every other net's shapes as plain special wiring,
-  so the router keeps new wires at the LEF spacing from clock nets, not at the
-  double spacing of their non-default rule (sign-off checks the LEF's).
-  `make eco-ndr` measures it after the route: on run 26's database (and
-  again in runs 28 and 29) the
-  nearest of the 88 patch nets' 9,359 routing-layer shapes lies 298 nm from
-  one of the 20 clock nets with a rule (`clknet_0_core_clk_registers`, on M1),
-  against 36 nm of rule spacing, so no patch wire is under a rule's spacing;
-  `make test-eco-ndr` sees the check fail on a copy whose rules ask for 1 um.
-  The route itself still does not honour the rules, so a later change could
-  break them and only the check would show it. The route's whole-die passes
-  hold 21.8 GB at eight threads.
+- Release 1.2 (commit `a880232`): the change's route holds every other net's
+  shapes as plain special wiring, so the router keeps new wires at the LEF
+  spacing from clock nets, not at the double spacing of their non-default rule
+  (sign-off checks the LEF's). `make eco-ndr` measures it after the route: on
+  run 26's database (and again in runs 28 and 29) the nearest of the 88 patch
+  nets' 9,359 routing-layer shapes lies 298 nm from one of the 20 clock nets
+  with a rule (`clknet_0_core_clk_registers`, on M1), against 36 nm of rule
+  spacing, so no patch wire is under a rule's spacing; `make test-eco-ndr`
+  sees the check fail on a copy whose rules ask for 1 um. The route itself
+  still does not honour the rules, so a later change could break them and only
+  the check would show it. The route's whole-die passes hold 21.8 GB at eight
+  threads.
 - Every incremental ECO route of run 24 (and so of run 25) stopped on
   DRT-1231 at a scan enable pin of a net that the round had not touched, and
   each was routed again from the guides, which moved the worst setup path by
@@ -314,12 +326,12 @@ reports each netlist's starting utilization against 54% within 2 points
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, also run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the bench rule test, the sign-off inputs check and its failing test, the flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, and `signoff run --early` on the placed database |
+| `make ci` | the test command, also run by `.ci/run` (`scripts/ci.sh`, whose groups `function` and `flow` can be run alone): sign-off's lock, design, bench, mutants and coverage checks of both configurations side by side, the bench rule and case address tests of each configuration, the assertion runs and their failing test, the sign-off inputs check and its failing test, then the derivative's flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, and `signoff run --early` on the placed database, with each step's time and the total |
 | `make place` | synthesis, scan insertion, floorplan, macros, pins, power grid, taps, global placement, scan stitching, repair and detailed placement, in `build/flow/barwing_xtp` |
 | `make unit-cells` | each unit synthesized alone, with the cells by unit against the flat count |
 | `make check`, `make test-check` | floorplan and scan targets on the placed design (starting utilization among them), and the same check failing on a moved macro and on a netlist grown by two banks after the outline was sized |
 | `make test-constraints` | the stitch stage's constraint check failing on a constraint that names nothing and on lane data without input delay |
-| `make test-bench-rules` | the bench's queued-estimate rule passing at the fixed latency and failing one cycle under it |
+| `make test-bench-rules` | for each configuration (`BENCH_DESIGNS`, by default `design.json` and `designs/barwing_xtp12.json`), the bench's queued-estimate rule on its backpressure run, passing at the fixed latency and failing one cycle under it |
 | `make netlist-checks`, `make check-netlist-fails` | scan shift simulation through every chain, four-state reset simulation, and both failing on broken netlists |
 | `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/backend`; `eco` swaps data cells to slower threshold flavours where their slack allows (func only), repairs slew, setup and hold on the extracted routed block in both modes and routes it again, with up to two closing func rounds while the func result is under the setup or hold floor |
 | `make views` | the LEF abstract, the Liberty models at SS, TT and FF, the netlist, the SPEF and the SDC of each mode, in `build/backend/views` |
@@ -327,13 +339,10 @@ reports each netlist's starting utilization against 54% within 2 points
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
 | `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew, hold buffers by class and clock wire by layer, and the same checks failing on bad inputs |
-| `make signoff` | release 1.1, the change, its GDS and views, then the whole `signoff` run of the change's configuration (logged in `build/eco/logs/signoff.log`) beside `make check`, the back-end checks on the change's database, both netlist simulations on its final netlist, the assertion run, the paths and layers reports and the spacing check of the patch nets against the clock rules, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so the make file stops on both, and `make record` writes the record in a run of its own |
-| `make signoff-inputs`, `make test-signoff-inputs` | every build file that the change's sign-off configuration and design description name, found among the targets that `make signoff` reaches in make's rule database (`make -p -n -B`, nothing run), and the same check failing on a copy of the make file whose sign-off rule leaves out the patched sources and their synthesis |
-| `make eco` | release 1.2's change on release 1.1's final database, in `build/eco`: the patched sources, their synthesis, the edit on the spares, the route of the patch nets, the final database, netlist and parasitics, the GDS, the views, the new and touched paths before and after, and the layers changed against 1.1's GDS, and the spacing of the patch nets from the clock nets with a non-default rule |
-| `make eco-views-commit` | copies release 1.2's LEF, Liberty models and SDC files to `views/1.2/` |
-| `make eco-assertions`, `make test-eco-assertions` | the bench's eleven runs on the patched RTL built with assertions on, and the servo stream's assertion failing on a solver that raises `est_valid` with a new estimate word |
-| `make eco-ndr`, `make test-eco-ndr` | the spacing of the patch nets' shapes from the clock nets that carry a non-default rule, against the rule's spacing on each layer, and the same check failing on a copy whose rules ask for 1 um |
-| `make eco-cases`, `make test-case-addresses` | the `mask` case from the patched generator and model, and the check that no release 1.1 case writes or reads 0x08, failing on a copy that does |
+| `make signoff` | the derivative's back end, GDS and views, then the whole `signoff` run of `signoff/barwing_xtp12.toml` at `SIGNOFF_JOBS` threads (4; logged in `build/barwing_xtp12/backend/logs/signoff.log`) beside `make check`, `make backend-checks`, both netlist simulations on the final netlist and `make assertions`, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so make stops on both before building anything, and `make record` writes the record in a run of its own |
+| `make signoff-inputs`, `make test-signoff-inputs` | every build file that the derivative's sign-off configuration and design description name, found among the targets that `make signoff` reaches in make's rule database (`make -p -n -B`, nothing run), and the same check failing on a copy of the make file whose sign-off rule leaves out the synthesized netlist |
+| `make assertions`, `make test-assertions` | each configuration's bench built with `--assert`, every run from zeros and the workload from Verilator's random initial values in seeds 1 to 11 (`ASSERT_STARTS`), and the servo stream's assertion failing on a solver that raises `est_valid` with a new estimate word |
+| `make test-case-addresses` | for each configuration, the register addresses of its cases: `READER_MASK` (0x08) in the `mask` run alone, every expected `ID` read at 0x7B00 plus `LAGS` and no `TEMPLATE` data expected past 0x10 + `LAGS` - 1, and the check failing on three spoiled copies of the resets case |
 | `make routed-image` | `runs/routed.png` from the final GDS (committed from run 24's GDS) |
 | `make power-record`, `make test-power-record` | the power and size record of a signed-off run from sign-off's power table, activity and the final database (`RECORD_RUN`, `RECORD_SIGNOFF`, `RECORD_ODB`, `RECORD_OUT`), and the record failing on a power table with a macro's line removed |
 
