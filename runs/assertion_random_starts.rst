@@ -39,56 +39,83 @@ with the flow's elaboration options (``read_slang --ignore-assertions``,
 Results
 -------
 
-.. list-table:: workload run from random starts, 6-lag configuration
+.. list-table:: workload run from random starts
    :header-rows: 1
 
    * - seed
-     - before
-     - after
+     - 6 lags, before
+     - 6 lags, after
+     - 12 lags, before
+     - 12 lags, after
    * - 1
+     - fails at time 0
+     - BENCH PASS
      - fails at time 0
      - BENCH PASS
    * - 2
      - BENCH PASS
      - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
    * - 3
+     - BENCH PASS
+     - BENCH PASS
      - BENCH PASS
      - BENCH PASS
    * - 4
      - BENCH PASS
      - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
    * - 5
+     - fails at time 0
+     - BENCH PASS
      - fails at time 0
      - BENCH PASS
    * - 6
      - fails at time 0
      - BENCH PASS
+     - fails at time 0
+     - BENCH PASS
    * - 7
+     - fails at time 0
+     - BENCH PASS
      - fails at time 0
      - BENCH PASS
    * - 8
      - BENCH PASS
      - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
    * - 9
+     - fails at time 0
+     - BENCH PASS
      - fails at time 0
      - BENCH PASS
    * - 10
      - BENCH PASS
      - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
    * - 11
      - BENCH PASS
      - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
 
-After the fix all 22 runs of ``make assertions`` on ``design.json`` pass:
-the eleven bench runs from zeros (the ten locked runs and ``mask``) and the
-eleven random starts. ``make test-assertions`` still fails the solver copy
-that raises ``est_valid`` with reader 1's new estimate word, on the same
-assertion and no longer at time 0:
+After the fix every run of ``make assertions`` passes: 22 of 22 on
+``design.json`` (the ten locked runs and ``mask`` from zeros, and the eleven
+random starts) and 23 of 23 on ``designs/barwing_xtp12.json`` (its twelve
+runs and the eleven random starts). ``make test-assertions`` still fails the
+solver copy that raises ``est_valid`` with reader 1's new estimate word, on
+the same assertion and no longer at time 0:
 
 .. code-block:: text
 
    [1022000] %Error: servo_out.sv:68: Assertion failed in barwing_xtp_tb.dut.u_servo_out:
-     servo_out: the reader field changed as est_valid rose
+     servo_out: the reader field changed as est_valid rose        (6 lags)
+   [1025000] %Error: servo_out.sv:68: Assertion failed in barwing_xtp_tb.dut.u_servo_out:
+     servo_out: the reader field changed as est_valid rose        (12 lags)
 
 Sign-off's function checks of the 6-lag configuration pass with the
 qualifier in place: bench 11 of 11 runs, mutants 30 of 30 and 20 of 20,
@@ -97,7 +124,5 @@ coverage 100% of lines and branches.
 Not run
 -------
 
-The 12-lag runs were not run, since their cases under
-``tests/cases/lags12`` were not yet in this checkout; ``make assertions``
-fails them as missing. Sign-off's ``rtl`` and ``equiv`` checks, which need
-a final netlist, were not run on the qualified RTL.
+Sign-off's ``rtl`` and ``equiv`` checks, which need a final netlist, were
+not run on the qualified RTL.

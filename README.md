@@ -254,8 +254,8 @@ and 9. The qualifier is a flop that only the assertion reads, so synthesis
 leaves it out (the servo stream synthesized alone has the same 1,854 cells
 with and without it). `make assertions` now runs every bench run of each
 configuration with `--assert` from zeros and the workload from random starts
-in seeds 1 to 11, and all 22 runs of the 6-lag configuration pass
-(`runs/assertion_random_starts.rst`); the 12-lag runs wait for their cases.
+in seeds 1 to 11, and all pass, 22 runs at 6 lags and 23 at 12 lags
+(`runs/assertion_random_starts.rst`).
 Release 1.2 keeps the assertion without the qualifier, and its assertion
 run starts from zeros.
 
