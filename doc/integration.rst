@@ -9,6 +9,41 @@ and its southwest corner is left empty for the channel's sample PLL. The ports
 and their behavior are given in "Barwing-XTP interface", and the design in
 "Barwing-XTP specification".
 
+Configurations and cell name
+----------------------------
+
+The block is built in two configurations from the same sources, which differ
+in the number of lags per reader-track pair ("Barwing-XTP specification",
+Section Derivative barwing_xtp12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lags
+     - macros
+     - built from
+     - views
+   * - ``barwing_xtp``
+     - 6
+     - 9 fakeram_256x128, 6 fakeregfile_128x64
+     - the commits of releases 1.0 to 1.2
+     - ``views/`` and ``views/1.2/`` of those commits
+   * - ``barwing_xtp12``
+     - 12
+     - 18 fakeram_256x128, 6 fakeregfile_128x64
+     - main
+     - ``views/barwing_xtp12/``
+
+Both configurations carry the cell name ``barwing_xtp`` in their GDS, LEF and
+Liberty views, because the top module keeps its name in both. The two cells
+differ in outline, pins' positions and timing arcs, so a chip library or a
+GDS merge must hold exactly one configuration of the cell. The views of each
+configuration carry the level name in their file names and folder
+(``barwing_xtp12.lef``, ``barwing_xtp12_SS.lib`` and so on), so that the
+configuration can be told from the file. The ID register tells them apart in
+silicon (0x7B06 and 0x7B0C, "Barwing-XTP interface", Section Registers).
+
 Every figure below names the run whose routed, extracted database it was
 measured on. These notes are those of release 1.2 (commit ``a880232``,
 figures of candidate run 26, which release run 29 rebuilt exactly). Release
