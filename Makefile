@@ -121,9 +121,10 @@ check: $(B)/4_4_detail_place.odb
 	CHECK_ODB=$(B)/4_4_detail_place.odb CHECK_SCAN_ODB=$(B)/2_scan.odb \
 	  $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a database with one history bank moved into the
-# keep-out and turned, and on a netlist grown by two banks after the outline
-# was sized, on those items rather than by an error.
+# The check must fail on a database with one macro of a history bank moved
+# into the keep-out and turned, and on a netlist grown by two banks of two
+# macros after the outline was sized, on those items rather than by an
+# error.
 test-check: $(B)/4_4_detail_place.odb
 	$(RUN_OPENROAD) tests/cases/moved_macro.tcl > $(B)/logs/moved_macro.log 2>&1
 	@if CHECK_ODB=$(B)/tests/moved_macro.odb CHECK_SCAN_ODB=$(B)/2_scan.odb \
@@ -149,7 +150,7 @@ test-constraints: $(B)/4_2_scan_stitch.odb
 	grep -o "check_setup: rd1_data\[0\]" $(B)/logs/bad_constraints.log
 
 early: $(B)/4_4_detail_place.odb
-	signoff run signoff/barwing_xtp12.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 2
+	signoff run signoff/barwing_xtp12.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 4
 
 # sign-off of the routed block
 # make signoff builds the derivative's back end and views and signs them off
@@ -218,8 +219,11 @@ test-signoff-inputs:
 record: $(SIGNOFF_BUILT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
-image: runs/placed.png
-runs/placed.png: $(B)/4_4_detail_place.odb flow/lib/image.tcl flow/lib/image.py
+# pictures of the placed design
+IMAGE ?= runs/placed.png
+export IMAGE
+image: $(IMAGE)
+$(IMAGE): $(B)/4_4_detail_place.odb flow/lib/image.tcl flow/lib/image.py
 	$(RUN_OPENROAD) flow/lib/image.tcl > $(B)/logs/image.log 2>&1
 
 clean-flow:

@@ -6,7 +6,7 @@
 unit-cells: $(B)/reports/unit_cells.txt
 
 $(S)/unit_cells.sha: SECTIONS = libraries synthesis
-$(S)/unit_cells.sha: INPUTS = $(RTL_FILES) scripts/unit_cells.tcl scripts/unit_cells.py flow/lib/abc.script flow/barwing_xtp12/setup.tcl
+$(S)/unit_cells.sha: INPUTS = $(DESIGN_JSON) $(RTL_FILES) scripts/unit_cells.tcl scripts/unit_cells.py flow/lib/abc.script flow/barwing_xtp12/setup.tcl
 $(B)/reports/unit_cells.txt: $(S)/unit_cells.sha $(B)/1_synth.odb | $(B)/logs
 	yosys -q -l $(B)/logs/unit_cells.log -c scripts/unit_cells.tcl
 	$(PYTHON) scripts/unit_cells.py $(B)/reports/unit_cells.json $(B)/reports/synth_stat.txt $@

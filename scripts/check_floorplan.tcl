@@ -150,6 +150,8 @@ if {[catch {
       }
     }
   }
+  # No pin may face a macro that stands at its edge.
+  set near [expr {round(6.48 * $dbu)}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -157,8 +159,15 @@ if {[catch {
     set box [$inst getBBox]
     dict for {name place} $sides {
       lassign $place side x y layer
-      if {$side eq "south" && $x > [$box xMin] && $x < [$box xMax] && [$box yMin] - [$core yMin] < 1000} {
-        lappend wrong "$name under [$inst getName]"
+      set along [expr {$side in {north south} ? $x > [$box xMin] && $x < [$box xMax] : $y > [$box yMin] && $y < [$box yMax]}]
+      set facing [dict get [dict create \
+        south [expr {[$box yMin] - [$core yMin] < $near}] \
+        north [expr {[$core yMax] - [$box yMax] < $near}] \
+        east [expr {[$core xMax] - [$box xMax] < $near}] \
+        west [expr {[$box xMin] - [$core xMin] < $near}] \
+        inside 0] $side]
+      if {$along && $facing} {
+        lappend wrong "$name at [$inst getName]"
       }
     }
   }
@@ -220,11 +229,13 @@ if {[catch {
   set banks {}
   set aligner {}
   set macro_errors {}
+  set macros {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    lappend macros $inst
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       lappend macro_errors "[$inst getName] not fixed"
     }
@@ -234,34 +245,89 @@ if {[catch {
     }
     set key [join [lmap index [regexp -all -inline {\d+} [$inst getName]] {format %04d $index}] .]
     if {$master eq "fakeram_256x128"} {
-      lappend banks [list $key $inst]
+      if {[regexp {g_bank\\?\[([0-9]+)} [$inst getName] -> bank]} {
+        dict lappend banks $bank $inst
+      } else {
+        lappend macro_errors "[$inst getName] belongs to no history bank"
+      }
     } elseif {$master eq "fakeregfile_128x64"} {
       lappend aligner [list $key $inst]
     }
   }
-  set banks [lmap entry [lsort -index 0 $banks] {lindex $entry 1}]
   set aligner [lmap entry [lsort -index 0 $aligner] {lindex $entry 1}]
-
-  # History banks form one row on the south edge in column order, each pair
-  # facing its shared channel and the last bank facing east.
-  set previous ""
-  set index 0
-  foreach bank $banks {
-    set box [$bank getBBox]
-    set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    if {[$bank getOrient] ne $want} {
-      lappend macro_errors "[$bank getName] faces [$bank getOrient], not $want"
+  foreach a $macros {
+    foreach b $macros {
+      if {[string compare [$a getName] [$b getName]] < 0 && [overlaps [$a getBBox] [$b getBBox]]} {
+        lappend macro_errors "[$a getName] overlaps [$b getName]"
+      }
     }
-    if {[$box yMin] != [$core yMin]} {
-      lappend macro_errors "[$bank getName] off the south edge"
-    }
-    if {$previous ne "" && [$box xMin] < [[$previous getBBox] xMax]} {
-      lappend macro_errors "[$bank getName] out of column order"
-    }
-    set previous $bank
-    incr index
   }
-  verdict [expr {[llength $banks] == 9}] history_banks "[llength $banks] fakeram_256x128"
+
+  # Each history bank's two macros stand side by side at one height, the
+  # west one mirrored, both facing the channel between them.
+  set bank_boxes {}
+  dict for {bank pair} $banks {
+    set pair [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pair]
+    if {[llength $pair] != 2} {
+      lappend macro_errors "bank $bank has [llength $pair] macros"
+      continue
+    }
+    lassign $pair west east
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+      lappend macro_errors "bank $bank faces [$west getOrient] and [$east getOrient], not MY and R0"
+    }
+    if {[$west_box yMin] != [$east_box yMin]} {
+      lappend macro_errors "bank $bank macros at two heights"
+    }
+    set channel [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {$channel < round(4 * $macro_halo * $dbu)} {
+      lappend macro_errors "bank $bank channel [um $channel] um wide"
+    }
+    dict set bank_boxes $bank [list [$west_box xMin] [$west_box yMin] [$east_box xMax] [$west_box yMax]]
+  }
+
+  # bank rows
+  # The larger half of the banks stands on the south edge in column order
+  # from the west. The rest stand on the north edge, back from the east end
+  # in column order, two east of the decision pins and the rest west of
+  # them.
+  set order [lsort -integer [dict keys $bank_boxes]]
+  set south_count [expr {([llength $order] + 1) / 2}]
+  set previous ""
+  foreach bank [lrange $order 0 [expr {$south_count - 1}]] {
+    lassign [dict get $bank_boxes $bank] x0 y0 x1 y1
+    if {$y0 != [$core yMin]} {
+      lappend macro_errors "bank $bank off the south edge"
+    }
+    if {$previous ne "" && $x0 < $previous} {
+      lappend macro_errors "bank $bank out of column order"
+    }
+    set previous $x1
+  }
+  set previous ""
+  set north [lrange $order $south_count end]
+  foreach bank $north {
+    lassign [dict get $bank_boxes $bank] x0 y0 x1 y1
+    if {[$core yMax] - $y1 >= $near} {
+      lappend macro_errors "bank $bank off the north edge"
+    }
+    if {$previous ne "" && $x1 > $previous} {
+      lappend macro_errors "bank $bank out of column order"
+    }
+    set previous $x0
+  }
+  if {[llength $north] == 4} {
+    set gap [list [lindex [dict get $bank_boxes [lindex $north 2]] 2] [lindex [dict get $bank_boxes [lindex $north 1]] 0]]
+    dict for {name place} $sides {
+      if {[string match det_* $name] && ([lindex $place 1] < [lindex $gap 0] || [lindex $place 1] > [lindex $gap 1])} {
+        lappend macro_errors "$name outside the decision gap of the north banks"
+      }
+    }
+  }
+  verdict [expr {[dict size $banks] == 9 && [llength [concat {*}[dict values $banks]]] == 18}] history_banks \
+    "[llength [concat {*}[dict values $banks]]] fakeram_256x128 in [dict size $banks] banks"
 
   # The aligner has one row for each reader, reader 0 at the north, the two
   # macros of a row facing each other; or, on a short core, two rows of three.
@@ -284,6 +350,41 @@ if {[catch {
   }
   verdict [expr {[llength $aligner] == 6}] aligner "[llength $aligner] fakeregfile_128x64"
   verdict [expr {[llength $macro_errors] == 0}] macro_placement "[llength $macro_errors] errors: [lrange $macro_errors 0 4]"
+
+  # macro supply
+  # The grid reaches a macro where M4 to M5 vias of both supplies lie on it.
+  set reached {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        foreach inst $macros {
+          if {[overlaps $sbox [$inst getBBox]]} {
+            dict incr reached "[$inst getName] $net_name"
+          }
+        }
+      }
+    }
+  }
+  set unreached {}
+  foreach inst $macros {
+    foreach net_name {VDD VSS} {
+      if {![dict exists $reached "[$inst getName] $net_name"]} {
+        lappend unreached "[$inst getName] $net_name"
+      }
+    }
+  }
+  verdict [expr {[llength $macros] == 24 && [llength $unreached] == 0}] macro_supply \
+    "[llength $macros] macros, [llength $unreached] supplies without vias: [lrange $unreached 0 3]"
 
   # scan chains
   # Each chain is traced from its scan input through the SI pins to its scan

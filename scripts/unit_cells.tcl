@@ -13,6 +13,9 @@ set slang_args [list --top $design --compat=vcs --ignore-assertions --keep-hiera
 foreach master $macro_masters {
   lappend slang_args --blackboxed-module $master
 }
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design

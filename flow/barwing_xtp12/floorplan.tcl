@@ -17,11 +17,24 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The outline was sized at RTL freeze for 54% starting utilization of the
-# core less the keep-out, at 1.6:1, and is now fixed. The floorplan check
-# still reports the starting utilization of each netlist against 54%.
-lassign $die_size die_width die_height
+# With the die W = a H, a core margin m and a keep-out of kx W by ky H at the
+# die's corner, the core less the keep-out is
+# a (1 - kx ky) H^2 - m (2a + 2 - kx a - ky) H + 3 m^2, which must hold cells
+# and macros at the target utilization. Once die_size is set at RTL freeze
+# the outline stays fixed, and the floorplan check reports the starting
+# utilization of each later netlist against 54%.
 lassign $keepout_fraction keepout_x keepout_y
+if {[llength $die_size] == 2} {
+  lassign $die_size die_width die_height
+} else {
+  set needed [expr {($cell_area + $macro_area) / $utilization}]
+  set quad_a [expr {$aspect * (1 - $keepout_x * $keepout_y)}]
+  set quad_b [expr {$core_margin * (2 * $aspect + 2 - $keepout_x * $aspect - $keepout_y)}]
+  set quad_c [expr {3 * $core_margin * $core_margin - $needed}]
+  set die_height [expr {($quad_b + sqrt($quad_b * $quad_b - 4 * $quad_a * $quad_c)) / (2 * $quad_a)}]
+  set die_height [expr {round($die_height / $row_height) * $row_height}]
+  set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+}
 set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core
 source $platform/openRoad/make_tracks.tcl

@@ -39,25 +39,6 @@ set keepout [lindex [$block getBlockages] 0]
 set keepout_east [microns [[$keepout getBBox] xMax]]
 set keepout_north [microns [[$keepout getBBox] yMax]]
 
-# history banks
-# One row along the south edge east of the keep-out, in column order. Each
-# pair faces a shared channel where the two banks' logic sits, and the ninth
-# bank faces east into the open core. Pairs stand back to back a halo apart.
-set banks [instances_of fakeram_256x128]
-set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
-set bank_start [expr {$keepout_east + $macro_halo}]
-set pairs [expr {int(ceil([llength $banks] / 2.0))}]
-set bank_channel [expr {($core_x1 - $bank_start - [llength $banks] * $bank_width - ($pairs - 1) * $macro_halo) / $pairs}]
-set x $bank_start
-foreach {west east} $banks {
-  place_at $west $x $core_y0 MY
-  set x [expr {$x + $bank_width + $bank_channel}]
-  if {$east ne ""} {
-    place_at $east $x $core_y0 R0
-    set x [expr {$x + $bank_width + $macro_halo}]
-  }
-}
-
 # aligner
 # Two columns beside the lane strip face a shared channel, one row for each
 # reader with reader 0 at the north. A core too short for three rows takes
@@ -86,6 +67,64 @@ if {$core_y1 - $column_height - $grid >= $keepout_north + $macro_halo} {
     set x [expr {$x + $aligner_height + $grid}]
   }
   set aligner_layout rows
+}
+set aligner_east [tcl::mathfunc::max {*}[lmap inst $aligner {microns [[$inst getBBox] xMax]}]]
+
+# history banks
+# A bank's window word spans the two SRAMs under its g_bank[b] instance.
+# They stand side by side, the west one mirrored, so that both face the
+# channel between them that holds the bank's logic. Neighbouring banks stand
+# back to back a halo apart.
+set banks {}
+foreach inst [instances_of fakeram_256x128] {
+  if {![regexp {g_bank\\?\[([0-9]+)} [$inst getName] -> bank]} {
+    error "[$inst getName] belongs to no history bank"
+  }
+  dict lappend banks $bank $inst
+}
+dict for {bank macros} $banks {
+  if {[llength $macros] != 2} {
+    error "history bank $bank has [llength $macros] macros"
+  }
+}
+set bank_width [microns [[[lindex [dict get $banks 0] 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex [dict get $banks 0] 0] getMaster] getHeight]]
+
+proc place_bank {bank x y} {
+  global banks bank_width bank_channel
+  lassign [dict get $banks $bank] west east
+  place_at $west $x $y MY
+  place_at $east [expr {$x + $bank_width + $bank_channel}] $y R0
+}
+
+# The south row runs east of the keep-out and holds the larger half of the
+# banks, which sets the channel width for every bank.
+set order [lsort -integer [dict keys $banks]]
+set south_count [expr {([llength $order] + 1) / 2}]
+set row_start [expr {$keepout_east + $macro_halo}]
+set bank_channel [expr {($core_x1 - $row_start - 2 * $south_count * $bank_width - ($south_count - 1) * $macro_halo) / $south_count}]
+set bank_channel [expr {floor($bank_channel / $site_width) * $site_width}]
+set bank_span [expr {2 * $bank_width + $bank_channel}]
+set x $row_start
+foreach bank [lrange $order 0 [expr {$south_count - 1}]] {
+  place_bank $bank $x $core_y0
+  set x [expr {$x + $bank_span + $macro_halo}]
+}
+
+# The other banks stand along the north edge in column order back from the
+# east end, so that each reader's banks stay together, two east of the
+# decision pins' gap and the rest west of it beside the aligner.
+set north_banks [lrange $order $south_count end]
+set y [expr {$core_y1 - $bank_height}]
+set x [expr {$core_x1 - $bank_span}]
+foreach bank [lrange $north_banks 0 1] {
+  place_bank $bank $x $y
+  set x [expr {$x - $bank_span - $macro_halo}]
+}
+set x [expr {$aligner_east + $macro_halo + ([llength $north_banks] - 3) * ($bank_span + $macro_halo)}]
+foreach bank [lrange $north_banks 2 end] {
+  place_bank $bank $x $y
+  set x [expr {$x - $bank_span - $macro_halo}]
 }
 
 puts [format "macros: bank channel %.2f um, aligner in %s" $bank_channel $aligner_layout]

@@ -47,11 +47,59 @@ proc spread_pins {side names first last} {
   }
 }
 
+# Stretches of a core edge that no macro at that edge covers, each given by
+# its two ends, from west to east or from south to north.
+proc free_stretches {side} {
+  global core_x0 core_y0 core_x1 core_y1 macro_halo
+  set covered {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
+    switch $side {
+      north {set near [expr {$core_y1 - $y1}]; set span [list $x0 $x1]}
+      south {set near [expr {$y0 - $core_y0}]; set span [list $x0 $x1]}
+      east {set near [expr {$core_x1 - $x1}]; set span [list $y0 $y1]}
+    }
+    if {$near < 2 * $macro_halo + 2.16} {
+      lappend covered $span
+    }
+  }
+  set limits [expr {$side eq "east" ? [list $core_y0 $core_y1] : [list $core_x0 $core_x1]}]
+  set free {}
+  set from [lindex $limits 0]
+  foreach span [lsort -real -index 0 $covered] {
+    lassign $span low high
+    if {$low - $from > 2 * $macro_halo} {
+      lappend free [list [expr {$from == [lindex $limits 0] ? $from : $from + $macro_halo}] [expr {$low - $macro_halo}]]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {[lindex $limits 1] - $from > 2 * $macro_halo} {
+    lappend free [list [expr {$from + $macro_halo}] [lindex $limits 1]]
+  }
+  return $free
+}
+
+proc widest {stretches} {
+  set best {}
+  foreach stretch $stretches {
+    if {$best eq "" || [lindex $stretch 1] - [lindex $stretch 0] > [lindex $best 1] - [lindex $best 0]} {
+      set best $stretch
+    }
+  }
+  return $best
+}
+
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set keepout [lindex [$block getBlockages] 0]
+set keepout_east [microns [[$keepout getBBox] xMax]]
 set keepout_north [microns [[$keepout getBBox] yMax]]
 
 # reader lanes
@@ -72,8 +120,9 @@ lappend west afe_run
 spread_pins west $west $core_y1 $keepout_north
 
 # decision stream and core clock
-# North edge, over the parser in the middle third. The core clock enters at
-# the middle of the edge, among the decision pins that it times.
+# North edge, over the parser, in the middle of the widest stretch that the
+# north macros leave and within a third of the core width. The core clock
+# enters at the middle, among the decision pins that it times.
 set north {det_ready det_valid}
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend north "det_data\[$bit\]"
@@ -82,27 +131,24 @@ lappend north core_clk
 for {set bit 8} {$bit < 16} {incr bit} {
   lappend north "det_data\[$bit\]"
 }
-set width [expr {$core_x1 - $core_x0}]
-spread_pins north $north [expr {$core_x0 + $width / 3}] [expr {$core_x0 + 2 * $width / 3}]
+lassign [widest [free_stretches north]] gap_west gap_east
+set middle [expr {($gap_west + $gap_east) / 2}]
+set reach [expr {min($gap_east - $gap_west, ($core_x1 - $core_x0) / 3) / 2}]
+spread_pins north $north [expr {$middle - $reach}] [expr {$middle + $reach}]
 
 # servo stream
-# East edge above the history row, beside the solver.
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    lappend banks [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] [microns [[$inst getBBox] yMax]]]
-  }
-}
-set bank_top [tcl::mathfunc::max {*}[lmap bank $banks {lindex $bank 2}]]
+# East edge, beside the solver, in the widest stretch that the east macros
+# leave, from north to south.
 set east {srv_ready srv_valid}
 for {set bit 31} {$bit >= 0} {incr bit -1} {
   lappend east "srv_data\[$bit\]"
 }
-spread_pins east $east $core_y1 $bank_top
+lassign [widest [free_stretches east]] gap_south gap_north
+spread_pins east $east $gap_north $gap_south
 
 # test and reset
-# South edge, in the channels between the history banks, which hold only
-# bank logic and leave room for the routes north.
+# South edge, in the channels of the history banks, which hold only bank
+# logic and leave room for the routes north.
 set south {rd0_rst_n rd1_rst_n rd2_rst_n}
 foreach chain {8 9 10} {
   lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -111,13 +157,10 @@ lappend south scan_mode scan_en core_rst_n
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set banks [lsort -real -index 0 $banks]
 set channels {}
-for {set index 0} {$index < [llength $banks]} {incr index} {
-  set west_edge [lindex $banks $index 1]
-  set east_edge [expr {$index + 1 < [llength $banks] ? [lindex $banks [expr {$index + 1}] 0] : $core_x1}]
-  if {$east_edge - $west_edge > 2 * $macro_halo} {
-    lappend channels [list [expr {$west_edge + $macro_halo}] [expr {$east_edge - $macro_halo}]]
+foreach stretch [free_stretches south] {
+  if {[lindex $stretch 0] > $keepout_east} {
+    lappend channels $stretch
   }
 }
 set share [expr {int(ceil([llength $south] / double([llength $channels])))}]

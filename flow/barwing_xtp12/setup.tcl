@@ -1,6 +1,8 @@
 set design barwing_xtp
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 6
+# Four threads leave room for two runs side by side and keep the detailed
+# route of this size within the machine's memory.
+set threads 4
 
 # libraries
 # The slow corner serves synthesis and placement. The first flavour gives the
@@ -55,7 +57,9 @@ set utilization_tolerance 0.02
 set aspect 1.6
 set keepout_fraction {0.20 0.30}
 set core_margin 2.16
-set die_size {295.920 184.950}
+# Empty until RTL freeze, so that the floorplan sizes the outline from the
+# scan netlist; then the die's width and height in um.
+set die_size {}
 set site asap7sc7p5t
 set pin_layers {horizontal M4 vertical M5}
 set macro_halo 2.16
