@@ -17,7 +17,7 @@ export RTL_FILES RTL_DEFINES
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth scan floorplan macros pins pdn tapcell stitch place report check test-check early signoff record image clean-flow test-constraints ci signoff-inputs test-signoff-inputs FORCE
+.PHONY: all synth scan floorplan macros pins pdn tapcell stitch place report check test-check early signoff record image congestion clean-flow test-constraints ci signoff-inputs test-signoff-inputs FORCE
 all: report
 
 # stage targets
@@ -221,10 +221,17 @@ record: $(SIGNOFF_BUILT)
 
 # pictures of the placed design
 IMAGE ?= runs/placed.png
-export IMAGE
+CONGESTION_IMAGE ?= runs/congestion.png
+export IMAGE CONGESTION_IMAGE
 image: $(IMAGE)
 $(IMAGE): $(B)/4_4_detail_place.odb flow/lib/image.tcl flow/lib/image.py
 	$(RUN_OPENROAD) flow/lib/image.tcl > $(B)/logs/image.log 2>&1
+
+# global route of the placed design in a scratch session, for its wire
+# length, overflow and congestion map
+congestion: $(B)/reports/route_estimate.txt
+$(B)/reports/route_estimate.txt: $(B)/4_4_detail_place.odb flow/lib/route_estimate.tcl flow/lib/congestion_image.py $(SDC) $(LIB)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/lib/route_estimate.tcl > $(B)/logs/route_estimate.log 2>&1
 
 clean-flow:
 	rm -rf $(B)
