@@ -220,8 +220,8 @@ record: $(SIGNOFF_BUILT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # pictures of the placed design
-IMAGE ?= runs/placed.png
-CONGESTION_IMAGE ?= runs/congestion.png
+IMAGE ?= $(B)/reports/placed.png
+CONGESTION_IMAGE ?= $(B)/reports/congestion.png
 export IMAGE CONGESTION_IMAGE
 image: $(IMAGE)
 $(IMAGE): $(B)/4_4_detail_place.odb flow/lib/image.tcl flow/lib/image.py

@@ -584,6 +584,71 @@ The derivative's bench runs are the ten runs of ``barwing_xtp``, ``mask`` and
 written by ``tests/cases/generate.py --lags 12`` from the model at 12 lags,
 with lane data from a 14-tap pulse response and a 12-coefficient template.
 
+Size at 12 lags
+~~~~~~~~~~~~~~~
+
+The figures below are the mapped cells of each unit from ``make unit-cells``
+on the RTL of the derivative's first placed run, at both lag counts, with the
+flat count of ``make synth`` beside them. The plan at 12 lags added 19,000
+correlator cells (3,100 a lag) and 5,000 bank cells to the 6-lag figures. It
+is corrected here to the measured counts, whose total lies within 154 cells
+of it.
+
+.. list-table:: Cells by unit at 12 lags
+   :header-rows: 1
+
+   * - unit
+     - 6 lags
+     - 12 lags
+     - reason for the difference
+   * - ``lane_rx`` (3), ``step_join``, ``aligner``
+     - 6,715
+     - 6,715
+     - independent of ``LAGS``
+   * - ``det_parser``, ``xtp_regs``, ``run_ctrl``
+     - 1,232
+     - 1,469 (440, 907 and 122)
+     - six more 8-bit template registers
+   * - ``bit_history``
+     - 254
+     - 428
+     - 15 written bits kept per track in place of 9
+   * - ``correlator``
+     - 18,381
+     - 34,488
+     - 2,685 cells a lag, 298 for each of its nine accumulators. The sample
+       buses, the window counter and the snapshot strobe are shared by every
+       lag, so a lag costs less than the 6-lag average of 340 cells an
+       accumulator.
+   * - ``history_bank`` (9)
+     - 27,977 (3,101 to 3,142 each)
+     - 37,494 (4,166 each)
+     - 1,057 cells a bank, where 556 were planned. Each of the six more
+       sliding sums has 24 flops, its own clock gate and its update adder,
+       and the lag selects of the new sums, the old sums and the projection
+       operand span the two-macro word.
+   * - ``solver`` with its parts
+     - 34,244
+     - 34,191
+     - independent of ``LAGS``
+   * - ``servo_out``, ``estimator`` logic, ``reset_sync`` (4), top level
+     - 2,822
+     - 2,918
+     - the estimator's copy of the template for the window, 8 bits a lag
+   * - sum of the units
+     - 91,625
+     - 117,703
+     -
+   * - flat synthesis
+     - 81,826
+     - 105,980
+     -
+
+Placed, the derivative has 104,973 cells (run 32). The requirements' estimate
+of 50,000 cells at 8 lags scales to about 65,000 at 12, which the block exceeds
+by 61%, for the reasons given under Size for the 6-lag block. The locked
+ceiling of the derivative is 130,000 cells.
+
 Memories
 --------
 
@@ -925,56 +990,101 @@ The outline is a 1.6:1 rectangle, wider than tall, sized for 54% starting
 utilization. Utilization is defined here as standard-cell plus macro area over
 the core area less the keep-out, measured after scan insertion. The project's
 floorplan check measures it that way, because the sign-off figure divides by the
-whole core (50.8% on the same outline).
+whole core (50.8% on the 6-lag outline).
 
-.. list-table:: Outline at RTL freeze
+Each configuration has an outline of its own. The 6-lag outline of releases
+1.0 to 1.2 was sized once at that RTL's freeze and is built from the release
+commits. Until the derivative's RTL freeze the flow's ``die_size`` is empty,
+and ``make floorplan`` sizes the die from the scan netlist. With a die of
+width W = a H, a core margin m and a keep-out of kx W by ky H, the core less
+the keep-out is a (1 - kx ky) H^2 - m (2a + 2 - kx a - ky) H + 3 m^2, which
+is set equal to the cell and macro area over 0.54. The height is rounded to
+whole rows and the width to whole sites. At the freeze the die is written
+into ``die_size`` and becomes a goal on ``die_area_um2``, so that a later
+netlist changes the starting utilization that ``make check`` reports but not
+the outline.
+
+.. list-table:: Outlines
    :header-rows: 1
 
    * - item
-     - value
+     - ``barwing_xtp``
+     - ``barwing_xtp12``
      - derivation
+   * - netlist
+     - RTL frozen at commit d3628a8
+     - the scan netlist of run 32, sized anew on every run until RTL freeze
+     -
    * - standard cells
      - 12,460.05 um2
-     - the scan netlist of the RTL frozen at commit d3628a8
+     - 15,250.23 um2
+     - the scan netlist
    * - macros
-     - 14,325.70 um2
+     - 14,325.70 um2 (15)
+     - 26,966.02 um2 (24)
      - see Memories
    * - core less keep-out, needed
      - 49,603.2 um2
-     - 26,785.75 / 0.54
+     - 78,178.2 um2
+     - cells and macros over 0.54
    * - die
      - 295.920 x 184.950 um, 54,730.4 um2
-     - 1.6:1, the height a whole number of 0.27 um rows (685) and the width
-       of 0.054 um sites (5,480)
+     - 370.224 x 231.390 um, 85,666.1 um2
+     - 1.6:1, the height a whole number of 0.27 um rows (685 and 857) and
+       the width of 0.054 um sites (5,480 and 6,856)
    * - core
-     - 291.600 x 180.630 um, 52,671.7 um2
+     - 291.600 x 180.630 um
+     - 365.904 x 227.070 um
      - the die less a 2.16 um margin on every side
    * - keep-out
-     - 59.184 x 55.620 um from the die corner
-     - 20% of the die width and 30% of its height, rounded up to whole
-       sites and rows inside the core
+     - 59.184 x 55.620 um
+     - 74.088 x 69.660 um
+     - from the die corner, 20% of the die width and 30% of its height,
+       rounded up to whole sites and rows inside the core
    * - core less keep-out
      - 49,623.2 um2
-     - the core less the 3,048.5 um2 of the keep-out inside it
+     - 78,230.7 um2
+     - the core less the part of the keep-out inside it
    * - starting utilization
      - 53.98%
-     - 26,785.75 / 49,623.2
+     - 53.96%
+     -
 
-The cell and macro areas were measured by ``make floorplan`` on the scan
-netlist at RTL freeze, and the die was sized once from them. It is now a fixed
-setting of the flow (``die_size``), so a later netlist changes the starting
-utilization that ``make check`` reports but not the outline. The keep-out at
-the southwest corner holds the channel's sample PLL. It is a full placement
-and routing blockage on every layer, supply layers included.
+The keep-out at the southwest corner holds the channel's sample PLL. It is a
+full placement and routing blockage on every layer, supply layers included.
 
-North of the keep-out the west side of the core is 127.2 um tall. A column of
-three aligner macros is 100.8 um tall, so both aligner columns fit with about
-26 um left for halos and grid gaps. A core too short for a column would take
-the aligner macros in two rows of three at the northwest instead. East of the
-keep-out the south edge of the core is 234.6 um long. The nine history macros
-take 150.5 um of it, which leaves 84.1 um for five halos of 2.16 um and five
-channels of 14.66 um. ``make macros`` reports the aligner layout (columns)
-and the channel width.
+The rest of this section describes the derivative, which the flow on main
+builds. In ``barwing_xtp`` the nine history macros form one row along the
+south edge east of the keep-out, in face-to-face pairs with bank 8 alone,
+with the rest as below.
+
+North of the keep-out the west side of the core is 159.6 um tall. A column of
+three aligner macros is 100.8 um tall, so the aligner stands in two columns
+beside the lane strip, as in ``barwing_xtp``. A core too short for a column
+would take the aligner macros in two rows of three at the northwest instead.
+
+A bank's 192-bit window word spans the two fakeram_256x128 under its
+``g_bank[b]`` instance, which the bank reads and writes together every
+window. The two stand side by side at one height, the west one mirrored, so
+that the pins of both face the channel between them, which holds the bank's
+logic. Neighbouring banks stand back to back one halo apart. The 18 macros
+(301 um in a row) do not fit one row east of the keep-out (291.8 um), so the
+banks take two rows. The south row holds banks 0 to 4 from west to east. East
+of the keep-out it is 291.8 um long, and its ten macros (167.2 um) and four
+halos leave five channels of 23.17 um, the width of every bank's channel. The
+north row holds banks 5 to 8 from east to west, so that each reader's banks
+stay together: banks 5 and 6 at the east end, and banks 7 and 8 west of a
+91.4 um gap that takes the decision pins, bank 8 beside the aligner. Between
+the rows lies a band 58.6 um tall. ``make macros`` reports the aligner layout
+(columns) and the channel width. The arrangement was chosen at placement
+against a second one with the four banks stacked on the south row, on
+wire length, congestion and setup (run record "Floorplan at 12 lags").
+
+Cells are placed without fences. In run 32 each reader's correlator columns
+lay beside that reader's banks, and the solver's registers formed one cluster
+in the middle of the band, where the nine banks' projections meet, rather
+than at the east edge. Their spread (one standard deviation) is 48 um east to
+west and 14 um north to south.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -990,15 +1100,15 @@ and the channel width.
    * - ``step_join``, aligner logic
      - the channel between the aligner columns
    * - history macros
-     - one row along the south edge east of the keep-out, each bank's logic
-       in the channel at its macro's pins
+     - two rows, five banks along the south edge east of the keep-out and
+       four along the north edge east of the aligner, each bank's logic in
+       the channel between its two macros
    * - correlator
-     - the band above the history row, nine columns in reader-major order,
-       each above its bank
+     - the band between the rows, each reader's columns beside its banks
    * - ``det_parser``, ``xtp_regs``, ``bit_history``
-     - north center, under the decision pins
+     - north center, under the decision pins in the gap of the north row
    * - solver
-     - one cluster at the northeast, beside the servo pins
+     - one cluster in the band
    * - ``servo_out``
      - east edge, at the servo pins
 
@@ -1011,11 +1121,15 @@ and the channel width.
    * - aligner
      - west column and east column, rows reader 0, 1, 2 from north to south
      - west column MY and east column R0, so the pins face the common channel
-   * - history
-     - banks 0 to 8 from west to east, bank 3r + t + 1 for reader r and
-       track t, pairs (0, 1), (2, 3), (4, 5), (6, 7) face to face, bank 8
-       alone
-     - the west macro of each pair MY and the east macro R0, bank 8 R0
+   * - history, south row
+     - banks 0 to 4 from west to east, bank 3r + t + 1 for reader r and
+       track t
+     - ``g_macro[0]`` MY at the west and ``g_macro[1]`` R0 at the east of
+       each bank
+   * - history, north row
+     - banks 5 and 6 from the east end westward, then banks 7 and 8 west of
+       the decision gap, bank 8 beside the aligner
+     - as in the south row
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -1025,15 +1139,18 @@ and the channel width.
    * - west, north of the keep-out
      - the three lanes in the AFE's order, rd0 at the north, then ``afe_run``
    * - north
-     - the decision stream, over the parser
+     - the decision stream, over the parser, in the middle of the gap of the
+       north row
    * - east
-     - the servo stream, beside the solver
+     - the servo stream, between the two rows, beside the servo output
    * - south, east of the keep-out
-     - resets and scan, in the channels between the history macros
+     - resets and scan, in the channels of the south banks
 
-Each lane clock pin sits between its data bits, so that the clock and data
-paths to the capture flops can be matched. The pin order is given in
-"Barwing-XTP integration notes", Section Floorplan edges and pins.
+The flow finds each stretch of edge that no macro at that edge covers and
+spreads each group of pins over its stretch. Each lane clock pin sits between
+its data bits, so that the clock and data paths to the capture flops can be
+matched. The 6-lag pin order is given in "Barwing-XTP integration notes",
+Section Pins.
 
 Signal routing uses M1 to M7. Over the macros only M5 to M7 are free.
 
@@ -1059,11 +1176,14 @@ Power grid
      - vertical
      - straps that carry the block's supply pins
 
-No strap crosses the keep-out. Static IR drop must stay within 3% of the supply
+No strap crosses the keep-out. The macro grid connects the M5 straps to the
+M4 supply stripes of every macro, and ``make check`` fails a macro on which
+either supply has no M4 to M5 via. Static IR drop must stay within 3% of the supply
 on each of VDD and VSS, which is 21 mV at the typical corner (0.70 V). The
 analysis counts 4 mW for each fakeram_256x128 and 3 mW for each
-fakeregfile_128x64, 54 mW for the 15 macros, and takes the standard-cell power
-from the activity of the bench run ``workload``. The drop figure rests on these
+fakeregfile_128x64, 54 mW for the 15 macros of ``barwing_xtp`` and 90 mW
+for the 24 of ``barwing_xtp12``, and takes the standard-cell power from the
+activity of the bench run ``workload``. The drop figure rests on these
 macro figures and is an estimate. The 3% belongs to this block alone. The SoC's
 own drop adds to it.
 

@@ -310,23 +310,15 @@ if {[catch {
   set north [lrange $order $south_count end]
   foreach bank $north {
     lassign [dict get $bank_boxes $bank] x0 y0 x1 y1
-    if {$bank_plan eq "A"} {
-      if {[$core yMax] - $y1 >= $near} {
-        lappend macro_errors "bank $bank off the north edge"
-      }
-      if {$previous ne "" && $x1 > $previous} {
-        lappend macro_errors "bank $bank out of column order"
-      }
-    } else {
-      set under [lindex $order [expr {2 * $south_count - 1 - [lsearch $order $bank]}]]
-      lassign [dict get $bank_boxes $under] under_x0 under_y0 under_x1 under_y1
-      if {$x0 != $under_x0 || $y0 <= $under_y1} {
-        lappend macro_errors "bank $bank not over bank $under"
-      }
+    if {[$core yMax] - $y1 >= $near} {
+      lappend macro_errors "bank $bank off the north edge"
+    }
+    if {$previous ne "" && $x1 > $previous} {
+      lappend macro_errors "bank $bank out of column order"
     }
     set previous $x0
   }
-  if {$bank_plan eq "A" && [llength $north] == 4} {
+  if {[llength $north] == 4} {
     set gap [list [lindex [dict get $bank_boxes [lindex $north 2]] 2] [lindex [dict get $bank_boxes [lindex $north 1]] 0]]
     dict for {name place} $sides {
       if {[string match det_* $name] && ([lindex $place 1] < [lindex $gap 0] || [lindex $place 1] > [lindex $gap 1])} {

@@ -105,43 +105,28 @@ set row_start [expr {$keepout_east + $macro_halo}]
 set bank_channel [expr {($core_x1 - $row_start - 2 * $south_count * $bank_width - ($south_count - 1) * $macro_halo) / $south_count}]
 set bank_channel [expr {floor($bank_channel / $site_width) * $site_width}]
 set bank_span [expr {2 * $bank_width + $bank_channel}]
-set bank_x {}
 set x $row_start
 foreach bank [lrange $order 0 [expr {$south_count - 1}]] {
   place_bank $bank $x $core_y0
-  dict set bank_x $bank $x
   set x [expr {$x + $bank_span + $macro_halo}]
 }
 
-# The other banks follow in column order back from the east end, so that
-# each reader's banks stay together.
+# The other banks stand along the north edge in column order back from the
+# east end, so that each reader's banks stay together, two east of the
+# decision pins' gap and the rest west of it beside the aligner.
 set north_banks [lrange $order $south_count end]
-if {$bank_plan eq "A"} {
-  # Along the north edge, two east of the decision pins' gap and the rest
-  # west of it beside the aligner.
-  set y [expr {$core_y1 - $bank_height}]
-  set x [expr {$core_x1 - $bank_span}]
-  foreach bank [lrange $north_banks 0 1] {
-    place_bank $bank $x $y
-    set x [expr {$x - $bank_span - $macro_halo}]
-  }
-  set x [expr {$aligner_east + $macro_halo + ([llength $north_banks] - 3) * ($bank_span + $macro_halo)}]
-  foreach bank [lrange $north_banks 2 end] {
-    place_bank $bank $x $y
-    set x [expr {$x - $bank_span - $macro_halo}]
-  }
-} else {
-  # A second tier stands on the south row, each bank over one of the south
-  # banks from the east, so that the two banks' channels form one channel
-  # open to the north.
-  set y [expr {$core_y0 + ceil(($bank_height + 2 * $macro_halo) / $grid) * $grid}]
-  set under [lreverse [lrange $order 1 [expr {$south_count - 1}]]]
-  foreach bank $north_banks lower $under {
-    place_bank $bank [dict get $bank_x $lower] $y
-  }
+set y [expr {$core_y1 - $bank_height}]
+set x [expr {$core_x1 - $bank_span}]
+foreach bank [lrange $north_banks 0 1] {
+  place_bank $bank $x $y
+  set x [expr {$x - $bank_span - $macro_halo}]
+}
+set x [expr {$aligner_east + $macro_halo + ([llength $north_banks] - 3) * ($bank_span + $macro_halo)}]
+foreach bank [lrange $north_banks 2 end] {
+  place_bank $bank $x $y
+  set x [expr {$x - $bank_span - $macro_halo}]
 }
 
-puts [format "macros: plan %s, bank channel %.2f um, aligner in %s" $bank_plan $bank_channel $aligner_layout]
-report_to floorplan.txt "bank_plan $bank_plan"
+puts [format "macros: bank channel %.2f um, aligner in %s" $bank_channel $aligner_layout]
 report_to floorplan.txt [format "bank_channel_um %.2f" $bank_channel]
 report_to floorplan.txt "aligner_layout $aligner_layout"

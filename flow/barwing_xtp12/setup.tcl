@@ -65,9 +65,6 @@ set pin_layers {horizontal M4 vertical M5}
 set macro_halo 2.16
 set lane_strip 16.2
 set aligner_channel 8.64
-# history bank arrangement, A or B, taken from BANK_PLAN while both are
-# compared
-set bank_plan [expr {[info exists ::env(BANK_PLAN)] ? $::env(BANK_PLAN) : "A"}]
 
 # asynchronous reset pins, with no input delay
 set reset_ports {core_rst_n rd0_rst_n rd1_rst_n rd2_rst_n}

@@ -22,7 +22,7 @@ if {[catch {
   report_to route_estimate.txt [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   report_to route_estimate.txt [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   report_to route_estimate.txt "slack_ps startpoint endpoint"
-  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
     report_to route_estimate.txt [format "%.1f %s %s" [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
