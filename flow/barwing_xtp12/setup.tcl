@@ -57,9 +57,9 @@ set utilization_tolerance 0.02
 set aspect 1.6
 set keepout_fraction {0.20 0.30}
 set core_margin 2.16
-# Empty until RTL freeze, so that the floorplan sizes the outline from the
-# scan netlist; then the die's width and height in um.
-set die_size {}
+# The outline was sized from the scan netlist for 54% starting utilization
+# of the core less the keep-out, at 1.6:1, and fixed at RTL freeze.
+set die_size {370.224 231.390}
 set site asap7sc7p5t
 set pin_layers {horizontal M4 vertical M5}
 set macro_halo 2.16
