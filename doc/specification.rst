@@ -994,15 +994,15 @@ whole core (50.8% on the 6-lag outline).
 
 Each configuration has an outline of its own. The 6-lag outline of releases
 1.0 to 1.2 was sized once at that RTL's freeze and is built from the release
-commits. Until the derivative's RTL freeze the flow's ``die_size`` is empty,
-and ``make floorplan`` sizes the die from the scan netlist. With a die of
+commits. The derivative's outline was sized from its scan netlist and fixed
+at its RTL freeze, when it was written into the flow's ``die_size``. With a die of
 width W = a H, a core margin m and a keep-out of kx W by ky H, the core less
 the keep-out is a (1 - kx ky) H^2 - m (2a + 2 - kx a - ky) H + 3 m^2, which
 is set equal to the cell and macro area over 0.54. The height is rounded to
-whole rows and the width to whole sites. At the freeze the die is written
-into ``die_size`` and becomes a goal on ``die_area_um2``, so that a later
-netlist changes the starting utilization that ``make check`` reports but not
-the outline.
+whole rows and the width to whole sites. From the freeze the die is a fixed
+value and a goal on ``die_area_um2``, so that a later netlist changes the
+starting utilization that ``make check`` reports but not the outline. The
+fixed value gives the same floorplan database as the sizing did.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -1013,7 +1013,7 @@ the outline.
      - derivation
    * - netlist
      - RTL frozen at commit d3628a8
-     - the scan netlist of run 32, sized anew on every run until RTL freeze
+     - RTL of commit ``bf7f672``, frozen with the outline at commit ``a364a8a``; sized from the scan netlist of run 32
      -
    * - standard cells
      - 12,460.05 um2
