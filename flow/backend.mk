@@ -1,11 +1,28 @@
 BACKEND ?= build/barwing_xtp12/backend
 BE := $(BACKEND)
 BE_RUN = FLOW_BUILD=$(BE) $(RUN_OPENROAD)
+
+# threads and memory
+# Detailed routing held 38 GB at eight threads and 88,566 cells, and most of
+# that stays with fewer threads, so the derivative routes at ROUTE_THREADS,
+# set from the short routes of make route-trial at two and four threads.
+# Every back-end stage runs under scripts/memory_cap.py, which stops its
+# process tree above MEMORY_CAP_GB, removes the stage's outputs and fails
+# the rule, so that a run over the machine's memory ends cleanly. It writes
+# each stage's peak memory and wall time to reports/stage_cost.txt.
+FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 4
+MEMORY_CAP_GB ?= 44
+export FLOW_THREADS ROUTE_THREADS
+STAGE_COST = $(BE)/reports/stage_cost.txt
+capped = FLOW_BUILD=$(BE) $(PYTHON) scripts/memory_cap.py --cap-gb $(MEMORY_CAP_GB) --report $(STAGE_COST) \
+  --stage $(1) --log $(BE)/logs/$(1).log --threads $(2) $(addprefix --output ,$(3)) --
 BE_LIB := flow/lib/corners.tcl $(LIB)
 KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts repair global-route detail-route eco antenna route fill final gds views lane-report backend-checks test-backend-checks routed-image adopt-backend
+.PHONY: cts repair global-route detail-route eco antenna route fill final gds views lane-report backend-checks test-backend-checks routed-image adopt-backend \
+  route-trial test-memory-cap
 
 cts: $(BE)/5_1_cts.odb
 repair: $(BE)/5_2_repair.odb
@@ -37,25 +54,25 @@ cts_inputs := $(BE)/4_4_detail_place.odb flow/lib/cts.tcl flow/barwing_xtp12/clo
   flow/lib/scan.tcl flow/lib/scan_order.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/cts.sha: $(BE)/4_4_detail_place.odb
 $(BE)/5_1_cts.odb: $(BE)/stamps/cts.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/cts.tcl > $(BE)/logs/5_1_cts.log 2>&1
+	$(call capped,5_1_cts,$(FLOW_THREADS),$@) $(RUN_OPENROAD) flow/lib/cts.tcl
 
 repair_output := $(BE)/5_2_repair.odb
 repair_inputs := $(BE)/5_1_cts.odb flow/lib/repair.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/repair.sha: $(BE)/5_1_cts.odb
 $(BE)/5_2_repair.odb: $(BE)/stamps/repair.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/repair.tcl > $(BE)/logs/5_2_repair.log 2>&1
+	$(call capped,5_2_repair,$(FLOW_THREADS),$@) $(RUN_OPENROAD) flow/lib/repair.tcl
 
 global_route_output := $(BE)/6_1_global_route.odb
 global_route_inputs := $(BE)/5_2_repair.odb flow/lib/global_route.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/global_route.sha: $(BE)/5_2_repair.odb
 $(BE)/6_1_global_route.odb: $(BE)/stamps/global_route.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/global_route.tcl > $(BE)/logs/6_1_global_route.log 2>&1
+	$(call capped,6_1_global_route,$(FLOW_THREADS),$@) $(RUN_OPENROAD) flow/lib/global_route.tcl
 
 detail_route_output := $(BE)/6_2_detail_route.odb
 detail_route_inputs := $(BE)/6_1_global_route.odb flow/lib/detail_route.tcl $(BE_LIB)
 $(BE)/stamps/detail_route.sha: $(BE)/6_1_global_route.odb
 $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/detail_route.tcl > $(BE)/logs/6_2_detail_route.log 2>&1
+	$(call capped,6_2_detail_route,$(ROUTE_THREADS),$@) $(RUN_OPENROAD) flow/lib/detail_route.tcl
 
 # ECO on the routed block
 # Setup, hold and slew are repaired on extracted wires, func first and then
@@ -126,19 +143,19 @@ antenna_output := $(BE)/6_4_antenna.odb
 antenna_inputs := $(BE)/6_3_eco.odb flow/lib/antenna.tcl $(BE_LIB)
 $(BE)/stamps/antenna.sha: $(BE)/6_3_eco.odb
 $(BE)/6_4_antenna.odb: $(BE)/stamps/antenna.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/antenna.tcl > $(BE)/logs/6_4_antenna.log 2>&1
+	$(call capped,6_4_antenna,$(FLOW_THREADS),$@) $(RUN_OPENROAD) flow/lib/antenna.tcl
 
 fill_output := $(BE)/6_5_fill.odb
 fill_inputs := $(BE)/6_4_antenna.odb flow/lib/fill.tcl $(BE_LIB)
 $(BE)/stamps/fill.sha: $(BE)/6_4_antenna.odb
 $(BE)/6_5_fill.odb: $(BE)/stamps/fill.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/fill.tcl > $(BE)/logs/6_5_fill.log 2>&1
+	$(call capped,6_5_fill,$(FLOW_THREADS),$@) $(RUN_OPENROAD) flow/lib/fill.tcl
 
 final_output := $(addprefix $(BE)/6_final.,odb def v spef sdc)
 final_inputs := $(BE)/6_5_fill.odb flow/lib/final.tcl $(SDC) $(BE_LIB)
 $(BE)/stamps/final.sha: $(BE)/6_5_fill.odb
 $(final_output) &: $(BE)/stamps/final.sha | $(BE)/logs
-	$(BE_RUN) flow/lib/final.tcl > $(BE)/logs/6_final.log 2>&1
+	$(call capped,6_final,$(FLOW_THREADS),$(final_output)) $(RUN_OPENROAD) flow/lib/final.tcl
 
 # GDS
 # The LEF paths in the technology file are written relative to the DEF's
@@ -164,6 +181,43 @@ $(BE)/6_final.gds: $(BE)/stamps/gds.sha | $(BE)/logs
 
 $(BE)/logs:
 	mkdir -p $(BE)/logs $(BE)/reports $(BE)/views
+
+# short route
+# The global-route database is routed for ROUTE_TRIAL_ITERATIONS passes at
+# ROUTE_THREADS and nothing is saved. The trial's violations and wall time
+# go to reports/route_trial.txt, its peak memory to reports/stage_cost.txt.
+# It reads the database as it stands and builds nothing.
+ROUTE_TRIAL_ITERATIONS ?= 2
+route-trial: | $(BE)/logs
+	@test -f $(BE)/6_1_global_route.odb || { echo "route-trial: $(BE)/6_1_global_route.odb is missing"; exit 1; }
+	ROUTE_TRIAL_ITERATIONS=$(ROUTE_TRIAL_ITERATIONS) $(call capped,route_trial_$(ROUTE_THREADS),$(ROUTE_THREADS),) \
+	  $(RUN_OPENROAD) flow/lib/detail_route.tcl
+	@tail -n 1 $(BE)/reports/route_trial.txt
+	@grep "^route_trial_$(ROUTE_THREADS) " $(STAGE_COST) | tail -n 1
+
+# The cap must stop a small run that needs far more memory than it allows,
+# name the cap and the peak, and remove the output, which stands there from
+# the run before. The same run under the normal cap must pass first, so that
+# the failure is the cap's.
+TEST_CAP_GB := 0.05
+test-memory-cap: | $(BE)/logs
+	@mkdir -p $(BE)/tests
+	@rm -f $(BE)/tests/memory_cap.odb $(BE)/tests/stage_cost.txt
+	CASE_OUTPUT=$(BE)/tests/memory_cap.odb $(PYTHON) scripts/memory_cap.py --cap-gb $(MEMORY_CAP_GB) \
+	  --report $(BE)/tests/stage_cost.txt --stage memory_cap_normal --log $(BE)/logs/memory_cap_normal.log \
+	  --output $(BE)/tests/memory_cap.odb -- $(RUN_OPENROAD) tests/cases/memory_cap_load.tcl
+	test -f $(BE)/tests/memory_cap.odb
+	@if CASE_OUTPUT=$(BE)/tests/memory_cap.odb $(PYTHON) scripts/memory_cap.py --cap-gb $(TEST_CAP_GB) \
+	  --report $(BE)/tests/stage_cost.txt --stage memory_cap_low --log $(BE)/logs/memory_cap_low.log \
+	  --output $(BE)/tests/memory_cap.odb -- $(RUN_OPENROAD) tests/cases/memory_cap_load.tcl 2> $(BE)/tests/memory_cap.txt; then \
+	  echo "FAIL test-memory-cap: a run over a cap of $(TEST_CAP_GB) GB passed"; exit 1; fi
+	@cat $(BE)/tests/memory_cap.txt
+	grep -q "over the cap of $(TEST_CAP_GB) GB" $(BE)/tests/memory_cap.txt
+	grep -q "^memory_cap_low status over_cap " $(BE)/tests/stage_cost.txt
+	@if [ -e $(BE)/tests/memory_cap.odb ]; then echo "FAIL test-memory-cap: the stopped run left an output"; exit 1; fi
+	@cat $(BE)/tests/stage_cost.txt
+	@echo "test-memory-cap: the cap stopped the run"
+
 
 # the project's own checks on the routed, extracted block
 CHECK_FINAL = CHECK_ODB=$(BE)/6_final.odb CHECK_SPEF=$(BE)/6_final.spef
