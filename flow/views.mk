@@ -1,12 +1,14 @@
 VIEWS := $(BE)/views
+LEVEL := $(basename $(notdir $(DESIGN_JSON)))
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 comma := ,
 
 # VIEW_RUN names the run of the database, and goes into the first line of
 # every view. The rebuilt check compares the whole file, so it names the run
-# that wrote the committed views, and a rebuild must reproduce that run.
-VIEW_RUN ?= run 24
+# that wrote the committed views, and a rebuild must reproduce that run. No
+# run of the derivative has written views yet.
+VIEW_RUN ?=
 RUN ?=
 COMMIT ?= $(shell git rev-parse --short HEAD)
 
@@ -25,36 +27,43 @@ $(VIEWS)/header.txt: FORCE
 
 # hand-off views
 # Every timing model has a session of its own, and so has each mode's SDC.
-views_output := $(VIEWS)/barwing_xtp.lef $(VIEWS)/barwing_xtp.v $(VIEWS)/barwing_xtp.spef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/barwing_xtp_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/barwing_xtp_$(mode).sdc)
+# The files carry the level name, the cell in them the top module's, since
+# both configurations build barwing_xtp.
+views_output := $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(LEVEL)_$(mode).sdc)
 views_inputs := $(addprefix $(BE)/6_final.,odb spef) $(VIEWS)/header.txt flow/lib/views.tcl $(SDC) $(BE_LIB)
 views: $(views_output)
 $(BE)/stamps/views.sha: $(addprefix $(BE)/6_final.,odb spef) $(VIEWS)/header.txt
 
-$(VIEWS)/barwing_xtp_%.lib: $(BE)/stamps/views.sha | $(BE)/logs
-	VIEW_KIND=liberty VIEW_CORNER=$* $(BE_RUN) flow/lib/views.tcl > $(BE)/logs/views_$*.log 2>&1
+$(VIEWS)/$(LEVEL)_%.lib: $(BE)/stamps/views.sha | $(BE)/logs
+	VIEW_LEVEL=$(LEVEL) VIEW_KIND=liberty VIEW_CORNER=$* $(call capped,views_$*,$(FLOW_THREADS),$@) \
+	  $(RUN_OPENROAD) flow/lib/views.tcl
 
-$(VIEWS)/barwing_xtp_%.sdc: $(BE)/stamps/views.sha | $(BE)/logs
-	VIEW_KIND=sdc VIEW_MODE=$* $(BE_RUN) flow/lib/views.tcl > $(BE)/logs/views_$*.log 2>&1
+$(VIEWS)/$(LEVEL)_%.sdc: $(BE)/stamps/views.sha | $(BE)/logs
+	VIEW_LEVEL=$(LEVEL) VIEW_KIND=sdc VIEW_MODE=$* $(call capped,views_$*,$(FLOW_THREADS),$@) \
+	  $(RUN_OPENROAD) flow/lib/views.tcl
 
-$(VIEWS)/barwing_xtp.lef $(VIEWS)/barwing_xtp.v $(VIEWS)/barwing_xtp.spef &: $(BE)/stamps/views.sha | $(BE)/logs
-	VIEW_KIND=abstract $(BE_RUN) flow/lib/views.tcl > $(BE)/logs/views_abstract.log 2>&1
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef &: $(BE)/stamps/views.sha | $(BE)/logs
+	VIEW_LEVEL=$(LEVEL) VIEW_KIND=abstract \
+	  $(call capped,views_abstract,$(FLOW_THREADS),$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef) \
+	  $(RUN_OPENROAD) flow/lib/views.tcl
 
 # committed views
-# The abstract, the timing models and the constraints are committed. GDS,
-# netlist and parasitics are rebuilt, never committed.
-committed_views := $(VIEWS)/barwing_xtp.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/barwing_xtp_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/barwing_xtp_$(mode).sdc)
+# The abstract, the timing models and the constraints are committed, in a
+# folder of the level's name. GDS, netlist and parasitics are rebuilt, never
+# committed.
+committed_views := $(VIEWS)/$(LEVEL).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(LEVEL)_$(mode).sdc)
 
 views-commit: $(committed_views)
-	mkdir -p views
-	cp $(committed_views) views/
+	mkdir -p views/$(LEVEL)
+	cp $(committed_views) views/$(LEVEL)/
 
 # timing model against the block
 # Each corner has its own session, as for the models.
-model-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/barwing_xtp_$(corner).lib) | $(BE)/logs
+model-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) | $(BE)/logs
 	@test -n '$(RUN)' || { echo "name the run: make model-compare RUN=..."; exit 1; }
 	@mkdir -p $(BE)/reports
 	@rm -f $(BE)/reports/model_compare.txt
@@ -62,7 +71,7 @@ model-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/barwing_xtp_$(corner).l
 	printf '%s\n' 'model against block, $(RUN), commit $(COMMIT)' > $(BE)/reports/model_compare.txt; \
 	for corner in $(VIEW_CORNERS); do \
 	  CHECK_ODB=$(BE)/6_final.odb CHECK_SPEF=$(BE)/6_final.spef CHECK_CORNER=$$corner \
-	    CHECK_MODEL=$(VIEWS)/barwing_xtp_$$corner.lib \
+	    CHECK_MODEL=$(VIEWS)/$(LEVEL)_$$corner.lib \
 	    $(RUN_OPENROAD) scripts/model_compare.tcl > $(BE)/logs/model_compare_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(group|row|note|FAIL|PASS)" $(BE)/logs/model_compare_$$corner.log >> $(BE)/reports/model_compare.txt || status=1; \
 	done; \

@@ -4,6 +4,10 @@ suppress_message STA 1111
 
 set kind $::env(VIEW_KIND)
 set views $build/views
+
+# Every configuration's views carry its level name in their file names,
+# while the cell inside them keeps the top module's name.
+set level $::env(VIEW_LEVEL)
 set header_channel [open $views/header.txt]
 set header [string trim [read $header_channel]]
 close $header_channel
@@ -82,27 +86,36 @@ switch $kind {
       rename ${command}_read $command
     }
 
-    set file $views/${design}_$corner.lib
-    write_timing_model -library_name ${design}_$corner -cell_name $design $file.tmp
+    set file $views/${level}_$corner.lib
+    write_timing_model -library_name ${level}_$corner -cell_name $design $file.tmp
     write_view $file "/* $header */" [sort_arcs [read_text $file.tmp]]
   }
 
   sdc {
     # constraints of one mode
     # Both corners are loaded, as in the flow, so that each reference pin is
-    # the register nearest the mean clock arrival at both.
+    # the register nearest the mean clock arrival at both. In shift the
+    # clock gates' SE pins are held at 0 while the constraints are read, as
+    # in the ECO's shift round, so that the reference pins are those that
+    # sign-off chooses behind the gates. The hold is then taken off again,
+    # since it is no constraint of the block.
     set mode $::env(VIEW_MODE)
     load_corners 6_final
     foreach corner $corners {
       read_spef -corner $corner $build/6_final.spef
     }
     set ::clock_tree_built 1
-    read_sdc constraints/${design}_$mode.sdc
+    if {$mode eq "shift"} {
+      source flow/lib/shift_constraints.tcl
+      unset_case_analysis [read_shift_constraints]
+    } else {
+      read_sdc constraints/${design}_$mode.sdc
+    }
 
     # write_sdc gives each library cell's derate once for every corner, in
     # no fixed order, so those lines are kept once each and sorted where the
     # first of them stood.
-    set file $views/${design}_$mode.sdc
+    set file $views/${level}_$mode.sdc
     write_sdc -no_timestamp $file.tmp
     set lines {}
     set cell_derates {}
@@ -152,7 +165,7 @@ switch $kind {
       }
     }
 
-    set file $views/$design.lef
+    set file $views/$level.lef
     write_abstract_lef -bloat_occupied_layers $file.tmp
     set width [format %g [expr {double([$die xMax]) / $dbu}]]
     set height [format %g [expr {double([$die yMax]) / $dbu}]]
@@ -175,9 +188,9 @@ switch $kind {
     }
     write_view $file "# $header" [join $lines "\n"]
 
-    write_verilog $views/$design.v
-    file copy -force $build/6_final.spef $views/$design.spef
-    file mtime $views/$design.spef [clock seconds]
+    write_verilog $views/$level.v
+    file copy -force $build/6_final.spef $views/$level.spef
+    file mtime $views/$level.spef [clock seconds]
   }
 
   default {
