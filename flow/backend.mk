@@ -22,7 +22,7 @@ KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: cts repair global-route detail-route eco antenna route fill final gds views lane-report backend-checks test-backend-checks routed-image adopt-backend \
-  route-trial test-memory-cap
+  route-trial test-memory-cap test-ndr-spacing
 
 cts: $(BE)/5_1_cts.odb
 repair: $(BE)/5_2_repair.odb
@@ -76,24 +76,45 @@ $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
 
 # ECO on the routed block
 # Setup, hold and slew are repaired on extracted wires, func first and then
-# shift, and only the touched nets are routed again. Func first swaps data
-# cells to slower flavours where their slack allows. Each phase is a session
-# of its own (flow/barwing_xtp12/eco.tcl, which sources leakage.tcl for the
-# swaps), and so is each route attempt, since a router stopped by a pin
-# without access leaves its state behind. A round with nothing to repair or
-# swap copies its input, which keeps the input's date, so the output is
+# shift. Func first swaps data cells to slower flavours where their slack
+# allows. Each phase is a session of its own (flow/barwing_xtp12/eco.tcl,
+# which sources leakage.tcl for the swaps). A round with nothing to repair
+# or swap copies its input, which keeps the input's date, so the output is
 # touched.
-eco_phase = ECO_MODE=$(1) ECO_PHASE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(BE_RUN) flow/barwing_xtp12/eco.tcl
-eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/6_3_eco_$(1)_pins.txt; \
-	$(call eco_phase,$(1),extract,$(2),$(3)) > $(BE)/logs/$(3)_extract.log 2>&1 || exit 1; \
-	$(call eco_phase,$(1),repair,$(2),$(3)) > $(BE)/logs/$(3)_repair.log 2>&1 || exit 1; \
+eco_phase = ECO_MODE=$(1) ECO_PHASE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+	$(call capped,$(4)_$(2),$(FLOW_THREADS),$(5)) $(RUN_OPENROAD) flow/barwing_xtp12/eco.tcl
+
+# ECO route
+# The nets of changed cells are routed alone, with every other net held as
+# fixed wiring and released only in a window around each changed cell
+# (flow/lib/eco_route.tcl). The routed nets' spacing from the clock nets
+# with a non-default rule is then measured. When either fails, the phase
+# "route" of eco.tcl clears every wire and routes the block again from its
+# guides. eco.txt records the route used, and its time, peak memory and
+# nets routed.
+eco_window = ECO_MODE=$(1) ECO_INPUT=$(BE)/$(2).odb ECO_EDITED=$(BE)/$(3)_repaired.odb ECO_ROUTED=$(BE)/$(3).odb \
+	ECO_NETS=$(BE)/reports/$(3)_nets.txt $(call capped,$(3)_route_window,$(ROUTE_THREADS),$(BE)/$(3).odb) \
+	$(RUN_OPENROAD) flow/lib/eco_route.tcl
+eco_ndr = ( $(call capped,$(1)_ndr,1,) $(OPENROAD) -python -no_init -exit scripts/ndr_spacing.py \
+	  $(BE)/$(1).odb $(BE)/reports/$(1)_nets.txt; status=$$?; \
+	grep -E "^(closest|PASS|FAIL|ndr-spacing)" $(BE)/logs/$(1)_ndr.log | sed "s/^/$(2) ndr /" >> $(BE)/reports/eco.txt; \
+	exit $$status )
+eco_cost = awk -v stage="$(2)" '$$1 == stage { line = $$0 } END { print "$(1) route cost " line }' $(STAGE_COST) >> $(BE)/reports/eco.txt
+eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/$(3)_nets.txt; \
+	$(call eco_phase,$(1),extract,$(2),$(3),$(BE)/$(3)_parasitics.spef) || exit 1; \
+	$(call eco_phase,$(1),repair,$(2),$(3),$(BE)/$(3)_repaired.odb $(BE)/$(3).odb) || exit 1; \
 	if [ -f $(BE)/$(3)_repaired.odb ]; then \
-	  for attempt in 1 2 3; do \
-	    log=$(BE)/logs/$(3)_route$$attempt.log; \
-	    ECO_LOG=$$log $(call eco_phase,$(1),route,$(2),$(3)) > $$log 2>&1 && break; \
-	    if [ $$attempt = 3 ]; then echo "ECO routing failed three times, see $$log"; exit 1; fi; \
-	  done; \
-	  $(call eco_phase,$(1),after,$(2),$(3)) > $(BE)/logs/$(3)_after.log 2>&1 || exit 1; \
+	  if $(call eco_window,$(1),$(2),$(3)) && $(call eco_ndr,$(3),$(1)); then \
+	    echo "$(1) route used window" >> $(BE)/reports/eco.txt; \
+	    $(call eco_cost,$(1),$(3)_route_window); \
+	  else \
+	    rm -f $(BE)/$(3).odb; \
+	    echo "$(1) route used guides, after the window route failed (logs/$(3)_route_window.log, logs/$(3)_ndr.log)" >> $(BE)/reports/eco.txt; \
+	    $(call eco_phase,$(1),route,$(2),$(3),$(BE)/$(3).odb) || exit 1; \
+	    $(call eco_cost,$(1),$(3)_route); \
+	    $(call eco_ndr,$(3),$(1)) || exit 1; \
+	  fi; \
+	  $(call eco_phase,$(1),after,$(2),$(3),) || exit 1; \
 	fi; \
 	touch $(BE)/$(3).odb
 
@@ -104,10 +125,9 @@ $(BE)/6_3_eco_func.odb: $(BE)/stamps/eco_func.sha | $(BE)/logs
 	$(call eco_round,func,6_2_detail_route,6_3_eco_func)
 
 # closing rounds
-# A func round whose incremental route stops on DRT-1231 routes the whole
-# block again from its guides, and the new routes can take back what the
-# repair gained: in run 24 the repair reached +25.1 ps at SS on the
-# extracted routes, and the block routed again read -1.7 ps. So func rounds
+# A round's new routes can take back what its repair gained: in run 24 the
+# repair reached +25.1 ps at SS on the extracted routes, and the block,
+# routed again from its guides after DRT-1231, read -1.7 ps. So func rounds
 # follow on the func result, each extracting it again and repairing, routing
 # and timing it when anything is under the floors, until one has nothing
 # under them or two have run. The ECO's figures stay in eco.txt, and each
@@ -218,6 +238,26 @@ test-memory-cap: | $(BE)/logs
 	@cat $(BE)/tests/stage_cost.txt
 	@echo "test-memory-cap: the cap stopped the run"
 
+# NDR spacing
+# The clock nets' rules of a spoiled copy ask for 1 um of spacing, more than
+# any routed net keeps from them, so the check must fail on it.
+NDR_TEST_ODB ?= $(BE)/6_3_eco_func.odb
+NDR_TEST_NETS ?= $(BE)/reports/6_3_eco_func_nets.txt
+test-ndr-spacing: | $(BE)/logs
+	@mkdir -p $(BE)/tests
+	$(OPENROAD) -python -no_init -exit scripts/ndr_spoil.py $(NDR_TEST_ODB) $(BE)/tests/ndr_spoiled.odb 1.0 \
+	  > $(BE)/logs/ndr_spoil.log 2>&1
+	$(OPENROAD) -python -no_init -exit scripts/ndr_spacing.py $(NDR_TEST_ODB) $(NDR_TEST_NETS) > $(BE)/logs/ndr_unspoiled.log 2>&1 || \
+	  { cat $(BE)/logs/ndr_unspoiled.log; echo "FAIL test-ndr-spacing: the check fails the unspoiled database"; exit 1; }
+	@grep "^PASS ndr-spacing" $(BE)/logs/ndr_unspoiled.log
+	@if $(OPENROAD) -python -no_init -exit scripts/ndr_spacing.py $(BE)/tests/ndr_spoiled.odb $(NDR_TEST_NETS) \
+	  > $(BE)/logs/ndr_spoiled.log 2>&1; then \
+	  cat $(BE)/logs/ndr_spoiled.log; echo "FAIL test-ndr-spacing: the check passed rules of 1 um"; exit 1; fi
+	@grep -q "^FAIL ndr-spacing: [0-9]* routed shapes lie under" $(BE)/logs/ndr_spoiled.log || \
+	  { cat $(BE)/logs/ndr_spoiled.log; echo "FAIL test-ndr-spacing: the check failed for another cause"; exit 1; }
+	@grep "^FAIL ndr-spacing" $(BE)/logs/ndr_spoiled.log
+	@rm -f $(BE)/tests/ndr_spoiled.odb
+	@echo "test-ndr-spacing: the check failed the spoiled rules"
 
 # the project's own checks on the routed, extracted block
 CHECK_FINAL = CHECK_ODB=$(BE)/6_final.odb CHECK_SPEF=$(BE)/6_final.spef

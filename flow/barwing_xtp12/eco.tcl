@@ -6,7 +6,8 @@ source flow/lib/corners.tcl
 #   extract: the parasitics of the routed input
 #   repair:  figures on those parasitics, in func the leakage swaps, and,
 #            if anything fails, the repair
-#   route:   one attempt at routing the repaired database
+#   route:   the reroute from the guides, when the route of the changed
+#            nets alone (flow/lib/eco_route.tcl) has failed
 #   after:   figures on the parasitics of the routed result
 set mode $::env(ECO_MODE)
 set phase $::env(ECO_PHASE)
@@ -89,48 +90,33 @@ proc eco_figures {label} {
   }
 }
 
-# route phase
-# The router can stop on a pin that it finds no access point for
-# (DRT-1231), on a net that the repair did not touch. Clearing the nets
-# around that pin and routing again in a new session did not converge on
-# run 14's database (over a million violations in the first pass), so a
-# failed attempt lists the pins from its log and the next attempt clears
-# every signal wire and routes the whole block again from its guides.
-proc route_attempt {} {
+# reroute from the guides
+# The round's first route holds every untouched net (flow/lib/eco_route.tcl).
+# When that fails, this phase clears every signal wire and routes the whole
+# block again from its guides, as every ECO round of runs 24 and 25 did
+# after the incremental route stopped on a pin without access (DRT-1231).
+# In run 24 that moved the worst setup path by 7 to 27 ps and took about 50
+# minutes a round at eight threads.
+proc route_from_guides {} {
   global build mode block
-  set pins_file $build/reports/6_3_eco_${mode}_pins.txt
-  set pins {}
-  if {[file exists $pins_file]} {
-    set channel [open $pins_file]
-    set pins [split [string trim [read $channel]] "\n"]
-    close $channel
-  }
   set cleared 0
-  if {[llength $pins]} {
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  report_to eco.txt "$mode route attempt after [llength $pins] pins without access, $cleared more nets cleared"
-  set_thread_count 8
-  if {[catch {detailed_route -output_drc $build/reports/6_3_eco_${mode}_drc.rpt -verbose 1} message]} {
-    set channel [open $::env(ECO_LOG)]
-    set text [read $channel]
-    close $channel
-    set channel [open $pins_file a]
-    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
-      puts $channel $pin
-    }
-    close $channel
-    report_to eco.txt "$mode route attempt stopped: $message"
-    exit 1
+  set_thread_count $::env(ROUTE_THREADS)
+  set started [clock seconds]
+  detailed_route -output_drc $build/reports/6_3_eco_${mode}_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  report_to eco.txt [format "%s route guides nets_routed %d violations %d wall_s %d" \
+    $mode $cleared $violations [expr {[clock seconds] - $started}]]
+  if {$violations} {
+    error "reroute from the guides left $violations violations"
   }
   global_connect
 }
-
 
 switch $phase {
   extract {
@@ -143,7 +129,7 @@ switch $phase {
     file delete $build/${output}_parasitics.spef
   }
   route {
-    route_attempt
+    route_from_guides
     save_stage $output
   }
   repair {
@@ -171,7 +157,6 @@ switch $phase {
     }
     if {!$needed} {
       report_to eco.txt "$mode nothing to repair after $swapped swaps"
-      file delete $build/reports/6_3_eco_${mode}_pins.txt
       save_stage ${output}_repaired
       exit 0
     }
@@ -225,27 +210,7 @@ switch $phase {
     }
     report_to eco.txt "$mode cells_added $added cells_resized $resized"
 
-    # The router keeps the old wires of a net whose pins moved, so those nets are
-    # cleared and routed again.
-    set rerouted 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set touched 0
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $masters $inst] || [[$inst getMaster] getName] ne [dict get $masters $inst]} {
-          set touched 1
-          break
-        }
-      }
-      if {$touched && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-    report_to eco.txt "$mode nets_rerouted $rerouted"
     global_route -end_incremental
-    file delete $build/reports/6_3_eco_${mode}_pins.txt
     save_stage $::env(ECO_OUTPUT)_repaired
   }
 }
