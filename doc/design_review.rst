@@ -416,3 +416,93 @@ beside it.
      - The bound is the patch table's own count of nets whose pins change.
      - frozen figures, goals
      - closed: the bound is 88, the nets of the patch table
+
+Derivative barwing_xtp12
+------------------------
+
+Rows 37 to 42 are the findings of the review of the derivative's plan, the
+block at 12 lags built from the product line's sources, in its order. The
+state is that of main at the derivative's RTL freeze (commit ``a364a8a``)
+and run 33, its first run on the frozen outline, from the run or check
+beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 31 16 13
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - 37
+     - With the reader mask in the shared RTL, main's release 1.2 build
+       applies its patch to sources that already hold it, and fails.
+     - serious
+     - Main's sources are the product line's, with the mask in the RTL, model
+       and case generator. Releases 1.0 to 1.2 are built from their commits,
+       and main drops the 1.2 patch and the 6-lag layout. The 6-lag
+       configuration keeps its bench, mask run, mutants and coverage.
+     - the test command's function checks of both configurations, the
+       README's release table
+     - closed: ``eco/`` and the 6-lag views left main; the 6-lag function
+       checks pass (11 runs, mutants 30 of 30 and 20 of 20, coverage 100%);
+       each release commit checks out in a clone without tags
+   * - 38
+     - Detailed routing at eight threads would need about 46 to 50 GB at
+       about 107,000 cells on a die 1.6 times larger, over the machine's
+       48 GB.
+     - serious
+     - The derivative routes at its own thread count (``ROUTE_THREADS``,
+       four to start), every back-end stage runs under a memory cap that
+       stops it cleanly, and each stage and ECO round saves its database,
+       so that a run can span sessions.
+     - ``make test-memory-cap``, ``make route-trial``, the runs table's
+       peak memory column
+     - open: the cap stops a run over it and removes its output (its
+       failing test passes); run 33 routes at four threads under a 40 GB
+       cap; the short route at two threads has not been run
+   * - 39
+     - Both configurations' bench runs would read one set of case folders,
+       whose expected data belong to one lag count.
+     - serious
+     - The derivative's runs read ``tests/cases/lags12/``, and the scripts
+       that name runs take each configuration's run list from its design
+       description.
+     - both configurations' bench runs, ``make test-bench-rules`` and
+       ``make test-case-addresses`` for each
+     - closed: 12 derivative runs pass, estimates 177 cycles after their
+       window's last decision word (165 at 6 lags); both rule tests fail on
+       their spoiled inputs in each configuration
+   * - 40
+     - Two configurations' mutants and coverage and a larger placement
+       bring the test command to 40 or 45 minutes against its 20-minute aim.
+     - serious
+     - Both configurations' function checks run side by side, and only the
+       derivative's flow runs through placement and the early sign-off run.
+     - the test command's log, README
+     - open: the function checks took 7 min 25 s side by side; the whole
+       test command's time is given in the README
+   * - 41
+     - The held-net route of release 1.2 was made for a change that moves
+       no cell, and the ECO rounds add and resize cells, whose new pins lie
+       under held wires.
+     - minor
+     - Held nets are released in a small window around each changed cell,
+       the spacing of the rerouted nets to the clock nets' non-default rules
+       is measured every round, and a reroute from the guides stays the
+       recorded fallback.
+     - ECO round records, ``make test-ndr-spacing``
+     - open: the route and its spacing check are in the flow; no ECO round
+       of the derivative has run yet
+   * - 42
+     - The 6-lag and 12-lag views carry one cell name, so a library or GDS
+       merge that holds both keeps one.
+     - minor
+     - The top module stays ``barwing_xtp`` for the locked bench. The views
+       carry the level name in their file names and folder, and the
+       integration notes state that a chip library holds one configuration.
+     - integration notes, ``make views``
+     - closed for the notes and the view names; the derivative's views are
+       not built yet

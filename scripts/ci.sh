@@ -47,6 +47,12 @@ verdict() {
     [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+logged() {
+    local log="$1"
+    shift
+    "$@" > "$log" 2>&1
+}
+
 # A background step writes its status and time, which finish reads after
 # the step has ended.
 declare -A background
@@ -68,6 +74,12 @@ finish() {
 }
 
 mkdir -p build/ci
+
+# The derivative's placement (four threads) runs beside the function checks.
+# It writes only under its own build folder, which no function step reads.
+if [[ " $groups " == *" flow "* ]]; then
+    begin place logged build/ci/place.log make --no-print-directory place
+fi
 
 if [[ " $groups " == *" function "* ]]; then
     # both configurations' function checks side by side
@@ -94,7 +106,7 @@ fi
 
 if [[ " $groups " == *" flow "* ]]; then
     # the derivative's flow through placement
-    step place make --no-print-directory place
+    finish place
     step constraints-fail make --no-print-directory test-constraints
     step floorplan make --no-print-directory check
     step floorplan-fail make --no-print-directory test-check
