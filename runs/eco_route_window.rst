@@ -137,6 +137,29 @@ its first two passes 4.2 and 4.7 minutes, and reading both databases,
 finding the changes, holding the other nets and splicing took the other 4.8
 minutes. The figures of release 1.1 come from its logs and ``eco.txt``.
 
+The round through make
+----------------------
+
+The whole func round then ran through ``make`` on a copy of the input alone
+(``6_2_detail_route.odb`` with its stamp held as made), at 3 threads under
+the cap: extraction, leakage swaps and repair, route, spacing check and
+timing after extraction. The repair gave the release build's figures again
+(8 buffers, +25.1 ps at SS), and the round's report ends:
+
+.. code-block:: text
+
+   func route window violations 0 opens 0 wall_s 969
+   func ndr closest: _009385_ to clknet_1_1_0_core_clk_registers on M5, 265 nm against a rule spacing of 48 nm
+   func ndr PASS ndr-spacing: no routed shape lies under a non-default rule's spacing
+   func route used window
+   func route cost 6_3_eco_func_route_window status ok peak_gb 11.85 wall_s 971 cap_gb 22 threads 3
+   func after SS setup_wns_ps 25.1 hold_wns_ps 18.4
+   func after TT setup_wns_ps 139.5 hold_wns_ps 12.5
+   func after FF setup_wns_ps 180.0 hold_wns_ps 8.4
+
+The round took 30.3 minutes (extraction 2.0, repair 9.6, route 16.2,
+timing 2.5), where release 1.1's took 60 minutes at eight threads.
+
 Spacing check
 -------------
 
