@@ -160,6 +160,44 @@ timing after extraction. The repair gave the release build's figures again
 The round took 30.3 minutes (extraction 2.0, repair 9.6, route 16.2,
 timing 2.5), where release 1.1's took 60 minutes at eight threads.
 
+First closing round
+-------------------
+
+The route then ran on release 1.1's first closing round, whose repair had
+added 2 buffers and resized 15 cells, against that round's input (1.1's
+``6_3_eco_func.odb``). Fourteen of the 15 were threshold swaps, which keep
+their wires, and one changed its footprint. The first attempt stopped before
+routing, since 1.1's repair had cleared the wires of the 51 nets on the 15
+cells and the script held nets with pins and no wire for an error. Such a
+net is now routed as a changed one, which gave 53 changed nets (50 of them
+without a wire), 3 windows, 44 released nets and one clock net held in a
+window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, reroute from the guides
+     - route of the changed nets
+   * - nets routed
+     - 84,881
+     - 97
+   * - router violations, open nets
+     - 0, not checked
+     - 0, 0
+   * - route wall time, peak
+     - 55 min (11.5 + 43.6), 34.0 GB at 8 threads
+     - 11.2 min, 8.0 GB at 3 threads
+   * - setup at SS after extraction (repair estimate +18.4 ps)
+     - +10.6 ps
+     - +18.4 ps
+   * - hold at FF
+     - +7.5 ps
+     - +8.0 ps
+   * - nearest routed shape to a clock net with a rule
+     - not measured
+     - 97 nm (rule 36 nm, M2)
+
 Spacing check
 -------------
 
@@ -188,7 +226,7 @@ Not run
 -------
 
 The reroute from the guides, which stays the round's fallback, was not run
-here, since at this size it needs about 33 GB. No DRC beyond the router's own
+here, since at this size it needs about 34 GB. No DRC beyond the router's own
 count was run on the spliced database: the router checked the new wires
 against every held shape, and sign-off's drc on ASAP7 checks sampled windows
 of a streamed GDS. Antennas, the closing rounds and the shift round were not

@@ -56,8 +56,9 @@ set changed [concat $added $resized $moved]
 
 # changed nets
 # A net is routed again when its pins differ from the input's (a buffer
-# split it, a removed cell left it) or when one of its pins is on a changed
-# cell.
+# split it, a removed cell left it), when one of its pins is on a changed
+# cell, or when it has pins and no wire. Release 1.1's repair cleared the
+# wires of every net on a swapped cell, 51 nets in its first closing round.
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   foreach bterm [$net getBTerms] {
@@ -71,10 +72,15 @@ foreach inst $changed {
   dict set changed_names [$inst getName] 1
 }
 set listed {}
+set unrouted 0
 foreach net [$edited_block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set before [$original_block findNet [$net getName]]
   set touched [expr {$before eq "NULL" || [net_pins $net] ne [net_pins $before]}]
+  if {!$touched && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set touched 1
+    incr unrouted
+  }
   foreach iterm [$net getITerms] {
     if {$touched} break
     set touched [dict exists $changed_names [[$iterm getInst] getName]]
@@ -84,8 +90,8 @@ foreach net [$edited_block getNets] {
   }
 }
 odb::dbDatabase_destroy $original
-report_to eco.txt [format "%s route window cells_added %d cells_resized %d cells_moved %d cells_removed %d flavour_swaps %d nets_changed %d" \
-  $mode [llength $added] [llength $resized] [llength $moved] $removed $swapped [llength $listed]]
+report_to eco.txt [format "%s route window cells_added %d cells_resized %d cells_moved %d cells_removed %d flavour_swaps %d nets_changed %d nets_unrouted %d" \
+  $mode [llength $added] [llength $resized] [llength $moved] $removed $swapped [llength $listed] $unrouted]
 
 # A round of flavour swaps alone routes nothing.
 if {![llength $changed] && ![llength $listed]} {
