@@ -170,8 +170,8 @@ their wires, and one changed its footprint. The first attempt stopped before
 routing, since 1.1's repair had cleared the wires of the 51 nets on the 15
 cells and the script held nets with pins and no wire for an error. Such a
 net is now routed as a changed one, which gave 53 changed nets (50 of them
-without a wire), 3 windows, 44 released nets and one clock net held in a
-window.
+listed only for having no wire), 3 windows, 44 released nets and one clock
+net held in a window.
 
 .. list-table::
    :header-rows: 1

@@ -58,7 +58,8 @@ set changed [concat $added $resized $moved]
 # A net is routed again when its pins differ from the input's (a buffer
 # split it, a removed cell left it), when one of its pins is on a changed
 # cell, or when it has pins and no wire. Release 1.1's repair cleared the
-# wires of every net on a swapped cell, 51 nets in its first closing round.
+# wires of every net on a cell that it resized, threshold swaps included,
+# 51 nets in its first closing round.
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   foreach bterm [$net getBTerms] {
