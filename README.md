@@ -6,77 +6,72 @@ source-synchronous DDR lanes and the written bits of the center track and both
 adjacent tracks on a decision stream, correlates them, keeps sliding sums over
 the last 256 windows, fits each reader's track sensitivities with a fixed-point
 recursive least-squares solver, and sends each reader's cross-track offset and
-fit quality to the servo controller. It is one flat block, `barwing_xtp`, in
-ASAP7 at a 1.0 GHz core clock, with 15 SRAM macros and `LAGS` = 6.
+fit quality to the servo controller. It is one flat block in ASAP7 at a 1.0
+GHz core clock, with the top module `barwing_xtp`.
 
-![routed layout](runs/routed.png)
+The sources build two configurations, which differ in the lags per
+reader-track pair. `barwing_xtp` (`LAGS` = 6, 9 fakeram_256x128 and 6
+fakeregfile_128x64 macros) is released as 1.0, 1.1 and 1.2, each built from
+its own commit. `barwing_xtp12` (`LAGS` = 12, the `XTP_LAGS` define of
+`designs/barwing_xtp12.json`, 18 fakeram_256x128 and 6 fakeregfile_128x64) is
+the derivative that main's flow builds. Both keep the same ports, clocks,
+modes, pin edges, targets and interface, and the ID register tells them apart
+(0x7B06 and 0x7B0C).
 
-The picture is the routed design of release 1.1 (run 24, equal to release
-run 25), drawn from its GDS by `make routed-image`, with M3 to M7 shown (M3
-green, M4 orange, M5 red, M6 purple, M7 dark grey) and the row rails left
-out. The white regions are the nine history banks along the south edge and
-the six aligner memories in the west; the notch at the southwest corner is
-the keep-out for the channel's sample PLL. Release 1.0's picture, drawn the
-same way from run 20, is `runs/routed_run20.png`; the resistance-aware global
-route of 1.1 puts far more wire on M6 and M7.
+![placed layout of barwing_xtp12](runs/floorplan_lags12_a_placed.png)
 
-**Status: release 1.2 is commit `a880232`, signed off in its release run,
-run 29; release 1.1 is commit `ec21baf` (release run 25) and release 1.0
-is commit `f7c47b3` (release run 21).** Release 1.2 adds the reader mask
-(`READER_MASK` at 0x08) as a metal-only change of release 1.1's final
-database. Its release run, run 29, built commit `a880232` from a clean
-checkout in an empty build folder over two sessions on the same checkout
-and build folder, rebuilt release 1.1 and the change with every database
-and view equal to runs 25 and 26, and passed: SIGNOFF PASS with
-`--release`, 32 checks passed, and the nine project checks of `make
-signoff` passed (`runs/release_run29.rst`). The first release run of 1.2,
-run 27 of commit `16ee6b8`, failed sign-off, since `make signoff` did not
-build the patched sources and their synthesis, which the change's
-configuration reads (`runs/release_run27.rst`); `a880232` builds them and
-adds `make signoff-inputs`, which checks every build file that the
-configuration names against make's rules.
-`runs/signoff.csv` holds run 24's record for 1.1 and run 26's for 1.2, and
-`signoff/pending` is empty.
+The picture is the placed derivative (run 32, equal to run 33 on the frozen
+outline), drawn by `make image`: the 18 history macros as nine bank pairs
+along the south and north edges, the correlator band between them, the six
+aligner memories in the west beside the lanes, and the keep-out for the
+channel's sample PLL at the southwest corner (hatched). The routed picture of
+release 1.1 is `runs/routed.png`.
 
-## Targets and results
+**Status: `barwing_xtp12` is not signed off.** Its RTL is frozen at commit
+`a364a8a` with its outline, 370.224 x 231.390 um. Run 33 placed, clocked and
+globally routed it on the frozen outline and ran its detailed route
+(`runs/first_pass_lags12_run33.rst`); its core clock tree, still the 6-lag
+tree design, misses the insertion and skew targets, and no ECO, final
+database, GDS or sign-off run of the derivative exists yet. **The 6-lag
+releases are signed off at their commits:** release 1.2 is commit `a880232`
+(release run 29), release 1.1 commit `ec21baf` (release run 25) and release
+1.0 commit `f7c47b3` (release run 21), each with SIGNOFF PASS under
+`--release` (see Releases). On main the 6-lag configuration keeps its
+function checks. `signoff/pending` is empty, and `runs/signoff.csv` holds the
+records of runs 24 (release 1.1) and 26 (release 1.2).
 
-Every figure is from run 25 on commit `ec21baf`, the release run of 1.1, and
-equal to run 24's: sign-off's own or, where sign-off does not measure it, the
-project's check named in the records.
+## Targets and results of barwing_xtp12
+
+The function figures are those of the test command at commit `eb2f42a`
+(`make ci`, function group); the layout figures come from run 33 (placement
+equal to run 32's), from sign-off's early run or the project's checks named
+beside them. Figures on global-route parasitics are estimates, and no figure
+of the routed, extracted block exists yet.
 
 | target | required | measured | state |
 |---|---|---|---|
-| throughput | 12 samples per cycle | 12.00 (bench run `workload`) | met |
-| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz | +15.4 ps (TT +131.3 ps, FF +180.0 ps; shift mode +67.7 ps at SS) | met |
-| hold at every corner | slack >= 0 | +8.1 ps at FF, +15.8 ps at TT, +22.8 ps at SS, both modes | met |
-| core_clk skew | 80 ps | 72.4 ps at SS, 50.2 ps at FF | met |
-| core_clk insertion at SS | at most 350 ps | 306.6 ps (203.0 ps at FF) | met |
-| lane capture setup and hold | slack >= 0 | setup 172.4 ps, hold 150.0 ps or more at both corners | met |
-| lane clock-to-data skew | within +/-60 ps | 13.5 to 30.6 ps at SS, 10.1 to 18.9 ps at FF | met |
-| data slew | 320 ps | none over; worst 299.5 ps at SS; capture scan enables at most 177.7 ps | met |
-| clock-pin slew | 60 ps at TT | 36.4 ps, none over | met |
-| SLVT share | at most 28% of cells | 3.94% | met |
-| static IR drop | 3% per rail | 0.69% on VDD, 0.66% on VSS (SRAM power from `power.macro_mw`, an estimate) | met |
-| power at the workload | reported | 104.5 mW at TT (estimate: SRAM power from Liberty and `power.macro_mw`, no glitch power) | reported |
-| parasitics | every loaded net extracted | all | met |
-| routing | no violation, short or open | none | met |
-| DRC, LVS, antenna | clean | pass; the DRC deck ran on 114 of the die's 570 windows, LVS traced metal and vias to the cells' pins with no device extracted, and ASAP7 has no antenna rules | met as far as run |
-| outline | die_area_um2 at most 54,731 | 54,730.4 (295.920 x 184.950 um, fixed) | met |
-| starting utilization (core less keep-out) | 54% | 52.98% | met |
-| size | about 50,000 placed cells | 83,761 placed (83,272 without the 489 spare cells and ties), 68% over; the specification's corrected plan is 95,574 cells by unit | over the estimate; plan corrected |
-| macros | 6 x 128x64, 9 x 256x128 | 6 and 9 | met |
-| scan | 11 chains by domain | 8 core chains and 3 lane chains of 554, SDFL first; shift simulation passes on all 11 chains of the final netlist | met |
-| RTL comparison | proved | 13,033 of 13,033 registers' next states, 35 outputs and 2,127 macro inputs proved, no `[[retimed]]` group | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
-| coverage | 90% of lines and branches | 100% and 100% | met |
-| hand-off views | LEF, Liberty at SS/TT/FF, SDC of both modes | committed from run 24 and rebuilt equal in run 25; the models agree with the block within 0.8 ps in the model's conditions (`runs/model_compare_run24.txt`) | met |
+| throughput | 12 samples per cycle | 12.00 (bench run `lags12/workload`) | met |
+| estimate latency against the mask capture | under 192 cycles after the window's last decision word | 177 cycles in every run of the 12 (165 at 6 lags) | met |
+| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz; goal +15 ps | -3.8 ps after placement; +18.8 ps after global route and repair, on global-route parasitics | not yet measured on the routed block |
+| hold | slack >= 0; goal +6 ps at FF | +12.0 ps at FF and +13.4 ps at SS after global route, in func | not yet measured on the routed block |
+| core_clk skew | 80 ps | 102.3 ps at SS (project check, placement parasitics, run 33's tree) | missed: the tree is to be planned for this floorplan |
+| core_clk insertion at SS | at most 350 ps | 420.4 ps (same check) | missed: as above |
+| lane capture and clock-to-data skew | slack >= 0, within +/-60 ps | not measured (needs the routed, extracted block) | open |
+| clock-pin slew | 60 ps at TT; goal 50 ps | not measured | open |
+| SLVT share | at most 28% of cells | 6.27% after placement | met so far |
+| static IR drop | 3% per rail, counting 90 mW of macros | 1.08% on VDD, 1.04% on VSS in a scratch analysis of the placed database (no clock tree, default activity; not sign-off's) | estimate |
+| outline | 1.6:1, 54% starting utilization of the core less the keep-out | 370.224 x 231.390 um (1.600:1, die_area_um2 85,666.1), 53.96% | met (floorplan check) |
+| keep-out, pin edges, layers, macro pairs | as the specification | floorplan and scan check passes | met |
+| size | about 65,000 cells (the requirements' 50,000 at 8 lags, scaled to 12) | 104,973 placed; the specification's corrected plan is 105,826 | over the estimate; plan corrected (`runs/first_synthesis_lags12.rst`) |
+| macros | 6 x 128x64, 18 x 256x128 | 6 and 18 | met |
+| scan | 11 chains by domain | 8 core and 3 lane chains (floorplan and scan check) | met at placement |
+| constraints before routing | sign-off's early run | SIGNOFF PARTIAL, 5 passed, none failed | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (mutant 110 survives) | met |
+| coverage | 90% of lines and branches | 100% and 100% (887 lines, 328 branches) | met |
+| DRC, LVS, routing, views | clean, handed over | not run | open |
 
-The SRAM macros have typical views only and are timed at every corner with
-10% of derate in place of the 5% OCV of the cells, so slacks on paths through
-them, and the power and drop figures, are estimates. No port arc of the
-timing models passes an SRAM (`make sram-trace`, run 24); the one figure of
-the models that rests on an SRAM view is the minimum core_clk tree path,
-which ends at an aligner SRAM's clock pin.
+The 6-lag configuration's function checks on main pass: 11 bench runs,
+mutants 30 of 30 and 20 of 20, coverage 100% of 890 lines and 328 branches.
 
 ## Releases
 
@@ -141,7 +136,8 @@ come from the power and size record of release 1.0
   flavours where their slack allows, with up to two closing rounds;
 - 446 spare cells for metal-only fixes (`doc/integration.rst`, Spare cells).
 
-The goals of release 1.1 are sign-off goals in `signoff/barwing_xtp.toml`,
+The goals of release 1.1 are sign-off goals in `signoff/barwing_xtp.toml` of
+its commit,
 beside the project's size report for the cells without spares. The records
 are `runs/power_record_run21.rst` and `runs/power_record_run24.rst` (power by
 group, unit and register group, cells and area by class, wire by layer),
@@ -175,6 +171,46 @@ stage and global route, `runs/release11_trial_run22.rst`.
 | wire, M2 / M3 / M4 / M5 / M6 / M7 | 147 / 188 / 133 / 27 / 32 / 0.8 mm | 136 / 204 / 121 / 33 / 38 / 19 mm | |
 | total wire | 527 mm | 551 mm | |
 | clock wire, trunk / leaf (M4 to M7 share) | not recorded | 15.2 / 27.1 mm (98% / 79%) | |
+
+### Release 1.1 targets and results
+
+Every figure of this table is from run 25 on commit `ec21baf`, the release
+run of 1.1, and equal to run 24's: sign-off's own or, where sign-off does not measure it, the
+project's check named in the records.
+
+| target | required | measured | state |
+|---|---|---|---|
+| throughput | 12 samples per cycle | 12.00 (bench run `workload`) | met |
+| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz | +15.4 ps (TT +131.3 ps, FF +180.0 ps; shift mode +67.7 ps at SS) | met |
+| hold at every corner | slack >= 0 | +8.1 ps at FF, +15.8 ps at TT, +22.8 ps at SS, both modes | met |
+| core_clk skew | 80 ps | 72.4 ps at SS, 50.2 ps at FF | met |
+| core_clk insertion at SS | at most 350 ps | 306.6 ps (203.0 ps at FF) | met |
+| lane capture setup and hold | slack >= 0 | setup 172.4 ps, hold 150.0 ps or more at both corners | met |
+| lane clock-to-data skew | within +/-60 ps | 13.5 to 30.6 ps at SS, 10.1 to 18.9 ps at FF | met |
+| data slew | 320 ps | none over; worst 299.5 ps at SS; capture scan enables at most 177.7 ps | met |
+| clock-pin slew | 60 ps at TT | 36.4 ps, none over | met |
+| SLVT share | at most 28% of cells | 3.94% | met |
+| static IR drop | 3% per rail | 0.69% on VDD, 0.66% on VSS (SRAM power from `power.macro_mw`, an estimate) | met |
+| power at the workload | reported | 104.5 mW at TT (estimate: SRAM power from Liberty and `power.macro_mw`, no glitch power) | reported |
+| parasitics | every loaded net extracted | all | met |
+| routing | no violation, short or open | none | met |
+| DRC, LVS, antenna | clean | pass; the DRC deck ran on 114 of the die's 570 windows, LVS traced metal and vias to the cells' pins with no device extracted, and ASAP7 has no antenna rules | met as far as run |
+| outline | die_area_um2 at most 54,731 | 54,730.4 (295.920 x 184.950 um, fixed) | met |
+| starting utilization (core less keep-out) | 54% | 52.98% | met |
+| size | about 50,000 placed cells | 83,761 placed (83,272 without the 489 spare cells and ties), 68% over; the specification's corrected plan is 95,574 cells by unit | over the estimate; plan corrected |
+| macros | 6 x 128x64, 9 x 256x128 | 6 and 9 | met |
+| scan | 11 chains by domain | 8 core chains and 3 lane chains of 554, SDFL first; shift simulation passes on all 11 chains of the final netlist | met |
+| RTL comparison | proved | 13,033 of 13,033 registers' next states, 35 outputs and 2,127 macro inputs proved, no `[[retimed]]` group | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
+| coverage | 90% of lines and branches | 100% and 100% | met |
+| hand-off views | LEF, Liberty at SS/TT/FF, SDC of both modes | committed from run 24 and rebuilt equal in run 25; the models agree with the block within 0.8 ps in the model's conditions (`runs/model_compare_run24.txt`) | met |
+
+The SRAM macros have typical views only and are timed at every corner with
+10% of derate in place of the 5% OCV of the cells, so slacks on paths through
+them, and the power and drop figures, are estimates. No port arc of the
+timing models passes an SRAM (`make sram-trace`, run 24); the one figure of
+the models that rests on an SRAM view is the minimum core_clk tree path,
+which ends at an aligner SRAM's clock pin.
 
 ### Release 1.2: the reader mask
 
@@ -223,119 +259,139 @@ with the SRAM gates 60 ps ahead of the flops); its record is
 
 ## Closed and open
 
-Closed: the specification with the planned cells by unit, the interface, the
-review table with each finding's state, the integration notes and the lane
-report, each at release 1.1's figures; the RTL of every unit at full size;
-the reference model and the self-checking bench, which times every estimate
-against its window's last decision word; mutants and coverage; the flow from
-synthesis to GDS with the fixed outline, the designed core clock tree, the
-lane capture branches, the scan stitch and the ECO stage on extracted wires
-in both modes; the hand-off views and their comparison with the block;
-release 1.0, signed off in run 21, and release 1.1, signed off in run 25,
-each with `--release` and every project check passing. For release 1.2:
-the register, the model, the `mask` bench run and 17 faults on the changed
-RTL lines, with the bench, mutants (30 of 30, 20 of 20) and coverage (100%)
-passing on the patched RTL; the patch on 56 spare cells, proved by sign-off's
-`equiv` and `rtl`; the route of its 88 nets with every other net held; the
-1.2 views and record of run 26 (whose one sign-off failure, the `[frozen]`
-layer list, is corrected; its `--record` stands); the documents at run 26's
-figures; and release 1.2 itself, commit `a880232`, signed off in its release
-run, run 29, from a clean checkout and an empty build folder with
-`--release` and every project check passing, every database and view equal
-to runs 25 and 26.
+Closed on main: the product line's sources, which hold the reader mask in
+the RTL, the model and the case generator, with `LAGS` from the `XTP_LAGS`
+define; each configuration's bench runs in its own case folders (the 12-lag
+runs under `tests/cases/lags12/`, with the `saturation` run that reaches the
+observation clamp) and each project script that names runs reads its
+configuration's run list; the servo stream's assertion from random starts
+(below); the specification's section on the derivative (word lengths, the
+bank's 30 of 64 cycles, the estimate latency, the corrected cells by unit,
+the outline) and the interface's registers of both configurations; the
+first synthesis at 12 lags (`runs/first_synthesis_lags12.rst`); two macro
+arrangements compared at placement and plan A taken
+(`runs/floorplan_lags12.rst`); the outline sized and frozen with the RTL;
+the floorplan and scan check for 24 macros and its failing tests; the early
+sign-off run; the memory cap on the back-end stages (`make
+test-memory-cap`); the repair after global routing on every endpoint under
+its margin; the ECO route of the changed nets alone with held nets released
+within one row of each changed cell, and its spacing check against the clock
+rules (`make test-ndr-spacing`), tried on release 1.1's ECO rounds
+(`runs/eco_route_window.rst`); and the views named by level, with the shift
+constraints' reference pins taken with the clock gates' SE held at 0
+(`runs/derivative_backend_trials.rst`).
 
-On main, the servo stream's assertion on the reader field, which holds the
-reader mask's premise that the solver loads `est_word` at least a cycle
-before `est_valid` rises, waits until `rst` has been high at a clock edge.
-Before the first core reset the reset synchronizer's flops start random, so
-`rst` could be low while every register was random, and the workload run
-with Verilator's random initial values fired at time 0 in seeds 1, 5, 6, 7
-and 9. The qualifier is a flop that only the assertion reads, so synthesis
-leaves it out (the servo stream synthesized alone has the same 1,854 cells
-with and without it). `make assertions` now runs every bench run of each
-configuration with `--assert` from zeros and the workload from random starts
-in seeds 1 to 11, and all pass, 22 runs at 6 lags and 23 at 12 lags
-(`runs/assertion_random_starts.rst`).
-Release 1.2 keeps the assertion without the qualifier, and its assertion
-run starts from zeros.
+The servo stream's assertion on the reader field, which holds the reader
+mask's premise that the solver loads `est_word` at least a cycle before
+`est_valid` rises, waits until `rst` has been high at a clock edge. Before
+the first core reset the reset synchronizer's flops start random, so `rst`
+could be low while every register was random, and the workload run with
+Verilator's random initial values fired at time 0 in seeds 1, 5, 6, 7 and 9.
+The qualifier is a flop that only the assertion reads, so synthesis leaves
+it out (the servo stream synthesized alone has the same 1,854 cells with and
+without it). `make assertions` runs every bench run of each configuration
+with `--assert` from zeros and the workload from random starts in seeds 1 to
+11, and all pass, 22 runs at 6 lags and 23 at 12 lags
+(`runs/assertion_random_starts.rst`). The qualifier enables the assertion at
+the first edge with `rst` high, even when the synchronizer's random start
+raised it; every register with a reset is cleared at that edge. Release 1.2
+keeps the assertion without the qualifier, and its assertion run starts from
+zeros.
 
-Open:
+Closed for the releases: releases 1.0, 1.1 and 1.2 of `barwing_xtp`, each
+signed off in its release run from a clean checkout and an empty build
+folder with `--release` and every project check passing (see Releases).
 
-- Release 1.2 (commit `a880232`): the change's route holds every other net's
-  shapes as plain special wiring, so the router keeps new wires at the LEF
-  spacing from clock nets, not at the double spacing of their non-default rule
-  (sign-off checks the LEF's). `make eco-ndr` measures it after the route: on
-  run 26's database (and again in runs 28 and 29) the nearest of the 88 patch
-  nets' 9,359 routing-layer shapes lies 298 nm from one of the 20 clock nets
-  with a rule (`clknet_0_core_clk_registers`, on M1), against 36 nm of rule
-  spacing, so no patch wire is under a rule's spacing; `make test-eco-ndr`
-  sees the check fail on a copy whose rules ask for 1 um. The route itself
-  still does not honour the rules, so a later change could break them and only
-  the check would show it. The route's whole-die passes hold 21.8 GB at eight
-  threads.
-- Every incremental ECO route of run 24 (and so of run 25) stopped on
-  DRT-1231 at a scan enable pin of a net that the round had not touched, and
-  each was routed again from the guides, which moved the worst setup path by
-  7 to 27 ps and took about 50 minutes each: the func round read -1.7 ps at
-  SS after a repair to +25.1 ps, the closing rounds +10.6 and +15.4 ps. The
-  release's setup at SS, +15.4 ps, is 0.4 ps over its goal. No cell beside
-  either named flop was added, moved or resized by its round, only threshold
-  swaps a row or more away (`runs/release_run25.rst`); the router's stop is
-  not understood (runs 18 to 23 routed every ECO in the first attempt).
-  Clearing the nets around the pin and routing again did not converge on run
-  14's database, and has not been tried since.
-- Hold buffers rose from 485 (run 23) to 610, since the SRAM inputs are
-  captured 20 ps later with the gates 40 ps ahead.
-- The views' shift constraints take their reference pins from a session with
-  scan_en held, where OpenSTA passes no edge through a clock gate; the ECO's
-  shift round holds the gates' SE pins at 0 and equals sign-off's shift
-  figures (`runs/shift_reference_trace.rst`), but `make views` does not yet.
-- The repair after global routing repairs the worst endpoint alone (+20.5 ps
-  at SS in run 24); the ECO repairs every endpoint under its margin.
-- The reordered scan chains add 24.8 mm of wire in run 24 (65.9 to 90.6 mm
-  between chained flops, `build/backend/reports/scan_order.txt`).
-- The synthesis area trial (`runs/synth_area_trial.rst`) saved about 4,000
-  cells with the history banks mapped for area, and is not taken, since it
-  leaves 0.29 points to the utilization floor of the fixed outline.
-- The size is 83,272 placed cells without the spares against the estimated
-  50,000; the specification plans the cells by unit.
-- Mutant 32 survives and cannot be seen at the ports with a reset of any
-  length (review row 19).
-- Detailed routing and the ECO hold about 35 GB at eight threads, so they run
-  alone on a 48 GB machine; release 1.1's run took 5 h 41 min and release
-  1.2's (run 29) 5 h 12 min of stage time, over two sessions.
-- The 42 lane flops with asynchronous clear (the Gray write pointer, the
-  started flag and the run synchronizer of each lane) are on no scan chain,
-  as the specification plans.
-- Limits: `signoff/barwing_xtp.limits.toml` sets cells = 100000 while the
-  requirements estimate about 50,000 placed cells, a looser figure than the
-  requirement.
+Open for `barwing_xtp12`:
+
+- The core clock tree is the 6-lag design, which reaches 420.4 ps of
+  insertion and 102.3 ps of skew at SS on this die, against 350 and 80 ps;
+  the latest sinks are the sliding sums of the north row's banks. The tree
+  is to be planned from this floorplan.
+- The detailed route's thread count is still the starting value of four.
+  On release 1.1's global route, a short route at two threads reached
+  22.0 GB a fifth of the way through its first pass, against 19.7 GB at
+  eight threads in release 1.1's own route, so memory follows the route's
+  progress more than its threads (`runs/derivative_backend_trials.rst`). The
+  short routes at two and four threads on the derivative's global route
+  have not been run.
+- No ECO round, final database, GDS, view or sign-off run of the derivative
+  exists yet, so every routed target above is unmeasured.
+- Static IR drop is estimated on the placed database only.
+- The placer put the solver's cluster in the middle of the band, not beside
+  the servo pins as plan A describes; the grid stage removes 91 vias at
+  three straps along macro edges, with both supplies still connected.
+- The ECO route routes a released net whole, so a long net can still move;
+  a clock wire over a new cell's pin would send the round to the reroute
+  from the guides, which needs about 34 GB at 6 lags and was not run on the
+  trial.
+- Mutant 110 (the read enable of a history bank's macros, which then
+  clocks the RAM in idle cycles) survives; the read data used is the same in
+  every state the design can reach.
+- The size is 104,973 placed cells against the scaled estimate of about
+  65,000; the specification plans the cells by unit.
+- `make congestion` draws its congestion map in an offscreen OpenROAD GUI
+  session, since the router fills the map only there.
+- The test command's time: see Building.
+- Limits: `signoff/barwing_xtp12.limits.toml` sets cells = 130000, twice the
+  scaled estimate, and `signoff/barwing_xtp.limits.toml` cells = 100000
+  while the requirements estimate about 50,000 placed cells; both limits are
+  looser than the requirements' estimate.
+
+Open for the releases (each at its commit; a fix is made on a branch from
+it):
+
+- Release 1.2: the change's route holds every other net's shapes as plain
+  special wiring, so the router keeps new wires at the LEF spacing from
+  clock nets, not at the double spacing of their non-default rule (sign-off
+  checks the LEF's); on run 26's database the nearest patch shape lies
+  298 nm from a clock net with a rule, against 36 nm of rule spacing.
+- Release 1.1: every incremental ECO route stopped on DRT-1231 at a scan
+  enable pin of a net that the round had not touched, and was routed again
+  from the guides, which moved the worst setup path by 7 to 27 ps; setup at
+  SS, +15.4 ps, is 0.4 ps over its goal. On main the ECO routes only the
+  changed nets, and on release 1.1's func round that kept +25.1 ps where the
+  reroute read -1.7 ps.
+- Release 1.1: 610 hold buffers; the views' shift constraints take their
+  reference pins from a session with scan_en held; the repair after global
+  routing repairs the worst endpoint alone; the reordered scan chains add
+  24.8 mm of wire; the synthesis area trial is not taken; 83,272 placed
+  cells without the spares against about 50,000; mutant 32 survives (review
+  row 19); detailed routing and the ECO hold about 35 GB at eight threads;
+  the 42 lane flops with asynchronous clear are on no scan chain, as the
+  specification plans.
 
 ## RTL freeze
 
-The RTL was frozen at commit `d3628a8` for release 1.0. Release 1.1 changes
-it for the clock gates alone (review rows 20 to 23), and the RTL comparison,
-bench, mutants and coverage pass as before. The die is 295.920 um by 184.950
-um (die_area_um2 = 54,730.4), sized once at RTL freeze for 54% starting
-utilization of the core less the keep-out at an aspect ratio of 1.6:1, and
-the floorplan takes these dimensions as fixed values. The floorplan check
-reports each netlist's starting utilization against 54% within 2 points
-(53.73% in release 1.0, 52.98% with the 1.1 clock gates).
+The derivative's RTL is frozen at commit `a364a8a` (its last RTL change is
+commit `bf7f672`), with the outline 370.224 um by 231.390 um
+(die_area_um2 = 85,666.1), sized from the scan netlist of run 32 for 54%
+starting utilization of the core less the keep-out at 1.6:1 and written into
+the flow as fixed values; the floorplan databases equal the sized ones byte
+for byte. Later RTL changes need a reason from a report, a review or a
+failing test. The floorplan check reports each netlist's starting
+utilization against 54% within 2 points (53.96%).
+
+The 6-lag RTL was frozen at commit `d3628a8` for release 1.0, with the die
+295.920 um by 184.950 um (die_area_um2 = 54,730.4); release 1.1 changed it
+for the clock gates alone and release 1.2 added the reader mask as a patch.
 
 ## Building
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command, also run by `.ci/run` (`scripts/ci.sh`, whose groups `function` and `flow` can be run alone): sign-off's lock, design, bench, mutants and coverage checks of both configurations side by side, the bench rule and case address tests of each configuration, the assertion runs and their failing test, the sign-off inputs check and its failing test, then the derivative's flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, and `signoff run --early` on the placed database, with each step's time and the total |
-| `make place` | synthesis, scan insertion, floorplan, macros, pins, power grid, taps, global placement, scan stitching, repair and detailed placement, in `build/flow/barwing_xtp` |
+| `make place` | the derivative's synthesis (with the design description's defines), scan insertion, floorplan, macros, pins, power grid, taps, global placement, scan stitching, repair and detailed placement, in `build/barwing_xtp12/flow`, at four threads |
+| `make image`, `make congestion` | the placed picture, and a global route of the placed database in a scratch session with its wire length, overflow, setup at SS and congestion map |
 | `make unit-cells` | each unit synthesized alone, with the cells by unit against the flat count |
 | `make check`, `make test-check` | floorplan and scan targets on the placed design (starting utilization among them), and the same check failing on a moved macro and on a netlist grown by two banks after the outline was sized |
 | `make test-constraints` | the stitch stage's constraint check failing on a constraint that names nothing and on lane data without input delay |
 | `make test-bench-rules` | for each configuration (`BENCH_DESIGNS`, by default `design.json` and `designs/barwing_xtp12.json`), the bench's queued-estimate rule on its backpressure run, passing at the fixed latency and failing one cycle under it |
 | `make netlist-checks`, `make check-netlist-fails` | scan shift simulation through every chain, four-state reset simulation, and both failing on broken netlists |
-| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/backend`; `eco` swaps data cells to slower threshold flavours where their slack allows (func only), repairs slew, setup and hold on the extracted routed block in both modes and routes it again, with up to two closing func rounds while the func result is under the setup or hold floor |
-| `make views` | the LEF abstract, the Liberty models at SS, TT and FF, the netlist, the SPEF and the SDC of each mode, in `build/backend/views` |
-| `make views-commit` | copies the LEF, the Liberty models and the SDC files to `views/` |
+| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/barwing_xtp12/backend`, each stage under the memory cap (`MEMORY_CAP_GB`, 44) with its peak memory and wall time in `reports/stage_cost.txt`, detailed routing at `ROUTE_THREADS` (4); `eco` swaps data cells to slower threshold flavours where their slack allows (func only), repairs slew, setup and hold on the extracted routed block in both modes and routes only the changed nets, with held nets released within one row of each changed cell, the spacing to the clock rules measured and a reroute from the guides as the recorded fallback, with up to two closing func rounds while the func result is under the setup or hold floor |
+| `make route-trial`, `make test-memory-cap`, `make test-ndr-spacing` | a detailed route of the global-route database limited to `ROUTE_TRIAL_ITERATIONS` passes at `ROUTE_THREADS`, saving nothing; the memory cap stopping a run far over it and removing its output; the clock rule spacing check failing on rules of 1 um |
+| `make views` | the LEF abstract, the Liberty models at SS, TT and FF (one corner a session), the netlist, the SPEF and the SDC of each mode, in `build/barwing_xtp12/backend/views`, named by level (`barwing_xtp12.lef`, `barwing_xtp12_SS.lib`, `barwing_xtp12_func.sdc`), the cell inside named `barwing_xtp` |
+| `make views-commit` | copies the LEF, the Liberty models and the SDC files to `views/barwing_xtp12/` |
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
 | `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew, hold buffers by class and clock wire by layer, and the same checks failing on bad inputs |
@@ -343,14 +399,14 @@ reports each netlist's starting utilization against 54% within 2 points
 | `make signoff-inputs`, `make test-signoff-inputs` | every build file that the derivative's sign-off configuration and design description name, found among the targets that `make signoff` reaches in make's rule database (`make -p -n -B`, nothing run), and the same check failing on a copy of the make file whose sign-off rule leaves out the synthesized netlist |
 | `make assertions`, `make test-assertions` | each configuration's bench built with `--assert`, every run from zeros and the workload from Verilator's random initial values in seeds 1 to 11 (`ASSERT_STARTS`), and the servo stream's assertion failing on a solver that raises `est_valid` with a new estimate word |
 | `make test-case-addresses` | for each configuration, the register addresses of its cases: `READER_MASK` (0x08) in the `mask` run alone, every expected `ID` read at 0x7B00 plus `LAGS` and no `TEMPLATE` data expected past 0x10 + `LAGS` - 1, and the check failing on three spoiled copies of the resets case |
-| `make routed-image` | `runs/routed.png` from the final GDS (committed from run 24's GDS) |
+| `make routed-image` | `runs/routed.png` from the final GDS (the committed picture is release 1.1's, from run 24's GDS) |
 | `make power-record`, `make test-power-record` | the power and size record of a signed-off run from sign-off's power table, activity and the final database (`RECORD_RUN`, `RECORD_SIGNOFF`, `RECORD_ODB`, `RECORD_OUT`), and the record failing on a power table with a macro's line removed |
 
 A stage reruns only when the content that it reads changes. Tools: the
 `signoff` command (the project's sign-off, required), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Detailed routing
-holds about 34 GB at eight threads.
+held about 34 GB at eight threads in release 1.1; the derivative routes at four threads under a 40 GB cap in run 33.
 
 Only SIGNOFF PASS counts as signed off. The project's own checks are the
 floorplan and scan check, the constraint check in the flow, the bench, the
