@@ -462,7 +462,8 @@ beside it.
        peak memory column
      - open: the cap stops a run over it and removes its output (its
        failing test passes); run 33 routes at four threads under a 40 GB
-       cap; the short route at two threads has not been run
+       cap and peaked at 35.0 GB in its first pass; the short routes on the
+       derivative's global route have not been run
    * - 39
      - Both configurations' bench runs would read one set of case folders,
        whose expected data belong to one lag count.
@@ -482,8 +483,9 @@ beside it.
      - Both configurations' function checks run side by side, and only the
        derivative's flow runs through placement and the early sign-off run.
      - the test command's log, README
-     - open: the function checks took 7 min 25 s side by side; the whole
-       test command's time is given in the README
+     - open: the test command took 31 min 32 s on a clean clone of commit
+       ``cc3eddb``, with the placement (26 to 29 minutes at four threads)
+       beside the function checks (about 9 minutes)
    * - 41
      - The held-net route of release 1.2 was made for a change that moves
        no cell, and the ECO rounds add and resize cells, whose new pins lie

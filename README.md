@@ -308,7 +308,10 @@ Open for `barwing_xtp12`:
   insertion and 102.3 ps of skew at SS on this die, against 350 and 80 ps;
   the latest sinks are the sliding sums of the north row's banks. The tree
   is to be planned from this floorplan.
-- The detailed route's thread count is still the starting value of four.
+- Run 33's detailed route, at four threads under a 40 GB cap, peaked at
+  35.0 GB in its first pass (32 min 38 s, 35,151 violations), and had not
+  ended at this commit. The detailed route's thread count is still the
+  starting value of four.
   On release 1.1's global route, a short route at two threads reached
   22.0 GB a fifth of the way through its first pass, against 19.7 GB at
   eight threads in release 1.1's own route, so memory follows the route's
@@ -332,7 +335,11 @@ Open for `barwing_xtp12`:
   65,000; the specification plans the cells by unit.
 - `make congestion` draws its congestion map in an offscreen OpenROAD GUI
   session, since the router fills the map only there.
-- The test command's time: see Building.
+- The test command took 31 min 32 s on a clean clone of commit `cc3eddb`
+  (17 of 17 steps passed, with a detailed route of four threads running
+  beside it), against the 20-minute aim: the derivative's placement at its
+  four threads takes 26 to 29 minutes alone, while both configurations'
+  function checks side by side take about 9 minutes beside it.
 - Limits: `signoff/barwing_xtp12.limits.toml` sets cells = 130000, twice the
   scaled estimate, and `signoff/barwing_xtp.limits.toml` cells = 100000
   while the requirements estimate about 50,000 placed cells; both limits are
