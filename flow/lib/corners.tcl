@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $threads}]
 
 # Every stage after placement times the slow and the fast corner together,
 # so that hold is repaired at both.
