@@ -192,23 +192,19 @@ foreach inst [$block getInsts] {
   $inst swapMaster [[ord::get_db] findMaster [gate_master $sinks]]
 }
 
-# cluster trees
-# The gated registers and the clock gates themselves are not left to the
-# tree builder, which would balance them against the register tree by
-# padding. Their sinks are halved along the longer side into groups of at
-# most 16, each group driven by a buffer at its middle, and the buffers are
-# grouped again by six under a stronger buffer until a net drives six or
-# fewer. Groups of 24 left routed clock pins at up to 92 ps of slew at TT,
-# against 60 ps. A leaf group is also halved while its sinks span more than
-# 40 um (half perimeter): in run 17 a group of 12 correlator registers
-# spanning 44 by 26 um took 96 um of wire, most of it on M2 and M3, and its
-# far pins reached 65.4 ps at TT.
+# core tree
+# The core tree is built here rather than by the tree builder, which pads
+# every branch to the deepest gated one. Registers are grouped into leaves of
+# at most 16 within 40 um (half perimeter), each driven by a BUFx12 at its
+# middle. Groups of 24 left routed clock pins at up to 92 ps of slew at TT,
+# against 60 ps, and in run 17 a group of 12 correlator registers spanning
+# 44 by 26 um took 96 um of wire, most of it on M2 and M3, and its far pins
+# reached 65.4 ps at TT.
 set group_size 16
 set group_span [expr {40 * $dbu}]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
-# A span of 0 sets no limit on a group's extent.
 proc group_extent {iterms} {
   set xs {}
   set ys {}
@@ -222,14 +218,14 @@ proc group_extent {iterms} {
   return [list $width $height]
 }
 
-proc split_group {iterms size span} {
-  if {[llength $iterms] < 2} {
-    return [list $iterms]
-  }
+proc fits {iterms size span} {
   lassign [group_extent $iterms] width height
-  if {[llength $iterms] <= $size && ($span == 0 || [llength $iterms] < 2 || $width + $height <= $span)} {
-    return [list $iterms]
-  }
+  expr {[llength $iterms] <= $size && $width + $height <= $span}
+}
+
+# halved at the median of the longer side
+proc halves {iterms} {
+  lassign [group_extent $iterms] width height
   set points {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
@@ -238,7 +234,40 @@ proc split_group {iterms size span} {
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_group [lrange $sorted $half end] $size $span]]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# halved at the middle of the longer side
+proc cut {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set values [expr {$width >= $height ? $xs : $ys}]
+  set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  set low {}
+  set high {}
+  foreach iterm $iterms value $values {
+    if {$value < $middle} {
+      lappend low $iterm
+    } else {
+      lappend high $iterm
+    }
+  }
+  return [list $low $high]
+}
+
+proc split_group {iterms size span} {
+  if {[llength $iterms] < 2 || [fits $iterms $size $span]} {
+    return [list $iterms]
+  }
+  lassign [halves $iterms] first second
+  return [concat [split_group $first $size $span] [split_group $second $size $span]]
 }
 
 proc centre {iterms} {
@@ -252,15 +281,22 @@ proc centre {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-proc cluster_tree {net sinks size master {span 0}} {
-  global block branch_master
-  set groups [split_group $sinks $size $span]
-  if {[llength $groups] == 1} {
-    return 0
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
   }
+  return $sinks
+}
+
+# Each group gets a buffer at its middle, driven from net. Returns the
+# buffers' inputs.
+proc drive_groups {net groups master} {
+  global block
   set stem [string map {\\ "" [ _ ] _ . _} [$net getName]]
   set inputs {}
-  set added 0
   foreach group $groups {
     set index 0
     while {[$block findNet ${stem}_$index] ne "NULL"} {
@@ -278,79 +314,299 @@ proc cluster_tree {net sinks size master {span 0}} {
     $buffer setLocation {*}[centre $group]
     $buffer setPlacementStatus PLACED
     lappend inputs [$buffer findITerm A]
-    incr added
   }
-  return [expr {$added + [cluster_tree $net $inputs 6 $branch_master]}]
+  return $inputs
 }
 
-proc net_sinks {net} {
-  set sinks {}
+# branch trees
+# Above the leaves the tree is built from the top down. A net takes at most
+# a given number of entries within 80 um (half perimeter). Entries that it
+# cannot take are cut at the middle of their longer side, the largest part
+# first, into two parts where they span 320 um or more, four where they span
+# 160 um or more, and eight below that, so that the long wires near the root
+# get a stage each and the short ones near the entries share one. A cut at
+# the middle rather than the median keeps each part inside its half, so a
+# path does not cross back over its parent. Each buffer stands at the middle
+# of what it drives, and a buffer spanning 160 um or more, or driving more
+# than eight inputs, is a BUFx24. In the first 12-lag tree, grouped from the
+# bottom up by six at the loads' mean, the upper nets spanned 100 to 230 um,
+# the gate tree's first stage took 55 ps with 100 ps of slew at SS, and the
+# deepest path had six stages above the gates. Each net is kept with its
+# level below the hub.
+set branch_span [expr {80 * $dbu}]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set branch_nets [dict create]
+
+proc move_driver {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [net_sinks $net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+    if {[$iterm isOutputSignal]} {
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      [$iterm getInst] setLocation $x $y
     }
   }
-  return $sinks
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+}
+
+proc strong_driver {net} {
+  global trunk_master
+  if {[llength [net_sinks $net]] <= 8} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] swapMaster $trunk_master
+    }
+  }
+}
+
+proc branch_tree {net iterms size {level 0}} {
+  global branch_span branch_master trunk_master branch_nets dbu
+  dict set branch_nets $net $level
+  if {[fits $iterms $size $branch_span]} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    move_driver $net
+    strong_driver $net
+    return
+  }
+  lassign [group_extent $iterms] width height
+  set span [expr {double($width + $height) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set limit [expr {$span >= 320 ? 2 : ($span >= 160 ? 4 : 8)}]
+  set parts [list $iterms]
+  while {[llength $parts] < $limit} {
+    set largest -1
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      set part [lindex $parts $index]
+      if {[llength $part] > 1 && ![fits $part $size $branch_span]
+          && ($largest < 0 || [llength $part] > [llength [lindex $parts $largest]])} {
+        set largest $index
+      }
+    }
+    if {$largest < 0} break
+    set parts [lreplace $parts $largest $largest {*}[cut [lindex $parts $largest]]]
+  }
+  foreach part $parts {
+    lassign [group_extent $part] width height
+    set master [expr {$width + $height >= 160 * $dbu ? $trunk_master : $branch_master}]
+    set input [drive_groups $net [list $part] $master]
+    set child [[[$input getInst] findITerm Y] getNet]
+    branch_tree $child [net_sinks $child] $size [expr {$level + 1}]
+  }
+  move_driver $net
+  strong_driver $net
 }
 
 # gated groups
 # Each clock gate is moved to the middle of its registers, so that its
-# output wire is short.
-# An SRAM's gate goes beside the macro's clock pin, on the near side.
+# output wire is short. It drives its registers directly where they form
+# one leaf, and its leaves where they are six or fewer within 60 um, as an
+# ICGx5. An ICGx5 takes 58 ps at SS into 46 fF, where a BUFx24 takes 30, so
+# a gate with more leaves drives a BUFx24 beside it, and that drives up to
+# 16 leaves within 120 um, or a branch tree of them. Each SRAM gate likewise
+# drives a BUFx24 beside the macro's clock pins, on the near side. Two macro
+# clock pins on the gate itself read 91 ps from gate to pin and 101 ps of
+# slew at SS.
 proc beside_macro {sinks} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[lindex $sinks 0] getAvgXY] found pin_x pin_y
+  lassign [centre $sinks] pin_x pin_y
   set box [[[lindex $sinks 0] getInst] getBBox]
+  if {$pin_x <= [$box xMin] || $pin_x >= [$box xMax]} {
+    return [list $pin_x $pin_y]
+  }
   set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
   set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
   return [list [expr {$edge + $side * 3 * $dbu}] $pin_y]
 }
 
-set gate_buffers 0
+set deep_gates {}
+set cells_before [llength [$block getInsts]]
+set gates {}
+set wide {}
+set sram_gates {}
 foreach inst [by_name [$block getInsts]] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   if {[string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   set sinks [net_sinks $net]
   if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    set input [drive_groups $net [list $sinks] $trunk_master]
+    [$input getInst] setLocation {*}[beside_macro $sinks]
     $inst setLocation {*}[beside_macro $sinks]
+    lappend sram_gates $inst
     continue
   }
+  if {[[$inst findITerm CLK] getNet] eq $root_net} {
+    lappend gates $inst
+    lassign [group_extent $sinks] width height
+    if {$width + $height > 150 * $dbu} {
+      lappend wide [$inst findITerm CLK]
+    }
+  }
   $inst setLocation {*}[centre $sinks]
-  incr gate_buffers [cluster_tree $net $sinks $group_size $leaf_master $group_span]
+  set groups [split_group $sinks $group_size $group_span]
+  if {[llength $groups] == 1} continue
+  set leaves [drive_groups $net $groups $leaf_master]
+  if {[fits $leaves 6 [expr {60 * $dbu}]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+    move_driver $net
+    continue
+  }
+  set gate_buffer [lindex [drive_groups $net [list $leaves] $trunk_master] 0]
+  set gate_net [[[$gate_buffer getInst] findITerm Y] getNet]
+  if {[fits $leaves 16 [expr {120 * $dbu}]]} {
+    move_driver $gate_net
+  } else {
+    branch_tree $gate_net $leaves 16
+  }
+  $inst setLocation {*}[[$gate_buffer getInst] getLocation]
+  lappend deep_gates $inst
 }
 
-# register trunk and gate tree
-# The clock gates hang from the root on a cluster tree of their own, two or
-# three levels deep, so that a gated group's registers come level with the
-# registers on the trunk that the builder makes for the ungated flops. The
-# builder makes that trunk and the lane trees with no padding, and the
-# balance step below matches what is left.
-set register_trunk [odb::dbNet_create $block core_clk_registers]
-$register_trunk setSigType CLOCK
-set trunk_buffer [odb::dbInst_create $block $branch_master core_clk_registers_buffer]
-set gate_pins {}
+# ungated registers
+# The registers on the root net form leaves as the gated ones do, and the
+# leaves are grouped by six within 50 um under a BUFx16f, which stands where
+# a gate stands on a gated branch. Both kinds then take two stages below the
+# tree above.
+set ungated {}
 foreach iterm [net_sinks $root_net] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gate_pins $iterm
-  } else {
-    $iterm disconnect
-    $iterm connect $register_trunk
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend ungated $iterm
   }
 }
-[$trunk_buffer findITerm A] connect $root_net
-[$trunk_buffer findITerm Y] connect $register_trunk
-$trunk_buffer setLocation {*}[[$block findInst core_clk_root_buffer] getLocation]
-$trunk_buffer setPlacementStatus PLACED
-incr gate_buffers [cluster_tree $root_net $gate_pins 12 $leaf_master]
-puts "clock gate tree and gated groups: $gate_buffers buffers"
+set leaf_inputs [drive_groups $root_net [split_group $ungated $group_size $group_span] $leaf_master]
+set entries [drive_groups $root_net [split_group $leaf_inputs 6 [expr {50 * $dbu}]] $branch_master]
 
-set tree_nets [list $register_trunk]
+# hub and core branch tree
+# The core clock pin is in the north edge, 100 um from the middle of the
+# registers, so the root buffer drives one wire to a hub buffer, and the
+# branch tree over the register branches, the gates and the SRAM gates
+# starts there.
+set hub_net [odb::dbNet_create $block core_clk_hub]
+$hub_net setSigType CLOCK
+set hub [odb::dbInst_create $block $trunk_master core_clk_hub_buffer]
+[$hub findITerm A] connect $root_net
+[$hub findITerm Y] connect $hub_net
+$hub setPlacementStatus PLACED
+
+foreach gate $gates {
+  lappend entries [$gate findITerm CLK]
+}
+foreach gate $sram_gates {
+  lappend entries [$gate findITerm CLK]
+}
+set branch_nets [dict create]
+branch_tree $hub_net $entries 8
+
+# From the top down, each branch buffer is then moved halfway from the
+# middle of its loads toward its driver. Entries near a cut line were
+# otherwise reached by a wire out to the middle of their half and back: the
+# solver next to the hub took five stages through the east half's middle,
+# 80 um away. On placement the latest register went from 354.9 to 333.5 ps
+# at SS, against 341.3 ps a third of the way and 340.5 ps two thirds.
+proc pull_toward_driver {net} {
+  lassign [driver_location $net] x y
+  foreach iterm [net_sinks $net] {
+    set inst [$iterm getInst]
+    if {![string match *_buffer [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {![dict exists $::branch_nets $output]} continue
+    lassign [$inst getLocation] child_x child_y
+    $inst setLocation [expr {round($child_x + ($x - $child_x) / 2.0)}] [expr {round($child_y + ($y - $child_y) / 2.0)}]
+    pull_toward_driver $output
+  }
+}
+pull_toward_driver $hub_net
+
+# wide gates
+# A gate whose registers span more than 150 um (half perimeter) has a tree
+# of its own about as deep as the core tree's upper part, so it hangs from
+# the highest net whose driver stands within 60 um. The correlator's pair
+# and sample gates reach several columns, and their registers came 100 to
+# 140 ps after the rest with the gates at the tree's ends.
+foreach input $wide {
+  lassign [$input getAvgXY] found x y
+  set best ""
+  dict for {net level} $branch_nets {
+    lassign [driver_location $net] net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > 60 * $dbu} continue
+    if {$best eq "" || $level < $best_level} {
+      set best $net
+      set best_level $level
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+  }
+}
+
+# deep gates
+# A gate with a BUFx24 below it takes one stage more than a register branch
+# and its registers came 35 ps after the others at the same place, so it
+# hangs one level higher, on the nearest net of the level above its own
+# within 50 um that drives fewer than ten inputs. An SRAM gate and its
+# BUFx24 take as long as a register branch. Left beside its macro, at the
+# die's edge and far from the upper nets, only 4 of the 30 macro clock pins
+# came their advance of 40 ps (below) ahead of the latest register, and
+# repair took 1,370 hold buffers, 482 of them before SRAM inputs. Each SRAM
+# gate is therefore first moved 40 um from its BUFx24 toward the hub and
+# then hangs one level higher like the others, which brought 22 of the 30
+# pins 40 ps ahead and the hold buffers to 721.
+foreach gate $sram_gates {
+  lassign [$gate getLocation] x y
+  lassign [$hub getLocation] hub_x hub_y
+  set distance [expr {double(abs($hub_x - $x) + abs($hub_y - $y))}]
+  set step [expr {min(1.0, 40 * $dbu / $distance)}]
+  $gate setLocation [expr {round($x + ($hub_x - $x) * $step)}] [expr {round($y + ($hub_y - $y) * $step)}]
+}
+set lifted 0
+foreach gate [concat $deep_gates $sram_gates] {
+  set input [$gate findITerm CLK]
+  set current [$input getNet]
+  if {![dict exists $branch_nets $current]} continue
+  set wanted [expr {[dict get $branch_nets $current] - 1}]
+  lassign [$input getAvgXY] found x y
+  set best ""
+  dict for {net level} $branch_nets {
+    if {$level != $wanted || [llength [net_sinks $net]] >= 10} continue
+    lassign [driver_location $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance <= 50 * $dbu && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+    strong_driver $best
+    incr lifted
+  }
+}
+puts [format "core tree: %d gates, %d SRAM gates, %d entries, %d wide gates, %d gates lifted, %d buffers" \
+  [llength $gates] [llength $sram_gates] [llength $entries] [llength $wide] $lifted [expr {[llength [$block getInsts]] - $cells_before}]]
+
+set tree_nets {}
 foreach lane $lanes {
   lappend tree_nets [$block findNet rd${lane}_clk_root]
 }
 
-# register trees
+# lane trees
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf BUFx12_ASAP7_75t_SL \
@@ -461,6 +717,7 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set balance_window 50.0
 set stage_delay 22.0
 
+
 # The SRAMs take 50 ps of hold on every input, which took 930 hold buffers
 # in runs 20 and 21 with their clocks level with the flops that feed them.
 # Their gates are balanced to come this much earlier at SS, which the
@@ -473,7 +730,10 @@ set sram_advance 40.0
 # balance
 # The latest leaf sets the insertion delay. Every leaf more than half the
 # window earlier gets buffers ahead of it, about 22 ps each at SS, read on
-# placement parasitics with the clock wires on M5.
+# placement parasitics with the clock wires on M5. On the 12-lag tree a
+# window of 30 ps cut the skew from 68.2 to 52.1 ps at SS, but its padding
+# made a branch the latest and took the insertion from 333.5 to 341.1 ps,
+# so the window stays at 50 ps.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
