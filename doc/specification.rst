@@ -1268,6 +1268,18 @@ perimeter). The router takes a leaf clock net as a signal net, so a leaf
 routes mostly on M2 and M3, and its span bounds its resistance. The delay
 stages that balance the tree drive one input each and are BUFx4.
 
+In ``barwing_xtp12`` the core tree starts at a hub buffer that the root
+buffer at the pin drives, and is built from the top down over its entries:
+the register branches (six leaves under a BUFx16f), the gates and the SRAM
+gates. A part is cut at the middle of its longer side until a net takes at
+most eight entries within 80 um, and each branch buffer stands halfway
+between its driver and the middle of its loads. A gate whose leaves are more
+than six or span more than 60 um drives them through a BUFx24, and each SRAM
+gate drives its macros through a BUFx24 beside their clock pins and stands
+40 um from it toward the hub. Such gates hang one level higher than their
+place in the tree, and a gate whose registers span more than 150 um hangs
+near the hub. The figures are in the run record "Clock tree at 12 lags".
+
 Setup must be at least +15 ps at SS in the functional mode, and hold at least
 +6 ps at FF in both modes, because hold inside a block timed flat with its SoC
 reads 4 to 6 ps worse than alone. The clock-pin slew must stay within 50 ps at
