@@ -30,9 +30,10 @@ release 1.1 is `runs/routed.png`.
 **Status: `barwing_xtp12` is not signed off.** Its RTL is frozen at commit
 `a364a8a` with its outline, 370.224 x 231.390 um. Run 33 placed, clocked and
 globally routed it on the frozen outline and ran its detailed route
-(`runs/first_pass_lags12_run33.rst`); its core clock tree, still the 6-lag
-tree design, misses the insertion and skew targets, and no ECO, final
-database, GDS or sign-off run of the derivative exists yet. **The 6-lag
+(`runs/first_pass_lags12_run33.rst`) with the 6-lag tree design, which
+misses the insertion and skew targets on this die; the tree planned for this
+floorplan meets them at the tree stage (run 35), and has not been routed. No
+ECO, final database, GDS or sign-off run of the derivative exists yet. **The 6-lag
 releases are signed off at their commits:** release 1.2 is commit `a880232`
 (release run 29), release 1.1 commit `ec21baf` (release run 25) and release
 1.0 commit `f7c47b3` (release run 21), each with SIGNOFF PASS under
@@ -54,10 +55,10 @@ of the routed, extracted block exists yet.
 | estimate latency against the mask capture | under 192 cycles after the window's last decision word | 177 cycles in every run of the 12 (165 at 6 lags) | met |
 | core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz; goal +15 ps | -3.8 ps after placement; +18.8 ps after global route and repair, on global-route parasitics | not yet measured on the routed block |
 | hold | slack >= 0; goal +6 ps at FF | +12.0 ps at FF and +13.4 ps at SS after global route, in func | not yet measured on the routed block |
-| core_clk skew | 80 ps | 102.3 ps at SS (project check, placement parasitics, run 33's tree) | missed: the tree is to be planned for this floorplan |
-| core_clk insertion at SS | at most 350 ps | 420.4 ps (same check) | missed: as above |
+| core_clk skew | 80 ps | 61.4 ps at SS with the tree planned for this floorplan (run 35, project check on placement parasitics; 102.3 ps with the 6-lag tree design of run 33) | met at the tree stage; not yet routed |
+| core_clk insertion at SS | at most 350 ps | 334.8 ps (run 35, same check; 420.4 ps in run 33) | met at the tree stage with 15.2 ps left for routing; not yet routed |
 | lane capture and clock-to-data skew | slack >= 0, within +/-60 ps | not measured (needs the routed, extracted block) | open |
-| clock-pin slew | 60 ps at TT; goal 50 ps | not measured | open |
+| clock-pin slew | 60 ps at TT; goal 50 ps | 41.4 ps at TT at the tree stage (run 35, a scratch reading, not a project check) | not yet measured on the routed block |
 | SLVT share | at most 28% of cells | 6.27% after placement | met so far |
 | static IR drop | 3% per rail, counting 90 mW of macros | 1.08% on VDD, 1.04% on VSS in a scratch analysis of the placed database (no clock tree, default activity; not sign-off's) | estimate |
 | outline | 1.6:1, 54% starting utilization of the core less the keep-out | 370.224 x 231.390 um (1.600:1, die_area_um2 85,666.1), 53.96% | met (floorplan check) |
@@ -304,10 +305,17 @@ folder with `--release` and every project check passing (see Releases).
 
 Open for `barwing_xtp12`:
 
-- The core clock tree is the 6-lag design, which reaches 420.4 ps of
-  insertion and 102.3 ps of skew at SS on this die, against 350 and 80 ps;
-  the latest sinks are the sliding sums of the north row's banks. The tree
-  is to be planned from this floorplan.
+- The core clock tree planned for this floorplan (commit `e7a2ede`,
+  `runs/clock_tree_lags12.rst`) reaches 334.8 ps of insertion and 61.4 ps
+  of skew at SS at the tree stage (run 35, on placement parasitics),
+  against 350 and 80 ps, where the 6-lag design of run 33 reached 420.4 and
+  102.3 ps. That leaves 15.2 ps of insertion for routing, so the routed
+  tree may miss; most sinks sit behind five or six stages of 30 to 50 ps set
+  by 60 to 170 um of M5 wire per net. Its hold buffers rose from 591 to 721
+  (218 before SRAM inputs), and one buffer input in the correlator pair
+  gate's tree reaches 111.4 ps of slew at TT. Run 33's global and detailed
+  routes are of the 6-lag tree design, so the tree, repair and routes must
+  run again with the new tree.
 - Run 33's detailed route, at four threads under a 40 GB cap, peaked at
   35.0 GB in its first pass (32 min 38 s, 35,151 violations), and had not
   ended at this commit. The detailed route's thread count is still the
