@@ -462,8 +462,8 @@ beside it.
        peak memory column
      - open: the cap stops a run over it and removes its output (its
        failing test passes); run 33 routes at four threads under a 40 GB
-       cap and peaked at 35.0 GB in its first pass; the short routes on the
-       derivative's global route have not been run
+       cap, ended clean in 1 h 46 min and peaked at 36.3 GB; the short routes
+       on the derivative's global route have not been run
    * - 39
      - Both configurations' bench runs would read one set of case folders,
        whose expected data belong to one lag count.

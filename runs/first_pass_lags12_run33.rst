@@ -106,27 +106,83 @@ Pin access took 6 min 19 s, and the first pass took 32 min 38 s and peaked at
    [INFO DRT-0199]   Number of violations = 35151.
    [INFO DRT-0267] cpu time = 02:06:35, elapsed time = 00:32:38, memory = 33881.65 (MB), peak = 34976.13 (MB)
 
-The second pass took about 35 minutes at the same memory. At four threads
-the derivative's first pass holds about as much as release 1.1's whole
-route at eight threads (33.8 GB), which agrees with the short route at two
-threads on release 1.1's global route (``runs/derivative_backend_trials.rst``):
-the router's memory follows its progress over the die more than its thread
-count, while its time falls with threads. By that reading, eight threads
-would need about 35 to 40 GB and half the time, which would fit the 44 GB
-cap only with nothing else of size beside it; this is an estimate, and no
-eight-thread route of the derivative has run. The short routes at two
-and four threads on this global route (``make route-trial``) have not been
-run; the full route here stands for the four-thread one.
+The route ended clean after seven passes, in 1 h 46 min of wall time (the
+stage's own count is 6,359 s), with a peak of 35.4 GB by the router's count
+and 36.3 GB of resident memory by the process's:
 
-The route had not ended when this record was written; its end, its
-violations and its database are the next session's input, or it is run again
-after the tree is planned.
+.. code-block:: text
+
+   pass         1       2      3     4    5    6    7
+   violations   35,151  5,194  3,697 140  1    1    0
+
+   Total wire length = 778404 um.
+   Total number of vias = 1236053.
+
+The wire is 186 mm on M2, 280 mm on M3, 149 mm on M4, 42 mm on M5, 89 mm
+on M6 and 31 mm on M7. At four threads the derivative's route holds about as
+much as release 1.1's whole route at eight threads (33.8 GB), which agrees
+with the short route at two threads on release 1.1's global route
+(``runs/derivative_backend_trials.rst``): the router's memory follows its
+progress over the die more than its thread count, while its time falls with
+threads. By that reading, eight threads would need about 36 to 40 GB and
+about half the time, which would fit the 44 GB cap only with nothing else of
+size beside it; this is an estimate, and no eight-thread route of the
+derivative has run. The short routes at two and four threads on the
+derivative's global route (``make route-trial``) have not been run; the
+full route here stands for the four-thread one.
+
+The routed database is of the 6-lag tree design, so it is kept only as a
+test bed (for the ECO rounds' window route at this size), since the planned
+tree of run 36 replaces its tree.
+
+Run 36: the planned tree through global route
+---------------------------------------------
+
+Run 36 builds the core tree planned for this floorplan (commit ``e7a2ede``,
+"Clock tree at 12 lags") on run 33's placement, in a back-end folder of its
+own, and routes it globally. The tree, repair and global route take 3 min
+51 s, 2 min 4 s and 8 min 31 s at 2.5, 2.2 and 3.3 GB. The tree check on the
+global-route database (placement parasitics) reads:
+
+.. code-block:: text
+
+   earliest 273.3 ps at u_estimator.g_bank[7].u_bank.g_macro[1].u_sram.u_macro/clk
+   latest 334.8 ps at u_estimator.g_bank[5].u_bank.z[0]/CLK
+   skew_ps 61.4 limit 80.0
+   insertion_ps 334.8 limit 350.0
+   PASS core_clk tree at SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 33 (6-lag tree design)
+     - run 36 (planned tree)
+   * - insertion / skew at SS, tree check
+     - 420.4 / 102.3 ps
+     - 334.8 / 61.4 ps
+   * - setup at SS after the tree, before repair
+     - -80.9 ps
+     - -40.5 ps
+   * - after repair: setup SS, hold FF
+     - +20.3, +9.2 ps
+     - +20.0, +9.7 ps
+   * - global route before repair: setup SS, hold FF
+     - -20.0, +0.1 ps
+     - -19.4, -0.2 ps
+   * - after the global route's repair: setup SS, hold FF
+     - +18.8, +12.0 ps
+     - +20.2, +12.0 ps
+   * - global-route wire, overflow
+     - 963.6 mm, 0
+     - 958.9 mm, 0
+
+Run 36's global-route database is the input of its detailed route, which
+has not run.
 
 Next
 ----
 
-- The core tree planned for this floorplan, then the clock tree, repair and
-  global route again.
 - The route's thread count from the short routes, then the detailed route,
   the ECO rounds with the window route, final, GDS, views and
   ``signoff run signoff/barwing_xtp12.toml`` in both modes, with every

@@ -146,7 +146,11 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,,,
 33,lags 12 frozen outline: clock tree (the 6-lag tree design; core_clk insertion 420.4 ps and skew 102.3 ps at SS by the project's check),-80.9,-5776.4,-28.5,,,15975.0,107593,256,2510
 33,lags 12 frozen outline: repair after the tree (591 hold buffers),20.3,0.0,9.2,,,16036.4,108183,134,2635
 33,lags 12 frozen outline: global route and repair of every endpoint under 20 ps,18.8,0.0,12.0,0,,,,606,3360
+33,lags 12 frozen outline: detailed route at four threads under a 40 GB cap (seven passes; the 6-lag tree design),,,,,0,,,6359,36283
 34,lags 12 designed core tree with the SRAM gates at their macros (insertion 332.5 ps; skew 68.6 ps at SS),-55.6,-2187.7,-28.3,,,15984.4,107408,278.7,2540
 34,lags 12 post-tree repair (1370 hold buffers),20.9,0.0,9.7,,,16125.4,108783,152.6,2244
 35,lags 12 designed core tree with the SRAM gates moved toward the hub (insertion 334.8 ps; skew 61.4 ps at SS),-40.5,-1561.3,-28.3,,,15981.2,107375,286.3,2529
 35,lags 12 post-tree repair (721 hold buffers),20.0,0.0,9.7,,,16055.7,108097,148.6,2243
+36,lags 12 planned core tree (e7a2ede) on run 33's placement: clock tree (insertion 334.8 ps; skew 61.4 ps at SS),-40.5,-1561.3,-28.3,,,,,231,2480
+36,lags 12 planned core tree: repair after the tree,20.0,0.0,9.7,,,,,124,2190
+36,lags 12 planned core tree: global route and repair of every endpoint under 20 ps,20.2,0.0,12.0,0,,,,511,3320

@@ -29,10 +29,11 @@ release 1.1 is `runs/routed.png`.
 
 **Status: `barwing_xtp12` is not signed off.** Its RTL is frozen at commit
 `a364a8a` with its outline, 370.224 x 231.390 um. Run 33 placed, clocked and
-globally routed it on the frozen outline and ran its detailed route
-(`runs/first_pass_lags12_run33.rst`) with the 6-lag tree design, which
+routed it on the frozen outline, with no violation after detailed routing
+(`runs/first_pass_lags12_run33.rst`), with the 6-lag tree design, which
 misses the insertion and skew targets on this die; the tree planned for this
-floorplan meets them at the tree stage (run 35), and has not been routed. No
+floorplan meets them at the tree stage (runs 35 and 36) and has been routed
+globally (run 36, +20.2 ps of setup at SS after repair). No
 ECO, final database, GDS or sign-off run of the derivative exists yet. **The 6-lag
 releases are signed off at their commits:** release 1.2 is commit `a880232`
 (release run 29), release 1.1 commit `ec21baf` (release run 25) and release
@@ -44,7 +45,7 @@ records of runs 24 (release 1.1) and 26 (release 1.2).
 ## Targets and results of barwing_xtp12
 
 The function figures are those of the test command at commit `eb2f42a`
-(`make ci`, function group); the layout figures come from run 33 (placement
+(`make ci`, function group); the layout figures come from runs 33 and 36 (placement
 equal to run 32's), from sign-off's early run or the project's checks named
 beside them. Figures on global-route parasitics are estimates, and no figure
 of the routed, extracted block exists yet.
@@ -53,8 +54,9 @@ of the routed, extracted block exists yet.
 |---|---|---|---|
 | throughput | 12 samples per cycle | 12.00 (bench run `lags12/workload`) | met |
 | estimate latency against the mask capture | under 192 cycles after the window's last decision word | 177 cycles in every run of the 12 (165 at 6 lags) | met |
-| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz; goal +15 ps | -3.8 ps after placement; +18.8 ps after global route and repair, on global-route parasitics | not yet measured on the routed block |
-| hold | slack >= 0; goal +6 ps at FF | +12.0 ps at FF and +13.4 ps at SS after global route, in func | not yet measured on the routed block |
+| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz; goal +15 ps | -3.8 ps after placement; +20.2 ps after global route and repair with the planned tree (run 36), on global-route parasitics | not yet measured on the routed block |
+| hold | slack >= 0; goal +6 ps at FF | +12.0 ps at FF and +25.8 ps at SS after global route (run 36), in func | not yet measured on the routed block |
+| routing | no violation, short or open | run 33 (6-lag tree design): global route without overflow, detailed route with no violation after seven passes, 778 mm; run 36 (planned tree): global route without overflow, 959 mm | routed once; the planned tree not yet detail-routed |
 | core_clk skew | 80 ps | 61.4 ps at SS with the tree planned for this floorplan (run 35, project check on placement parasitics; 102.3 ps with the 6-lag tree design of run 33) | met at the tree stage; not yet routed |
 | core_clk insertion at SS | at most 350 ps | 334.8 ps (run 35, same check; 420.4 ps in run 33) | met at the tree stage with 15.2 ps left for routing; not yet routed |
 | lane capture and clock-to-data skew | slack >= 0, within +/-60 ps | not measured (needs the routed, extracted block) | open |
@@ -316,9 +318,9 @@ Open for `barwing_xtp12`:
   gate's tree reaches 111.4 ps of slew at TT. Run 33's global and detailed
   routes are of the 6-lag tree design, so the tree, repair and routes must
   run again with the new tree.
-- Run 33's detailed route, at four threads under a 40 GB cap, peaked at
-  35.0 GB in its first pass (32 min 38 s, 35,151 violations), and had not
-  ended at this commit. The detailed route's thread count is still the
+- Run 33's detailed route (of the 6-lag tree design), at four threads under
+  a 40 GB cap, ended clean after seven passes in 1 h 46 min and peaked at
+  36.3 GB of resident memory. The detailed route's thread count is still the
   starting value of four.
   On release 1.1's global route, a short route at two threads reached
   22.0 GB a fifth of the way through its first pass, against 19.7 GB at
