@@ -39,13 +39,14 @@ releases are signed off at their commits:** release 1.2 is commit `a880232`
 (release run 29), release 1.1 commit `ec21baf` (release run 25) and release
 1.0 commit `f7c47b3` (release run 21), each with SIGNOFF PASS under
 `--release` (see Releases). On main the 6-lag configuration keeps its
-function checks. `signoff/pending` is empty, and `runs/signoff.csv` holds the
-records of runs 24 (release 1.1) and 26 (release 1.2).
+function checks. `signoff/pending` is empty, since no whole sign-off run of
+the derivative has been made yet, and `runs/signoff.csv` holds the records
+of runs 24 (release 1.1) and 26 (release 1.2).
 
 ## Targets and results of barwing_xtp12
 
-The function figures are those of the test command at commit `eb2f42a`
-(`make ci`, function group); the layout figures come from runs 33 and 36 (placement
+The function figures are those of the test command on a clean clone of
+commit `cc3eddb` (17 of 17 steps passed); the layout figures come from runs 33 and 36 (placement
 equal to run 32's), from sign-off's early run or the project's checks named
 beside them. Figures on global-route parasitics are estimates, and no figure
 of the routed, extracted block exists yet.
