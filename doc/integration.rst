@@ -755,8 +755,10 @@ synchronized inside the block, so it may be released at any time.
    * - ``rdN_rst_n``
      - lane N's write side is held clear and ``LANE_RESET[N]`` is set while
        the reset is asserted, and a run in progress ends with a status word.
-       A start raises ``afe_run`` only once every lane reset is released. The
-       other lanes and the decision and servo ports carry on.
+       A start raises ``afe_run`` only once every lane reset is released;
+       ``afe_run`` can still rise in the 3 cycles after a lane reset is
+       asserted, and the run then ends as an error. The other lanes and the
+       decision and servo ports carry on.
 
 No port takes a transfer while the logic behind it is in reset, and a transfer
 offered in the first cycle after ``det_ready`` rises again is taken. The
@@ -776,9 +778,9 @@ least 64 cycles between a stop and the next start. A zone change is a stop and
 a new start.
 
 A decision word that waits 4096 cycles for its step ends running with
-``STEP_TIMEOUT``. The first decision word of a run waits through the 64 cycles
-of the start and the AFE's start delay, so the AFE must start the lane clocks
-well within 4,000 cycles of ``afe_run`` rising.
+``STEP_TIMEOUT``. The first decision word of a run waits until ``afe_run`` rises, at most 64
+cycles after the start, and through the AFE's start delay, so the AFE must
+start the lane clocks well within 4,000 cycles of ``afe_run`` rising.
 
 Scan
 ----

@@ -149,6 +149,9 @@ The AFE starts and stops the three lane clocks on ``afe_run``:
   one lane clock period.
 * A zone change is a stop followed by a new start, at any rate from 500 to
   800 MHz.
+* While ``afe_run`` is high the AFE may pause the three clocks together, low.
+  A decision word that waits 4096 cycles for its step then ends running with
+  ``STEP_TIMEOUT``.
 
 The block holds ``afe_run`` low for at least 64 ``core_clk`` cycles between a
 stop and the next start. A rising or falling lane clock edge while
@@ -204,7 +207,9 @@ A write header is followed by exactly one data word, which is taken as data
 whatever its bit 15. A read header stands alone and produces one read
 response. Words are processed in stream order, one a cycle at most, so a read
 after a write to the same register returns the written value, and a write
-applies to every decision word that follows it in the stream.
+applies to every decision word that follows it in the stream. A read also
+sees ``RUNNING`` and ``WINDOWS`` as left by the words ahead of it. A window
+ends, and is counted, when its last decision word is consumed.
 
 Running and not running
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,15 +230,19 @@ A start command (``CTRL.START``):
    and every reader's solver state (theta = 0, P = 4.0 I);
 #. drops ``afe_run`` if it is high;
 #. raises ``afe_run`` once it has been low for 64 cycles and no lane reset is
-   asserted.
+   asserted. ``afe_run`` can still rise in the 3 cycles after a lane reset is
+   asserted, and the run then ends as an error.
 
 The first decision word after the start command is decision word 0, and pairs
 with step 0. A start while running restarts, without a status word. A start
 taken while a lane reset is asserted is not an error: ``afe_run`` stays low
-until every lane reset is released, and the stream is not held meanwhile. A
-stop command (``CTRL.STOP``) drops ``afe_run`` and ends running. When a start
-and an error meet in one cycle, the start wins: the cause bit is set, but
-``ERROR`` is not and no status word is sent.
+until every lane reset is released, and packets are processed meanwhile. The
+first decision word waits for step 0, untimed while ``afe_run`` is low, and
+holds the words behind it. A stop command (``CTRL.STOP``) drops ``afe_run``
+and ends running. When a start and an error meet in one cycle, the start
+wins: the cause bit is set, but ``ERROR`` is not and no status word is sent.
+When a stop and an error meet in one cycle, ``ERROR`` and the cause bit are
+set and one status word is sent.
 
 Running also ends, with ``afe_run`` dropped and a status word sent, on any of
 these errors:
@@ -266,6 +275,9 @@ up to 512 steps after step k has arrived. Decision word k may also come before
 step k; it then waits. With the aligner holding a backlog and a decision word
 offered every cycle, one step, 12 samples, is consumed every cycle. The lanes
 deliver at most 0.8 steps a cycle, so no sample is dropped at full lane rate.
+When a step arrives while the aligner holds 511 steps, the decision word at
+the head may wait one more cycle, and its window's estimate then comes a
+cycle later.
 
 Registers
 ---------
@@ -462,7 +474,9 @@ estimate is written first. A status word is sent each time running ends. It
 carries ``STATUS`` as it stands in the cycle after running ended
 (``RUNNING`` and ``AFE_RUN`` both 0), and it waits for the first cycle without a read response, and a later status word
 replaces one still waiting. Estimates leave in window order and read
-responses in stream order; the order between the two kinds is free.
+responses in stream order; the order between the two kinds is free. With the
+stream and the output FIFO empty, a read response is offered 3 cycles after
+its header is taken.
 ``det_ready`` never depends on room in the output FIFO.
 
 Estimates
@@ -565,8 +579,10 @@ clock, and must stay asserted for at least 8 ``core_clk`` cycles, with
      - Lane N's write side is held clear while the reset is asserted, and
        ``LANE_RESET[N]`` is set while the reset is asserted. If ``afe_run``
        is high, running ends as for any error, with a status word. A start
-       raises ``afe_run`` only once every lane reset is released. The other
-       lanes and the decision and servo ports carry on.
+       raises ``afe_run`` only once every lane reset is released;
+       ``afe_run`` can still rise in the 3 cycles after a lane reset is
+       asserted, and the run then ends as an error. The other lanes and the
+       decision and servo ports carry on.
 
 No port takes a transfer while the logic behind it is in reset: a lane
 writes no word while its reset or ``afe_run`` holds it clear, and

@@ -1332,7 +1332,8 @@ Shift runs at 100 MHz in the ``shift`` mode.
 Starts, stops and errors
 ------------------------
 
-A start clears the datapath and holds ``afe_run`` low for at least 64 cycles.
+A start clears the datapath, and ``afe_run`` rises once it has been low for 64
+cycles.
 While ``afe_run`` is low every lane's control flops (word assembly state, write
 pointer and overflow flag) are cleared asynchronously, and the core clears the
 read side of every FIFO. The AFE stops the lane clocks within its stop time of
