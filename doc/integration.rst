@@ -787,7 +787,9 @@ Scan
 
 Shift mode is entered with ``scan_mode`` and ``scan_en`` high, and every chain
 then shifts at 100 MHz on its own domain's clock. With ``scan_mode`` high the
-reset synchronizers pass the reset pins straight through. In functional
+reset synchronizers pass the reset pins straight through, and each lane reset
+pin clears its lane's control flops, which are on no chain, directly: the
+tester holds the four reset pins static while the chains shift. In functional
 operation the SoC must hold both pins low, since the two modes are set by case
 analysis on them.
 

@@ -597,7 +597,9 @@ the 11 chains shifts from ``scan_in[i]`` to ``scan_out[i]`` on its own
 domain's clock. Chains 0 to 7 are on ``core_clk``, and chains 8, 9 and 10 on
 ``rd0_clk``, ``rd1_clk`` and ``rd2_clk``. Each lane chain starts with the
 lane's falling-edge capture flops, which shift on the falling edge, and goes
-on through its rising-edge flops. With ``scan_mode`` high the reset
+on through its rising-edge flops. The reset pins are held static while the
+chains shift: with ``scan_mode`` high each lane reset pin clears its lane's
+control flops, which are on no chain, directly. With ``scan_mode`` high the reset
 synchronizers pass the reset pins straight through, and the port gates of
 ``det_ready`` and ``srv_valid`` are open, so that no path runs from a reset
 pin to an output while shifting. A core reset in test mode therefore clears

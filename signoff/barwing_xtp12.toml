@@ -118,8 +118,19 @@ reason = "FIFO entries are written on the lane clock and read by core_clk only o
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "rd0_rst_n", "rd1_rst_n", "rd2_rst_n"]
+to = ["u_core_reset.*", "g_lane[*].u_lane_reset.*", "u_run_ctrl.*", "u_parser.*", "u_regs.*", "u_aligner.*", "u_step_join.*", "u_estimator.*", "u_servo_out.*",
+  "g_lane[*].u_lane.watch", "g_lane[*].u_lane.u_fifo.read_binary", "g_lane[*].u_lane.u_fifo.read_gray",
+  "afe_run", "running", "status", "status_request", "clear", "join_step", "step_valid", "parser_ready", "reader_mask", "cfg_lambda", "cfg_template", "est_valid", "servo_valid", "rsp_valid"]
 modes = ["shift"]
-reason = "in shift scan_mode passes the reset pins around the reset synchronizers and scan_en holds every scan flop on its scan input, so the raw resets reach the flops only through held scan muxes"
+reason = "in shift scan_mode passes the reset pins around the reset synchronizers, and scan_en holds every scan flop of the core on its scan input and every clock gate open, so the raw resets reach these core_clk registers only through held scan muxes and clock gate enables"
+
+[[crossing]]
+scheme = "other"
+from = ["rd0_rst_n", "rd1_rst_n", "rd2_rst_n"]
+to = ["g_lane[*].u_lane.started", "g_lane[*].u_lane.u_fifo.write_binary", "g_lane[*].u_lane.u_fifo.u_write_sync.d", "g_lane[*].u_lane.u_fifo.settled", "g_lane[*].u_lane.u_fifo.overflow_flag",
+  "g_lane[*].u_lane.rise_seen", "g_lane[*].u_lane.fall_seen"]
+modes = ["shift"]
+reason = "in shift scan_mode makes each lane reset pin the asynchronous clear of its lane's control flops and clock edge detectors, which shift with the lane clock. They are not scan flops and are on no chain, and the lane reset pins are held static while the chains shift, so no clear is released near a lane clock edge"
 
 # production margins of release 1.1
 [[goal]]
