@@ -920,6 +920,12 @@ is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
      - two-flop synchronizer on assertion and release, raw level at the
        ``det_ready`` and ``srv_valid`` gates
 
+In ``shift`` the reset pins pass around their synchronizers. They reach the
+core registers only through scan muxes and clock gate enables that
+``scan_en`` holds, and each ``rdN_rst_n`` clears its lane's control and
+edge-seen flops directly, so the reset pins are held static while the chains
+shift.
+
 Timing budgets
 --------------
 
