@@ -118,3 +118,16 @@ The entries
 CI runs make shift-crossings on the derivative's placed database and on the
 6-lag scan netlist, and make test-shift-crossings; make signoff runs it on
 the final database as one of its items.
+
+Limits of the stand-in
+----------------------
+
+- It reads OpenSTA's endpoints of each reset pin under case analysis, so a
+  path that OpenSTA does not trace (through a macro, or a loop it breaks) is
+  not seen; none of the design's reset paths runs through a macro.
+- A D pin of a flop whose SE is held at 1 counts as held by its scan mux,
+  which is the function of the kit's SDFH cells; a scan flop of another
+  function would need its own class.
+- The lane entry's patterns name all three lanes under all three pins, as the
+  functional entries do. The report shows each lane's clears from its own
+  pin and clock, but the check does not hold a pin to its own lane.
