@@ -379,7 +379,10 @@ Open for `barwing_xtp12`:
 - Crossings in shift: sign-off does not search mode shift and fails the
   core's shift entry for matching nothing (`signoff/pending`, `tool:`);
   `make shift-crossings` stands in, in CI on the placed database and in
-  `make signoff` on the final one.
+  `make signoff` on the final one. It sees only the paths that OpenSTA
+  traces, takes a flop's D behind a held SE as blocked (the SDFH function),
+  and does not hold a lane reset pin to its own lane's flops
+  (`runs/shift_reset_crossings.rst`).
 - Limits: `signoff/barwing_xtp12.limits.toml` sets cells = 130000, twice the
   scaled estimate, and `signoff/barwing_xtp.limits.toml` cells = 100000
   while the requirements estimate about 50,000 placed cells; both limits are
