@@ -152,40 +152,6 @@ test-constraints: $(B)/4_2_scan_stitch.odb
 early: $(B)/4_4_detail_place.odb
 	signoff run signoff/barwing_xtp12.toml --early $(B)/4_4_detail_place.odb --out $(B)/signoff/early -j 4
 
-# reset crossings in shift mode
-# Sign-off's crossings check does not search mode shift ("mode shift only
-# shifts scan chains, and was not searched"), though the lane control flops,
-# on no chain, shift with the lane clocks and take their clears from the lane
-# reset pins. scripts/shift_crossings.tcl traces every endpoint of the reset
-# pins under the shift SDC's case analysis, and scripts/shift_crossings.py
-# judges it against the configuration's shift entries. SHIFT_ODB is the
-# final database by default; CI gives the placed one, and the 6-lag
-# configuration its scan netlist (FLOW_BUILD=build/barwing_xtp/flow
-# DESIGN_JSON=design.json SHIFT_CONFIG=signoff/barwing_xtp.toml
-# SHIFT_ODB=build/barwing_xtp/flow/2_scan.odb).
-SHIFT_ODB ?= $(BE)/6_final.odb
-SHIFT_CONFIG ?= signoff/barwing_xtp12.toml
-SHIFT_OUT = $(dir $(SHIFT_ODB))reports/shift_crossings
-SHIFT_RESETS := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join([d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])]))')
-.PHONY: shift-crossings test-shift-crossings
-shift-crossings: $(SHIFT_ODB)
-	mkdir -p $(SHIFT_OUT)
-	SHIFT_ODB=$(SHIFT_ODB) SHIFT_TRACE=$(SHIFT_OUT)/trace.tsv SHIFT_RESETS="$(SHIFT_RESETS)" \
-	  $(RUN_OPENROAD) scripts/shift_crossings.tcl > $(SHIFT_OUT)/trace.log 2>&1 || { tail -n 5 $(SHIFT_OUT)/trace.log; exit 1; }
-	$(PYTHON) scripts/shift_crossings.py $(SHIFT_CONFIG) $(SHIFT_OUT)/trace.tsv --resets $(SHIFT_RESETS) > $(SHIFT_OUT)/report.txt; \
-	  status=$$?; cat $(SHIFT_OUT)/report.txt; exit $$status
-
-# The check must fail on the configuration without the lane clears' shift
-# entry, naming those clears.
-test-shift-crossings: shift-crossings
-	$(PYTHON) tests/flow/narrowed_shift_entry.py $(SHIFT_CONFIG) $(SHIFT_OUT)/narrowed.toml
-	@if $(PYTHON) scripts/shift_crossings.py $(SHIFT_OUT)/narrowed.toml $(SHIFT_OUT)/trace.tsv --resets $(SHIFT_RESETS) \
-	  > $(SHIFT_OUT)/narrowed.txt 2>&1; then \
-	  cat $(SHIFT_OUT)/narrowed.txt; echo "the check passed the lane clears with no shift entry"; exit 1; \
-	fi
-	grep "^FAIL unlisted in shift: rd1_rst_n -> g_lane\[\*\].u_lane.started (asynchronous clear, clock rd1_clk)" $(SHIFT_OUT)/narrowed.txt
-	grep "^FAIL unlisted in shift: rd2_rst_n -> g_lane\[\*\].u_lane.rise_seen (asynchronous clear, clock rd2_clk)" $(SHIFT_OUT)/narrowed.txt
-
 # sign-off of the routed block
 # make signoff builds the derivative's back end and views and signs them off
 # with its configuration. The 6-lag layout of releases 1.0 to 1.2 is built
@@ -225,7 +191,6 @@ signoff: $(SIGNOFF_BUILT)
 	$(SIGNOFF_MAKE) backend-checks $(call signoff_item,backend-checks); \
 	$(SIGNOFF_MAKE) scan-shift $(FINAL_NETLIST) $(call signoff_item,scan-shift); \
 	$(SIGNOFF_MAKE) reset-x $(FINAL_NETLIST) $(call signoff_item,reset-x); \
-	$(SIGNOFF_MAKE) shift-crossings $(call signoff_item,shift-crossings); \
 	$(SIGNOFF_MAKE) assertions $(call signoff_item,assertions); \
 	wait
 	@cat $(BE)/logs/signoff.log

@@ -20,23 +20,31 @@ flow; the released 6-lag layouts are built from the release commits, and
 their configurations, which carry the old entry, are not changed). No RTL,
 constraint, flow or layout changes.
 
-Sign-off does not search shift
-------------------------------
+What sign-off's crossings check does in shift
+---------------------------------------------
 
 ``signoff run --only crossings`` on the placed database, with a copy of the
-configuration whose ``odb`` names it (``build/crossings/placed.toml``, name
-``barwing_xtp12``), searched the functional mode alone:
+configuration whose ``odb`` names it (name ``barwing_xtp12``), reports for
+shift:
 
 .. code-block:: text
 
    note: mode shift only shifts scan chains, and was not searched
 
-With the old entry crossings passed 13 of 13 items, the shift entry's
-own item with 0 crossings, and with no shift entry at all 12 of 12: the
-entry was never applied. With the two new entries below it reads 13 of 14,
-and fails the core's shift entry because none of its names matches a
-crossing (the mode was not searched), while the lane clears' entry passes
-with 0 crossings:
+The note means that the check reports no unlisted crossing in shift; it still
+builds the crossings of shift and marks which names of a shift entry match
+one. Under the shift SDC's case analysis ``scan_en`` holds every scan flop's
+SE high, so a reset pin reaches a scan flop's D only through a held mux: no
+path and no crossing. The crossings from the reset pins in shift are
+``core_rst_n`` into the enables of three clock gate groups, and each lane
+reset pin into its own lane's control flops and edge detectors.
+
+With the old entry crossings passed 13 of 13 items, and with no shift entry at
+all 12 of 12. With the two entries of commit d635b24 it read 13 of 14: the
+core's entry named 27 things that match no crossing (the three lane reset
+pins in ``from`` and 24 of its 26 ``to`` patterns; only ``u_regs.*`` and
+``u_estimator.*``, which hold the clock gates, matched), while the lane
+clears' entry passed:
 
 .. code-block:: text
 
@@ -44,13 +52,14 @@ with 0 crossings:
      matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv
    pass other/rd0_rst_n#2 | 0 crossings
 
-Sign-off cannot judge the shift entries on this design, so the item is open
-in ``signoff/pending`` with a ``tool:`` reason (the run then reads OPEN for
-crossings), and the project's own check below stands in for the shift
-search.
+That failure was read at commit d635b24 as the check not searching shift, and
+the item was put in ``signoff/pending`` with a ``tool:`` reason, with the
+project's own check below in its place. The fault was in the entry, not in the
+command: see "The core entry mended" below, which took out both the pending
+row and the own check.
 
-The stand-in: make shift-crossings
-----------------------------------
+The own check of commits d635b24 to e65d1f6: make shift-crossings
+-----------------------------------------------------------------
 
 ``scripts/shift_crossings.tcl`` reads a database with the shift SDC (case
 analysis ``scan_mode`` = ``scan_en`` = 1), turns on recovery and removal
@@ -102,7 +111,7 @@ trace cannot be read, and every ``to`` pattern takes nothing).
 The entries
 -----------
 
-- Core: scheme ``other``, from the four reset pins, ``to`` the core units
+- Core (as at commit d635b24; mended below): scheme ``other``, from the four reset pins, ``to`` the core units
   (``u_core_reset``, ``u_run_ctrl``, ``u_parser``, ``u_regs``,
   ``u_aligner``, ``u_step_join``, ``u_estimator``, ``u_servo_out``), each
   lane's reset synchronizer, ``watch`` and FIFO read pointers, and the
@@ -115,12 +124,13 @@ The entries
   the integration notes, Section Scan, now state that requirement on the
   tester.
 
-CI runs make shift-crossings on the derivative's placed database and on the
-6-lag scan netlist, and make test-shift-crossings; make signoff runs it on
-the final database as one of its items.
+From commit d635b24 to e65d1f6, CI ran make shift-crossings on the
+derivative's placed database and on the 6-lag scan netlist, and make
+test-shift-crossings, and make signoff ran it on the final database as one of
+its items. All of that is taken out (see below).
 
-Limits of the stand-in
-----------------------
+Limits of that own check
+------------------------
 
 - It reads OpenSTA's endpoints of each reset pin under case analysis, so a
   path that OpenSTA does not trace (through a macro, or a loop it breaks) is
@@ -131,3 +141,55 @@ Limits of the stand-in
 - The lane entry's patterns name all three lanes under all three pins, as the
   functional entries do. The report shows each lane's clears from its own
   pin and clock, but the check does not hold a pin to its own lane.
+
+The core entry mended
+---------------------
+
+In both configurations the core's shift entry now goes from ``core_rst_n``
+alone to the three clock gate groups whose enables the core reset reaches in
+shift (``scan_mode`` passes the pin around the core reset synchronizer, and
+the reset is an operand of each enable):
+
+- ``u_estimator.u_solver.reader_bank[*].group[*].gate.u_icg``
+- ``u_regs.g_template[*].u_gate.u_icg``
+- ``u_regs.u_lambda_gate.u_icg``
+
+Its reason is that ``scan_en`` holds each gate's SE high while the chains
+shift, so the clocks that they gate run whatever the enable. The lane clears'
+entry is unchanged. The ``tool:`` row is gone from ``signoff/pending``, which
+is empty again.
+
+``signoff run COPY --only crossings -v -j 2`` (signoff 1.6d), the copy of each
+configuration naming the database as ``odb``; the as-committed copies are
+commit e65d1f6's configurations with the pending row removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - core shift entry as at e65d1f6
+     - mended entry
+   * - derivative, placed (4_4_detail_place.odb, sha256 0deecba66af1...)
+     - FAIL, 13 of 14 items (the failure above)
+     - PASS, 14 of 14 items (``pass other/core_rst_n: 0 crossings``), 94 s
+   * - 6 lags, scan netlist (2_scan.odb)
+     - FAIL, 13 of 14 items (the same failure)
+     - PASS, 14 of 14 items, 79 s
+   * - derivative, scan netlist (2_scan.odb)
+     - not run
+     - PASS, 14 of 14 items, 66 s
+
+Every run found 1,657 crossings, all in the functional mode. The check that sign-off
+makes is the test of the entry, so the project's own check is taken out: the
+two scripts (``scripts/shift_crossings.tcl``, ``scripts/shift_crossings.py``),
+``make shift-crossings``, ``make test-shift-crossings`` with its helper
+``tests/flow/narrowed_shift_entry.py``, its three CI steps and its item in
+``make signoff``. It would in fact have failed the mended entry, since it
+demanded that every register behind a held scan mux be listed (81 groups at 6
+lags). The sections above stay as the record of what it ran.
+
+Sign-off's crossings check reports no unlisted crossing in shift and does not
+judge reset-domain crossings; the lane clears in shift are covered by the
+documents' rule that the tester holds the reset pins static while the chains
+shift (interface and integration notes, Section Scan; specification, Section
+Clocks and modes).

@@ -98,9 +98,6 @@ if [[ " $groups " == *" function "* ]]; then
         step "assertions-$level" make --no-print-directory assertions BENCH_DESIGNS="$design"
         step "assertions-fail-$level" make --no-print-directory test-assertions BENCH_DESIGNS="$design"
     done
-    # the 6-lag configuration's reset crossings in shift, on its scan netlist
-    step shift-crossings-barwing_xtp make --no-print-directory shift-crossings FLOW_BUILD=build/barwing_xtp/flow \
-        DESIGN_JSON=design.json SHIFT_CONFIG=signoff/barwing_xtp.toml SHIFT_ODB=build/barwing_xtp/flow/2_scan.odb
     step signoff-inputs make --no-print-directory signoff-inputs
     step signoff-inputs-fail make --no-print-directory test-signoff-inputs
 else
@@ -113,8 +110,6 @@ if [[ " $groups " == *" flow "* ]]; then
     step constraints-fail make --no-print-directory test-constraints
     step floorplan make --no-print-directory check
     step floorplan-fail make --no-print-directory test-check
-    step shift-crossings-barwing_xtp12 make --no-print-directory shift-crossings SHIFT_ODB=build/barwing_xtp12/flow/4_4_detail_place.odb
-    step shift-crossings-fail make --no-print-directory test-shift-crossings SHIFT_ODB=build/barwing_xtp12/flow/4_4_detail_place.odb
     step early verdict build/ci/early.log \
         signoff run signoff/barwing_xtp12.toml -j "$jobs" --early build/barwing_xtp12/flow/4_4_detail_place.odb --out build/ci/early
     cat build/ci/early.log

@@ -117,12 +117,10 @@ reason = "FIFO entries are written on the lane clock and read by core_clk only o
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "rd0_rst_n", "rd1_rst_n", "rd2_rst_n"]
-to = ["u_core_reset.*", "g_lane[*].u_lane_reset.*", "u_run_ctrl.*", "u_parser.*", "u_regs.*", "u_aligner.*", "u_step_join.*", "u_estimator.*", "u_servo_out.*",
-  "g_lane[*].u_lane.watch", "g_lane[*].u_lane.u_fifo.read_binary", "g_lane[*].u_lane.u_fifo.read_gray",
-  "afe_run", "running", "status", "status_request", "clear", "join_step", "step_valid", "parser_ready", "reader_mask", "cfg_lambda", "cfg_template", "est_valid", "servo_valid", "rsp_valid"]
+from = ["core_rst_n"]
+to = ["u_estimator.u_solver.reader_bank[*].group[*].gate.u_icg", "u_regs.g_template[*].u_gate.u_icg", "u_regs.u_lambda_gate.u_icg"]
 modes = ["shift"]
-reason = "in shift scan_mode passes the reset pins around the reset synchronizers, and scan_en holds every scan flop of the core on its scan input and every clock gate open, so the raw resets reach these core_clk registers only through held scan muxes and clock gate enables"
+reason = "in shift scan_mode passes core_rst_n around the core reset synchronizer, and the core reset opens these clock gates through their enables. scan_en holds each gate's SE high while the chains shift, so the clocks that they gate run whatever the enable"
 
 [[crossing]]
 scheme = "other"

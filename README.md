@@ -39,10 +39,7 @@ releases are signed off at their commits:** release 1.2 is commit `a880232`
 (release run 29), release 1.1 commit `ec21baf` (release run 25) and release
 1.0 commit `f7c47b3` (release run 21), each with SIGNOFF PASS under
 `--release` (see Releases). On main the 6-lag configuration keeps its
-function checks. `signoff/pending` holds one row, with a `tool:` reason:
-sign-off's crossings check does not search mode shift, and
-`make shift-crossings` judges the reset pins' crossings in shift in its
-place (Closed and open). No whole sign-off run of the derivative has been
+function checks. `signoff/pending` holds no row. No whole sign-off run of the derivative has been
 made yet, and `runs/signoff.csv` holds the records of runs 24 (release 1.1)
 and 26 (release 1.2).
 
@@ -288,27 +285,20 @@ rules (`make test-ndr-spacing`), tried on release 1.1's ECO rounds
 constraints' reference pins taken with the clock gates' SE held at 0
 (`runs/derivative_backend_trials.rst`).
 
-Reset crossings in shift mode (`runs/shift_reset_crossings.rst`, on the
-derivative's placed database and the 6-lag scan netlist of commit `08d4dd3`'s
-sources): each configuration has two shift entries, one for the core's
-registers, which the reset pins reach only through scan muxes and clock gate
-enables held by `scan_en`, named by unit and register, and one for the lane
-control flops and clock edge detectors, whose asynchronous clears are the
-lane reset pins in shift, on no chain, with the tester holding the reset
-pins static while shifting (interface and integration notes, Section Scan).
-Sign-off's crossings check does not search mode shift ("mode shift only
-shifts scan chains, and was not searched"), so it fails the core's shift
-entry as matching no crossing and passes the lane entry with 0 crossings;
-that item is open in `signoff/pending` with a `tool:` reason. `make
-shift-crossings` stands in: it traces every endpoint of the four reset pins
-under the shift SDC's case analysis and fails on a register that no shift
-entry takes, an entry without `to`, an entry taking registers of two kinds
-(held by `scan_en`, asynchronous clear, data), a stale pattern, or a trace
-it cannot read. Both configurations pass (1,712 endpoints at 12 lags, 1,649
-at 6); the old blanket entry fails it, and `make test-shift-crossings` sees
-it fail with the 21 lane clear groups unlisted when the lane entry is taken
-out. Releases 1.0 to 1.2 keep the old entry in their configurations at their
-commits.
+Reset crossings in shift mode (`runs/shift_reset_crossings.rst`): each
+configuration has two shift entries. One takes `core_rst_n`, which
+`scan_mode` passes around the core reset synchronizer, into the enables of
+the three clock gate groups that it reaches (the solver's register groups,
+the template registers and `LAMBDA`), whose SE `scan_en` holds high while
+the chains shift, so the gated clocks run whatever the enable. The other
+takes the three lane reset pins into the lane control flops and clock edge
+detectors, whose asynchronous clears they are in shift, on no chain, with
+the tester holding the reset pins static while shifting (interface and
+integration notes, Section Scan). Sign-off's crossings check passes 14 of 14
+items on the derivative's placed database and on the scan netlists of both
+configurations. In shift the check reports no unlisted crossing and judges no
+reset-domain crossing; the rule on the reset pins covers the lane clears.
+Releases 1.0 to 1.2 keep their own shift entry at their commits.
 
 The servo stream's assertion on the reader field, which holds the reader
 mask's premise that the solver loads `est_word` at least a cycle before
@@ -376,13 +366,6 @@ Open for `barwing_xtp12`:
   the derivative's placement at its four threads took 31 min 6 s, while
   both configurations' function checks side by side (2 min 54 s and
   5 min 43 s) and the 6-lag shift crossings (2 min 9 s) ran beside it.
-- Crossings in shift: sign-off does not search mode shift and fails the
-  core's shift entry for matching nothing (`signoff/pending`, `tool:`);
-  `make shift-crossings` stands in, in CI on the placed database and in
-  `make signoff` on the final one. It sees only the paths that OpenSTA
-  traces, takes a flop's D behind a held SE as blocked (the SDFH function),
-  and does not hold a lane reset pin to its own lane's flops
-  (`runs/shift_reset_crossings.rst`).
 - Limits: `signoff/barwing_xtp12.limits.toml` sets cells = 130000, twice the
   scaled estimate, and `signoff/barwing_xtp.limits.toml` cells = 100000
   while the requirements estimate about 50,000 placed cells; both limits are
@@ -430,7 +413,7 @@ for the clock gates alone and release 1.2 added the reader mask as a patch.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, also run by `.ci/run` (`scripts/ci.sh`, whose groups `function` and `flow` can be run alone): sign-off's lock, design, bench, mutants and coverage checks of both configurations side by side, the bench rule and case address tests of each configuration, the assertion runs and their failing test, the sign-off inputs check and its failing test, the 6-lag configuration's shift crossings on its scan netlist, then the derivative's flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, the shift crossings on the placed database and their failing test, and `signoff run --early` on the placed database, with each step's time and the total |
+| `make ci` | the test command, also run by `.ci/run` (`scripts/ci.sh`, whose groups `function` and `flow` can be run alone): sign-off's lock, design, bench, mutants and coverage checks of both configurations side by side, the bench rule and case address tests of each configuration, the assertion runs and their failing test, the sign-off inputs check and its failing test, then the derivative's flow through detailed placement, the constraint, floorplan and scan checks and their failing-input tests, and `signoff run --early` on the placed database, with each step's time and the total |
 | `make place` | the derivative's synthesis (with the design description's defines), scan insertion, floorplan, macros, pins, power grid, taps, global placement, scan stitching, repair and detailed placement, in `build/barwing_xtp12/flow`, at four threads |
 | `make image`, `make congestion` | the placed picture, and a global route of the placed database in a scratch session with its wire length, overflow, setup at SS and congestion map |
 | `make unit-cells` | each unit synthesized alone, with the cells by unit against the flat count |
@@ -445,8 +428,7 @@ for the clock gates alone and release 1.2 added the reader mask as a patch.
 | `make model-compare RUN=...`, `make lane-doc RUN=...` | the timing models against the block's own timing at each corner, and `doc/lane_report.rst` from the lane report |
 | `make sram-trace`, `make test-sram-trace` | the final netlist traced for port paths through an SRAM macro with no flop between, and the same trace failing on a database with one in each direction |
 | `make backend-checks`, `make test-backend-checks` | clock tree skew and insertion, lane report, SLVT share, capture flop slew, hold buffers by class and clock wire by layer, and the same checks failing on bad inputs |
-| `make signoff` | the derivative's back end, GDS and views, then the whole `signoff` run of `signoff/barwing_xtp12.toml` at `SIGNOFF_JOBS` threads (4; logged in `build/barwing_xtp12/backend/logs/signoff.log`) beside `make check`, `make backend-checks`, both netlist simulations on the final netlist, `make assertions` and `make shift-crossings`, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so make stops on both before building anything, and `make record` writes the record in a run of its own |
-| `make shift-crossings`, `make test-shift-crossings` | every endpoint of the reset pins under the shift SDC's case analysis (`SHIFT_ODB`, the final database by default) judged against the shift entries of `SHIFT_CONFIG`, with the report in `reports/shift_crossings/` beside the database; and the same check failing on a copy of the configuration without the lane clears' shift entry |
+| `make signoff` | the derivative's back end, GDS and views, then the whole `signoff` run of `signoff/barwing_xtp12.toml` at `SIGNOFF_JOBS` threads (4; logged in `build/barwing_xtp12/backend/logs/signoff.log`) beside `make check`, `make backend-checks`, both netlist simulations on the final netlist, and `make assertions`, with PASS or FAIL for each and a failure at the end if any failed; `RECORD=1` adds `--record`, which writes the main figures to `runs/signoff.csv`, and `RELEASE=1` adds `--release`, which holds the run to the release bars with nothing open and compares the figures with that record; sign-off refuses the two in one run, so make stops on both before building anything, and `make record` writes the record in a run of its own |
 | `make signoff-inputs`, `make test-signoff-inputs` | every build file that the derivative's sign-off configuration and design description name, found among the targets that `make signoff` reaches in make's rule database (`make -p -n -B`, nothing run), and the same check failing on a copy of the make file whose sign-off rule leaves out the synthesized netlist |
 | `make assertions`, `make test-assertions` | each configuration's bench built with `--assert`, every run from zeros and the workload from Verilator's random initial values in seeds 1 to 11 (`ASSERT_STARTS`), and the servo stream's assertion failing on a solver that raises `est_valid` with a new estimate word |
 | `make test-case-addresses` | for each configuration, the register addresses of its cases: `READER_MASK` (0x08) in the `mask` run alone, every expected `ID` read at 0x7B00 plus `LAGS` and no `TEMPLATE` data expected past 0x10 + `LAGS` - 1, and the check failing on three spoiled copies of the resets case |
@@ -461,7 +443,7 @@ held about 34 GB at eight threads in release 1.1; the derivative routes at four 
 
 Only SIGNOFF PASS counts as signed off. The project's own checks are the
 floorplan and scan check, the constraint check in the flow, the bench, the
-scan shift and reset simulations, the reset crossings in shift, and on the routed block the clock skew and
+scan shift and reset simulations, and on the routed block the clock skew and
 insertion, lane clock-to-data, SLVT share and capture flop slew scripts. The
 design is flat, so there is no timing across levels to check.
 
