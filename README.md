@@ -46,7 +46,7 @@ and 26 (release 1.2).
 ## Targets and results of barwing_xtp12
 
 The function figures are those of the test command on a clean clone of
-commit `d635b24` (20 of 20 steps passed); the layout figures come from runs 33 and 36 (placement
+commit `639b91b` (17 of 17 steps passed); the layout figures come from runs 33 and 36 (placement
 equal to run 32's), from sign-off's early run or the project's checks named
 beside them. Figures on global-route parasitics are estimates, and no figure
 of the routed, extracted block exists yet.
@@ -361,11 +361,11 @@ Open for `barwing_xtp12`:
   65,000; the specification plans the cells by unit.
 - `make congestion` draws its congestion map in an offscreen OpenROAD GUI
   session, since the router fills the map only there.
-- The test command took 34 min 43 s on a clean clone of commit `d635b24`
-  (20 of 20 steps passed, nothing else running), against the 20-minute aim:
-  the derivative's placement at its four threads took 31 min 6 s, while
-  both configurations' function checks side by side (2 min 54 s and
-  5 min 43 s) and the 6-lag shift crossings (2 min 9 s) ran beside it.
+- The test command took 37 min 23 s on a clean clone of commit `639b91b`
+  (17 of 17 steps passed, nothing else running), against the 20-minute aim:
+  the derivative's placement at its four threads took 33 min 46 s, while
+  both configurations' function checks side by side (3 min 9 s and
+  6 min 0 s) ran beside it.
 - Limits: `signoff/barwing_xtp12.limits.toml` sets cells = 130000, twice the
   scaled estimate, and `signoff/barwing_xtp.limits.toml` cells = 100000
   while the requirements estimate about 50,000 placed cells; both limits are
