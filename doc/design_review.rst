@@ -508,3 +508,30 @@ beside it.
      - integration notes, ``make views``
      - closed for the notes and the view names; the derivative's views are
        not built yet
+   * - 43
+     - Both modes hold ``scan_mode`` by case analysis, and port buffering
+       and the electrical repair skip inputs and nets held constant, so
+       ``scan_mode`` reached the derivative's four reset bypass gates in the
+       middle of the die unbuffered from its pin: 503 ps of slew at SS on
+       placement parasitics, and 323.9 ps against the kit's 320 ps after
+       routing, in both modes.
+     - serious
+     - Placement buffers the port and repairs the net with ``scan_mode``
+       free, as ``scan_en`` is freed, and so do the repairs after global
+       routing and in every ECO round, in both modes.
+     - sign-off's electrical check in both modes
+     - open: the derivative's run with the fix has not reached sign-off
+   * - 44
+     - The ECO's last round was the shift round, whose repair and route
+       change func paths with no func timing after them. With the four
+       ``scan_mode`` pins of row 43 counted as slew violations that no round
+       could repair, every round, the shift round too, repaired. Sign-off
+       read +9.4 ps of setup at SS in func against the goal of +15 ps; which
+       round lost it was not traced, since that run's databases are not
+       here.
+     - serious
+     - The closing func rounds follow the shift round, so the last repair
+       and route are timed in func, and the result is timed in shift once
+       more, its figures recorded as "check" in the ECO report.
+     - sign-off's setup goal in func and hold goals in both modes
+     - open: the derivative's run with the fix has not reached sign-off

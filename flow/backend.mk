@@ -75,9 +75,12 @@ $(BE)/6_2_detail_route.odb: $(BE)/stamps/detail_route.sha | $(BE)/logs
 	$(call capped,6_2_detail_route,$(ROUTE_THREADS),$@) $(RUN_OPENROAD) flow/lib/detail_route.tcl
 
 # ECO on the routed block
-# Setup, hold and slew are repaired on extracted wires, func first and then
-# shift. Func first swaps data cells to slower flavours where their slack
-# allows. Each phase is a session of its own (flow/barwing_xtp12/eco.tcl,
+# Setup, hold and slew are repaired on extracted wires: a func round, a
+# shift round on its result, then the closing func rounds on the shift
+# round's result, so that the last repair and route are timed in func, the
+# mode of the setup goal. Func rounds swap data cells to slower flavours
+# where their slack allows, and repair hold with scan_en free, so that the
+# shift paths are repaired with them. Each round starts its own eco.txt. Each phase is a session of its own (flow/barwing_xtp12/eco.tcl,
 # which sources leakage.tcl for the swaps). A round with nothing to repair
 # or swap copies its input, which keeps the input's date, so the output is
 # touched.
@@ -100,7 +103,7 @@ eco_ndr = ( $(call capped,$(1)_ndr,1,) $(OPENROAD) -python -no_init -exit script
 	grep -E "^(closest|PASS|FAIL|ndr-spacing)" $(BE)/logs/$(1)_ndr.log | sed "s/^/$(2) ndr /" >> $(BE)/reports/eco.txt; \
 	exit $$status )
 eco_cost = awk -v stage="$(2)" '$$1 == stage { line = $$0 } END { print "$(1) route cost " line }' $(STAGE_COST) >> $(BE)/reports/eco.txt
-eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/$(3)_nets.txt; \
+eco_round = rm -f $(BE)/$(3)_repaired.odb $(BE)/reports/$(3)_nets.txt $(BE)/reports/eco.txt; \
 	$(call eco_phase,$(1),extract,$(2),$(3),$(BE)/$(3)_parasitics.spef) || exit 1; \
 	$(call eco_phase,$(1),repair,$(2),$(3),$(BE)/$(3)_repaired.odb $(BE)/$(3).odb) || exit 1; \
 	if [ -f $(BE)/$(3)_repaired.odb ]; then \
@@ -123,41 +126,54 @@ eco_func_inputs := $(BE)/6_2_detail_route.odb flow/barwing_xtp12/eco.tcl flow/ba
 $(BE)/stamps/eco_func.sha: $(BE)/6_2_detail_route.odb
 $(BE)/6_3_eco_func.odb: $(BE)/stamps/eco_func.sha | $(BE)/logs
 	$(call eco_round,func,6_2_detail_route,6_3_eco_func)
+	cp $(BE)/reports/eco.txt $(BE)/reports/eco_func.txt
+
+eco_shift_output := $(BE)/6_3_eco_shift.odb
+eco_shift_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco_shift.sha: $(BE)/6_3_eco_func.odb
+$(BE)/6_3_eco_shift.odb: $(BE)/stamps/eco_shift.sha | $(BE)/logs
+	$(call eco_round,shift,6_3_eco_func,6_3_eco_shift)
+	cat $(BE)/reports/eco_func.txt $(BE)/reports/eco.txt > $(BE)/reports/eco_shift.txt
 
 # closing rounds
 # A round's new routes can take back what its repair gained: in run 24 the
 # repair reached +25.1 ps at SS on the extracted routes, and the block,
-# routed again from its guides after DRT-1231, read -1.7 ps. So func rounds
-# follow on the func result, each extracting it again and repairing, routing
-# and timing it when anything is under the floors, until one has nothing
-# under them or two have run. The ECO's figures stay in eco.txt, and each
+# routed again from its guides after DRT-1231, read -1.7 ps. The shift
+# round's route moves func wires too. So func rounds follow on the shift
+# round's result, each extracting it again and repairing, routing and timing
+# it when anything is under the floors, until one has nothing under them or
+# two have run. The func and shift rounds' figures stay in eco.txt, and each
 # closing round's follow as "close1" and "close2". eco_short reads a round's
 # figures after routing against the floors of eco.tcl (setup 15 ps, hold 6
 # ps, no slew or load violation); a round without such figures repaired
-# nothing.
+# nothing. The closing rounds' hold repair in func, with scan_en free,
+# covers the scan paths, but not the paths that scan_mode opens in shift,
+# so the result is extracted and timed in shift once more, and those
+# figures follow as "check". They are recorded, not repaired: sign-off
+# judges them.
 eco_short = awk '$$1 == "func" && $$2 == "after" && $$4 == "setup_wns_ps" && ($$5 < 15 || $$7 < 6) { short = 1 } \
 	$$1 == "func" && $$2 == "after" && $$3 == "slew_violations" && $$4 + $$6 > 0 { short = 1 } \
 	END { exit !short }' $(BE)/reports/eco.txt
-eco_close_output := $(BE)/6_3_eco_close.odb
-eco_close_inputs := $(BE)/6_3_eco_func.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
-$(BE)/stamps/eco_close.sha: $(BE)/6_3_eco_func.odb
-$(BE)/6_3_eco_close.odb: $(BE)/stamps/eco_close.sha | $(BE)/logs
-	cp $(BE)/reports/eco.txt $(BE)/reports/eco_rounds.txt
-	input=6_3_eco_func; \
+eco_output := $(BE)/6_3_eco.odb
+eco_inputs := $(BE)/6_3_eco_shift.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco.sha: $(BE)/6_3_eco_shift.odb
+$(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
+	cp $(BE)/reports/eco_shift.txt $(BE)/reports/eco_rounds.txt
+	input=6_3_eco_shift; \
 	for round in 1 2; do \
 	  ($(call eco_round,func,$$input,6_3_eco_close$${round})) || exit 1; \
 	  sed "s/^func /close$$round /" $(BE)/reports/eco.txt >> $(BE)/reports/eco_rounds.txt; \
 	  input=6_3_eco_close$${round}; \
 	  $(eco_short) || break; \
 	done; \
+	rm -f $(BE)/reports/eco.txt; \
+	cp $(BE)/$$input.odb $(BE)/6_3_eco_check.odb; \
+	$(call eco_phase,shift,extract,6_3_eco_check,6_3_eco_check,$(BE)/6_3_eco_check_parasitics.spef) || exit 1; \
+	$(call eco_phase,shift,after,6_3_eco_check,6_3_eco_check,) || exit 1; \
+	sed "s/^shift /check /" $(BE)/reports/eco.txt >> $(BE)/reports/eco_rounds.txt; \
+	rm -f $(BE)/6_3_eco_check.odb; \
 	cp $(BE)/reports/eco_rounds.txt $(BE)/reports/eco.txt; \
 	cp $(BE)/$$input.odb $@
-
-eco_output := $(BE)/6_3_eco.odb
-eco_inputs := $(BE)/6_3_eco_close.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
-$(BE)/stamps/eco.sha: $(BE)/6_3_eco_close.odb
-$(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
-	$(call eco_round,shift,6_3_eco_close,6_3_eco)
 
 antenna_output := $(BE)/6_4_antenna.odb
 antenna_inputs := $(BE)/6_3_eco.odb flow/lib/antenna.tcl $(BE_LIB)
@@ -327,7 +343,7 @@ runs/routed.png: $(BE)/stamps/routed_image.sha
 # A stage is adopted when its outputs and inputs all exist, in stage order, so
 # that each output ends up newer than its stamp. The copy of the placed
 # database is adopted only while it still equals the front end's.
-BE_STAGES := cts repair global_route detail_route eco_func eco_close eco antenna fill final klayout gds views routed_image
+BE_STAGES := cts repair global_route detail_route eco_func eco_shift eco antenna fill final klayout gds views routed_image
 adopt = if ls $($(1)_output) $($(1)_inputs) > /dev/null 2>&1; then \
 	  $(STAMP) $(BE)/stamps/$(1).sha "libraries placement" $($(1)_inputs); \
 	  touch $($(1)_output); echo "adopted $(1)"; \

@@ -1,7 +1,7 @@
 source flow/lib/corners.tcl
 
-# One round a mode, func first and then shift on its result, in phases of
-# their own sessions. Extraction drops the router's patches from the
+# One round in one mode (flow/backend.mk runs func, shift, then the closing
+# func rounds), in phases of their own sessions. Extraction drops the router's patches from the
 # database in memory, so no session that extracts saves a database.
 #   extract: the parasitics of the routed input
 #   repair:  figures on those parasitics, in func the leakage swaps, and,
@@ -119,11 +119,6 @@ proc route_from_guides {} {
 }
 
 switch $phase {
-  extract {
-    if {$mode eq "func"} {
-      file delete $build/reports/eco.txt
-    }
-  }
   after {
     eco_figures after
     file delete $build/${output}_parasitics.spef
@@ -162,23 +157,23 @@ switch $phase {
     }
 
     # repair
-    # Slew and hold are repaired with scan_en free in func, so that the shift
-    # paths are covered too. Hold repair keeps setup at SS. Setup is repaired
-    # on every endpoint under its margin: on run 23's routed estimate a repair
-    # of the worst endpoint alone stopped at +0.9 ps against a 20 ps margin,
-    # where one of every endpoint reached +20.3 ps.
+    # Hold is repaired with scan_en free in func, so that the shift paths are
+    # covered too. The electrical repair skips nets held constant, so it runs
+    # with both test inputs free in either mode, since scan_mode is held in
+    # both and its net crosses the die to the reset bypasses. Hold repair
+    # keeps setup at SS. Setup is repaired on every endpoint under its
+    # margin: on run 23's routed estimate a repair of the worst endpoint
+    # alone stopped at +0.9 ps against a 20 ps margin, where one of every
+    # endpoint reached +20.3 ps.
     set masters {}
     foreach inst [$block getInsts] {
       dict set masters $inst [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    if {$mode eq "func"} {
-      unset_case_analysis [get_ports scan_en]
-    }
+    set held [expr {$mode eq "func" ? 0 : 1}]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 5 -cap_margin 5
-    if {$mode eq "func"} {
-      set_case_analysis 0 [get_ports scan_en]
-    }
+    set_case_analysis $held [get_ports {scan_en scan_mode}]
     repair_timing -setup -repair_tns 100 -setup_margin 18
     if {$mode eq "func"} {
       unset_case_analysis [get_ports scan_en]

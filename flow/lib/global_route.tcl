@@ -23,7 +23,8 @@ report_slack groute
 # setup and hold are repaired once more, and only the touched nets are
 # routed again. Extraction after detailed routing read up to 8 ps of slew,
 # 4 ps of setup and 7 ps of hold worse than this estimate, hence the margins.
-# The electrical repair skips nets held constant, so scan_en is freed for it.
+# The electrical repair skips nets held constant, so scan_en and scan_mode
+# are freed for it.
 # Setup is repaired on every endpoint under its margin, as in the ECO. A
 # repair of the worst endpoint alone gives up when that endpoint stops
 # improving: on run 23's routed estimate in the ECO it stopped at +0.9 ps
@@ -31,9 +32,9 @@ report_slack groute
 set_dont_use $dont_use
 set_max_fanout 48 [current_design]
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12 -setup_margin 15

@@ -15,8 +15,17 @@ estimate_parasitics -placement
 # at SS. The core's data nets are held to 48 loads, and slew and load to
 # 80% of the Liberty limits, so that placement leaves margin for the wires.
 set_max_fanout 48 [current_design]
+
+# Port buffering and the electrical repair skip inputs and nets held
+# constant, and the constraints hold scan_mode in both modes (low in func,
+# high in shift). Left held, scan_mode stayed without a port buffer, one
+# port driving four loads in the middle of the die at 503 ps of slew at SS
+# on placement parasitics and over the kit's 320 ps after routing. So it is
+# freed for both, as scan_en is, and held again after.
+unset_case_analysis [get_ports scan_mode]
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 # Repair adds cells with their supply pins unconnected, and the grid

@@ -421,7 +421,7 @@ for the clock gates alone and release 1.2 added the reader mask as a patch.
 | `make test-constraints` | the stitch stage's constraint check failing on a constraint that names nothing and on lane data without input delay |
 | `make test-bench-rules` | for each configuration (`BENCH_DESIGNS`, by default `design.json` and `designs/barwing_xtp12.json`), the bench's queued-estimate rule on its backpressure run, passing at the fixed latency and failing one cycle under it |
 | `make netlist-checks`, `make check-netlist-fails` | scan shift simulation through every chain, four-state reset simulation, and both failing on broken netlists |
-| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/barwing_xtp12/backend`, each stage under the memory cap (`MEMORY_CAP_GB`, 44) with its peak memory and wall time in `reports/stage_cost.txt`, detailed routing at `ROUTE_THREADS` (4); `eco` swaps data cells to slower threshold flavours where their slack allows (func only), repairs slew, setup and hold on the extracted routed block in both modes and routes only the changed nets, with held nets released within one row of each changed cell, the spacing to the clock rules measured and a reroute from the guides as the recorded fallback, with up to two closing func rounds while the func result is under the setup or hold floor |
+| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/barwing_xtp12/backend`, each stage under the memory cap (`MEMORY_CAP_GB`, 44) with its peak memory and wall time in `reports/stage_cost.txt`, detailed routing at `ROUTE_THREADS` (4); `eco` repairs slew, setup and hold on the extracted routed block in a func round, a shift round on its result and up to two closing func rounds on the shift round's result while the func result is under the setup or hold floor or has a slew or load violation, then times the result in shift once more; func rounds swap data cells to slower threshold flavours where their slack allows; the electrical repair runs with `scan_en` and `scan_mode` free; each round routes only the changed nets, with held nets released within one row of each changed cell, the spacing to the clock rules measured and a reroute from the guides as the recorded fallback |
 | `make route-trial`, `make test-memory-cap`, `make test-ndr-spacing` | a detailed route of the global-route database limited to `ROUTE_TRIAL_ITERATIONS` passes at `ROUTE_THREADS`, saving nothing; the memory cap stopping a run far over it and removing its output; the clock rule spacing check failing on rules of 1 um |
 | `make views` | the LEF abstract, the Liberty models at SS, TT and FF (one corner a session), the netlist, the SPEF and the SDC of each mode, in `build/barwing_xtp12/backend/views`, named by level (`barwing_xtp12.lef`, `barwing_xtp12_SS.lib`, `barwing_xtp12_func.sdc`), the cell inside named `barwing_xtp` |
 | `make views-commit` | copies the LEF, the Liberty models and the SDC files to `views/barwing_xtp12/` |
