@@ -135,31 +135,50 @@ $(BE)/6_3_eco_shift.odb: $(BE)/stamps/eco_shift.sha | $(BE)/logs
 	$(call eco_round,shift,6_3_eco_func,6_3_eco_shift)
 	cat $(BE)/reports/eco_func.txt $(BE)/reports/eco.txt > $(BE)/reports/eco_shift.txt
 
+# shift paths kept through the closing rounds
+# The closing rounds' swaps and repair see func slack only, so they could
+# slow again the paths that only shift times, such as those from the lane
+# reset pins through the scan_mode bypass, which the shift round repaired.
+# The shift round's result is extracted and timed in shift, and every
+# combinational cell on the worst path to each endpoint under the swap
+# threshold (25 ps) is marked do-not-touch (flow/barwing_xtp12/eco_keep.tcl).
+# The marks are cleared after the closing rounds; the spare cells keep
+# theirs. eco.txt records the count as "shift kept" and "kept released".
+eco_kept_output := $(BE)/6_3_eco_kept.odb
+eco_kept_inputs := $(BE)/6_3_eco_shift.odb flow/barwing_xtp12/eco_keep.tcl flow/barwing_xtp12/eco.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco_kept.sha: $(BE)/6_3_eco_shift.odb
+$(BE)/6_3_eco_kept.odb: $(BE)/stamps/eco_kept.sha | $(BE)/logs
+	rm -f $(BE)/reports/eco.txt $(BE)/reports/eco_kept.txt
+	$(call eco_phase,shift,extract,6_3_eco_shift,6_3_eco_kept,$(BE)/6_3_eco_kept_parasitics.spef)
+	ECO_PHASE=keep ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco_kept \
+	  $(call capped,6_3_eco_kept_keep,$(FLOW_THREADS),$@ $(BE)/reports/eco_kept.txt) \
+	  $(RUN_OPENROAD) flow/barwing_xtp12/eco_keep.tcl
+	cat $(BE)/reports/eco_shift.txt $(BE)/reports/eco.txt > $(BE)/reports/eco_keep.txt
+
 # closing rounds
 # A round's new routes can take back what its repair gained: in run 24 the
 # repair reached +25.1 ps at SS on the extracted routes, and the block,
 # routed again from its guides after DRT-1231, read -1.7 ps. The shift
-# round's route moves func wires too. So func rounds follow on the shift
-# round's result, each extracting it again and repairing, routing and timing
+# round's route moves func wires too. So func rounds follow on the kept
+# shift result, each extracting it again and repairing, routing and timing
 # it when anything is under the floors, until one has nothing under them or
-# two have run. The func and shift rounds' figures stay in eco.txt, and each
+# two have run. The func, shift and kept figures stay in eco.txt, and each
 # closing round's follow as "close1" and "close2". eco_short reads a round's
 # figures after routing against the floors of eco.tcl (setup 15 ps, hold 6
 # ps, no slew or load violation); a round without such figures repaired
-# nothing. The closing rounds' hold repair in func, with scan_en free,
-# covers the scan paths, but not the paths that scan_mode opens in shift,
-# so the result is extracted and timed in shift once more, and those
-# figures follow as "check". They are recorded, not repaired: sign-off
-# judges them.
+# nothing. The kept marks are then cleared, and the result is extracted and
+# timed in shift once more, with those figures following as "check". They
+# are recorded, not repaired: sign-off judges them.
 eco_short = awk '$$1 == "func" && $$2 == "after" && $$4 == "setup_wns_ps" && ($$5 < 15 || $$7 < 6) { short = 1 } \
 	$$1 == "func" && $$2 == "after" && $$3 == "slew_violations" && $$4 + $$6 > 0 { short = 1 } \
 	END { exit !short }' $(BE)/reports/eco.txt
 eco_output := $(BE)/6_3_eco.odb
-eco_inputs := $(BE)/6_3_eco_shift.odb flow/barwing_xtp12/eco.tcl flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
-$(BE)/stamps/eco.sha: $(BE)/6_3_eco_shift.odb
+eco_inputs := $(BE)/6_3_eco_kept.odb $(BE)/reports/eco_kept.txt flow/barwing_xtp12/eco_keep.tcl flow/barwing_xtp12/eco.tcl \
+  flow/barwing_xtp12/leakage.tcl $(SDC) $(BE_LIB)
+$(BE)/stamps/eco.sha: $(BE)/6_3_eco_kept.odb
 $(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
-	cp $(BE)/reports/eco_shift.txt $(BE)/reports/eco_rounds.txt
-	input=6_3_eco_shift; \
+	cp $(BE)/reports/eco_keep.txt $(BE)/reports/eco_rounds.txt
+	input=6_3_eco_kept; \
 	for round in 1 2; do \
 	  ($(call eco_round,func,$$input,6_3_eco_close$${round})) || exit 1; \
 	  sed "s/^func /close$$round /" $(BE)/reports/eco.txt >> $(BE)/reports/eco_rounds.txt; \
@@ -167,13 +186,16 @@ $(BE)/6_3_eco.odb: $(BE)/stamps/eco.sha | $(BE)/logs
 	  $(eco_short) || break; \
 	done; \
 	rm -f $(BE)/reports/eco.txt; \
-	cp $(BE)/$$input.odb $(BE)/6_3_eco_check.odb; \
+	ECO_PHASE=release ECO_INPUT=$$input ECO_OUTPUT=6_3_eco_check \
+	  $(call capped,6_3_eco_release,$(FLOW_THREADS),$(BE)/6_3_eco_check.odb) \
+	  $(RUN_OPENROAD) flow/barwing_xtp12/eco_keep.tcl || exit 1; \
+	sed "s/^kept /check kept /" $(BE)/reports/eco.txt >> $(BE)/reports/eco_rounds.txt; \
+	rm -f $(BE)/reports/eco.txt; \
 	$(call eco_phase,shift,extract,6_3_eco_check,6_3_eco_check,$(BE)/6_3_eco_check_parasitics.spef) || exit 1; \
 	$(call eco_phase,shift,after,6_3_eco_check,6_3_eco_check,) || exit 1; \
 	sed "s/^shift /check /" $(BE)/reports/eco.txt >> $(BE)/reports/eco_rounds.txt; \
-	rm -f $(BE)/6_3_eco_check.odb; \
 	cp $(BE)/reports/eco_rounds.txt $(BE)/reports/eco.txt; \
-	cp $(BE)/$$input.odb $@
+	mv $(BE)/6_3_eco_check.odb $@
 
 antenna_output := $(BE)/6_4_antenna.odb
 antenna_inputs := $(BE)/6_3_eco.odb flow/lib/antenna.tcl $(BE_LIB)
@@ -343,7 +365,7 @@ runs/routed.png: $(BE)/stamps/routed_image.sha
 # A stage is adopted when its outputs and inputs all exist, in stage order, so
 # that each output ends up newer than its stamp. The copy of the placed
 # database is adopted only while it still equals the front end's.
-BE_STAGES := cts repair global_route detail_route eco_func eco_shift eco antenna fill final klayout gds views routed_image
+BE_STAGES := cts repair global_route detail_route eco_func eco_shift eco_kept eco antenna fill final klayout gds views routed_image
 adopt = if ls $($(1)_output) $($(1)_inputs) > /dev/null 2>&1; then \
 	  $(STAMP) $(BE)/stamps/$(1).sha "libraries placement" $($(1)_inputs); \
 	  touch $($(1)_output); echo "adopted $(1)"; \
