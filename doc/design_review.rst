@@ -496,8 +496,9 @@ beside it.
        is measured every round, and a reroute from the guides stays the
        recorded fallback.
      - ECO round records, ``make test-ndr-spacing``
-     - open: the route and its spacing check are in the flow; no ECO round
-       of the derivative has run yet
+     - closed: every ECO round of run 38's derivative routed its changed
+       nets in windows with no violation or open, and the spacing check
+       passed in each (nearest shape 54 nm against 36 nm of rule spacing)
    * - 42
      - The 6-lag and 12-lag views carry one cell name, so a library or GDS
        merge that holds both keeps one.
@@ -506,8 +507,8 @@ beside it.
        carry the level name in their file names and folder, and the
        integration notes state that a chip library holds one configuration.
      - integration notes, ``make views``
-     - closed for the notes and the view names; the derivative's views are
-       not built yet
+     - closed for the notes and the view names; run 38 built the
+       derivative's views under those names
    * - 43
      - Both modes hold ``scan_mode`` by case analysis, and port buffering
        and the electrical repair skip inputs and nets held constant, so
@@ -520,7 +521,8 @@ beside it.
        free, as ``scan_en`` is freed, and so do the repairs after global
        routing and in every ECO round, in both modes.
      - sign-off's electrical check in both modes
-     - open: the derivative's run with the fix has not reached sign-off
+     - closed: run 38's sign-off reads no pin over the slew limit in
+       either mode at any corner (worst 302.9 ps at SS against 320 ps)
    * - 44
      - The ECO's last round was the shift round, whose repair and route
        change func paths with no func timing after them. With the four
@@ -534,4 +536,23 @@ beside it.
        and route are timed in func, and the result is timed in shift once
        more, its figures recorded as "check" in the ECO report.
      - sign-off's setup goal in func and hold goals in both modes
-     - open: the derivative's run with the fix has not reached sign-off
+     - closed: in run 38 the closing round ended at +21.0 ps of setup at
+       SS, and sign-off read +21.0 ps in func at SS and +8.1 ps of hold at
+       FF in both modes
+   * - 45
+     - The closing func rounds' threshold swaps and repair read func slack
+       only, so they can slow again the paths that only shift times, which
+       the shift round repaired: the paths from the lane reset pins through
+       the ``scan_mode`` bypass to the lane FIFO pointers, bounded to 1 ns
+       in both modes. In run 37 the shift round took them from -63.9 to
+       +19.4 ps at SS, and the first closing round's swaps left -74.6 ps.
+     - serious
+     - Before the closing rounds the shift result is timed in shift as
+       routed and with every L and SL cell that the swaps could take set
+       to R, and the cells on the worst path to each endpoint under the
+       25 ps swap threshold in either timing are kept from the swaps and
+       the repair until the shift check.
+     - the ECO report's "shift kept" and "check" lines, sign-off's setup
+       slack in shift
+     - closed: run 38 kept 140 cells of 88 endpoints; the shift check
+       read +19.4 ps at SS, and sign-off +19.4 ps in shift at SS

@@ -154,3 +154,13 @@ E5,ECO phased route on run 14 (stopped: DRT-1231 twice),7.2,0,1.2,,,,,,
 36,lags 12 planned core tree (e7a2ede) on run 33's placement: clock tree (insertion 334.8 ps; skew 61.4 ps at SS),-40.5,-1561.3,-28.3,,,,,231,2480
 36,lags 12 planned core tree: repair after the tree,20.0,0.0,9.7,,,,,124,2190
 36,lags 12 planned core tree: global route and repair of every endpoint under 20 ps,20.2,0.0,12.0,0,,,,511,3320
+37,lags 12 flow of d58b628: global route and repair of every endpoint under 20 ps,20.4,0.0,12.0,0,,,,787,3389
+37,lags 12 detailed route at four threads (774239 um; 1231875 vias),,,,,0,,,8251,35809
+37,lags 12 ECO func round (leakage swaps; window route),8.9,0.0,8.1,,0,,,2494,15943
+37,lags 12 ECO shift round (shift mode),19.4,0.0,8.1,,0,,,861,8337
+37,lags 12 ECO closing round 1,21.0,0.0,8.1,,0,,,1439,6031
+37,lags 12 ECO shift check (shift mode; not repaired),-74.6,-943.5,8.1,,,,,422,3011
+38,lags 12 flow of 07c24d4 on run 37's shift round: shift paths kept (140 cells),,,,,,,,260,2990
+38,lags 12 ECO closing round 1 with the kept cells,21.0,0.0,8.1,,0,,,1158,6052
+38,lags 12 ECO shift check (shift mode; not repaired),19.4,0.0,8.1,,,,,267,3011
+38,lags 12 sign-off (func at SS; hold at FF; 29 passed; failed rebuilt and record),21.0,0.0,8.1,,0,16113,108582,,

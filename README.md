@@ -25,57 +25,65 @@ outline), drawn by `make image`: the 18 history macros as nine bank pairs
 along the south and north edges, the correlator band between them, the six
 aligner memories in the west beside the lanes, and the keep-out for the
 channel's sample PLL at the southwest corner (hatched). The routed picture of
+the derivative is `runs/routed_lags12_run38.png` (run 38), and that of
 release 1.1 is `runs/routed.png`.
 
-**Status: `barwing_xtp12` is not signed off.** Its RTL is frozen at commit
-`a364a8a` with its outline, 370.224 x 231.390 um. Run 33 placed, clocked and
-routed it on the frozen outline, with no violation after detailed routing
-(`runs/first_pass_lags12_run33.rst`), with the 6-lag tree design, which
-misses the insertion and skew targets on this die; the tree planned for this
-floorplan meets them at the tree stage (runs 35 and 36) and has been routed
-globally (run 36, +20.2 ps of setup at SS after repair). No
-ECO, final database, GDS or sign-off run of the derivative exists yet. **The 6-lag
-releases are signed off at their commits:** release 1.2 is commit `a880232`
-(release run 29), release 1.1 commit `ec21baf` (release run 25) and release
-1.0 commit `f7c47b3` (release run 21), each with SIGNOFF PASS under
-`--release` (see Releases). On main the 6-lag configuration keeps its
-function checks. `signoff/pending` holds no row. No whole sign-off run of the derivative has been
-made yet, and `runs/signoff.csv` holds the records of runs 24 (release 1.1)
-and 26 (release 1.2).
+**Status: `barwing_xtp12` is not signed off.** Run 38 (the flow of commit
+`07c24d4`, on run 37's routed database of commit `d58b628`) took it through
+the ECO, final database, GDS and views, and its whole sign-off run ended
+SIGNOFF FAIL with 29 checks passed and two failed, neither of the layout:
+`rebuilt`, since no view of the derivative is committed under
+`views/barwing_xtp12/`, and `record`, since no record run (`--record`) of
+the derivative has been made. Electrical, slack, goals, clocks, DRC, LVS,
+IR drop and routing passed in every mode and corner
+(`runs/routed_lags12_run38.rst`). Of the project's checks in `make
+signoff`, the floorplan and scan check, the scan shift and reset simulations
+and the assertion runs passed, and `make backend-checks` failed on two
+items: lane 0's clock-to-data skew at SS is 60.3 ps against +/-60 ps, and one
+buffer of the core clock tree has no load. Its RTL is frozen at commit
+`a364a8a` with its outline, 370.224 x 231.390 um. **The 6-lag releases are
+signed off at their commits:** release 1.2 is commit `a880232` (release run
+29), release 1.1 commit `ec21baf` (release run 25) and release 1.0 commit
+`f7c47b3` (release run 21), each with SIGNOFF PASS under `--release` (see
+Releases). On main the 6-lag configuration keeps its function checks.
+`signoff/pending` holds no row. `runs/signoff.csv` holds the records of
+runs 24 (release 1.1) and 26 (release 1.2).
 
 ## Targets and results of barwing_xtp12
 
-The function figures are those of the test command on a clean clone of
-commit `639b91b` (17 of 17 steps passed); the layout figures come from runs 33 and 36 (placement
-equal to run 32's), from sign-off's early run or the project's checks named
-beside them. Figures on global-route parasitics are estimates, and no figure
-of the routed, extracted block exists yet.
+The figures are those of run 38's sign-off run (`signoff` 1.6d, by `make
+signoff` on the flow of commit `07c24d4`) and of the project's checks in it,
+on the routed and extracted block, unless a row names another source. The
+test command passed 17 of 17 steps on a clean clone of commit `07c24d4`.
 
 | target | required | measured | state |
 |---|---|---|---|
-| throughput | 12 samples per cycle | 12.00 (bench run `lags12/workload`) | met |
+| throughput | 12 samples per cycle | 12 (sign-off's bench goal; bench run `lags12/workload`) | met |
 | estimate latency against the mask capture | under 192 cycles after the window's last decision word | 177 cycles in every run of the 12 (165 at 6 lags) | met |
-| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz; goal +15 ps | -3.8 ps after placement; +20.2 ps after global route and repair with the planned tree (run 36), on global-route parasitics | not yet measured on the routed block |
-| hold | slack >= 0; goal +6 ps at FF | +12.0 ps at FF and +25.8 ps at SS after global route (run 36), in func | not yet measured on the routed block |
-| routing | no violation, short or open | run 33 (6-lag tree design): global route without overflow, detailed route with no violation after seven passes, 778 mm; run 36 (planned tree): global route without overflow, 959 mm | routed once; the planned tree not yet detail-routed |
-| core_clk skew | 80 ps | 61.4 ps at SS with the tree planned for this floorplan (run 35, project check on placement parasitics; 102.3 ps with the 6-lag tree design of run 33) | met at the tree stage; not yet routed |
-| core_clk insertion at SS | at most 350 ps | 334.8 ps (run 35, same check; 420.4 ps in run 33) | met at the tree stage with 15.2 ps left for routing; not yet routed |
-| lane capture and clock-to-data skew | slack >= 0, within +/-60 ps | not measured (needs the routed, extracted block) | open |
-| clock-pin slew | 60 ps at TT; goal 50 ps | 41.4 ps at TT at the tree stage (run 35, a scratch reading, not a project check) | not yet measured on the routed block |
-| SLVT share | at most 28% of cells | 6.27% after placement | met so far |
-| static IR drop | 3% per rail, counting 90 mW of macros | 1.08% on VDD, 1.04% on VSS in a scratch analysis of the placed database (no clock tree, default activity; not sign-off's) | estimate |
+| core_clk setup at SS, OCV | slack >= 0 at 1.0 GHz; goal +15 ps | +21.0 ps in func (sign-off's goal item 0.020994 ns); +19.4 ps in shift | met |
+| hold | slack >= 0; goal +6 ps at FF | +8.1 ps at FF in func and in shift; +31.5 ps at SS | met |
+| slew and load | the kit's 320 ps | no pin over in either mode at any corner; worst 302.9 ps at SS | met |
+| routing | no violation, short or open | 0 violations, 0 shorts, 0 opens of 110,911 signal nets; 774,239 um after detailed routing (run 37), 774,329 um at sign-off | met |
+| core_clk skew | 80 ps | 66.9 ps at SS, 45.3 ps at FF (project check) | met |
+| core_clk insertion at SS | at most 350 ps | 304.0 ps (project check) | met |
+| lane capture and clock-to-data skew | slack >= 0, within +/-60 ps | capture slack >= 122.3 ps at SS and 156.3 ps at FF; clock-to-data skew 19.5 to 60.3 ps, lane 0 at 60.3 ps at SS (project check) | missed by 0.3 ps at SS in lane 0 |
+| clock-pin slew | 60 ps at TT; goal 50 ps | 38.9 ps at TT (sign-off's goal item) | met |
+| SLVT share | at most 28% of cells | 3.74% (4,057 of 108,582) | met |
+| static IR drop | 3% per rail, counting 90 mW of macros | 0.74% on VDD, 0.71% on VSS | met |
+| power | none set | 158.8 mW at TT on the workload (macros and cells; cells 42.1 mW) | recorded |
 | outline | 1.6:1, 54% starting utilization of the core less the keep-out | 370.224 x 231.390 um (1.600:1, die_area_um2 85,666.1), 53.96% | met (floorplan check) |
-| keep-out, pin edges, layers, macro pairs | as the specification | floorplan and scan check passes | met |
-| size | about 65,000 cells (the requirements' 50,000 at 8 lags, scaled to 12) | 104,973 placed; the specification's corrected plan is 105,826 | over the estimate; plan corrected (`runs/first_synthesis_lags12.rst`) |
+| keep-out, pin edges, layers, macro pairs | as the specification | floorplan and scan check passes on the final database | met |
+| size | about 65,000 cells (the requirements' 50,000 at 8 lags, scaled to 12) | 108,582 placed after the ECO (97,723 without buffers and ties); the specification's corrected plan is 105,826 | over the estimate; plan corrected (`runs/first_synthesis_lags12.rst`) |
 | macros | 6 x 128x64, 18 x 256x128 | 6 and 18 | met |
-| scan | 11 chains by domain | 8 core and 3 lane chains (floorplan and scan check) | met at placement |
-| constraints before routing | sign-off's early run | SIGNOFF PARTIAL, 5 passed, none failed | met |
+| scan | 11 chains by domain | 8 core and 3 lane chains; shift simulation through every chain of the final netlist passes | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (mutant 110 survives) | met |
-| coverage | 90% of lines and branches | 100% and 100% (887 lines, 328 branches) | met |
-| DRC, LVS, routing, views | clean, handed over | not run | open |
+| coverage | 90% of lines and branches | 100% and 100% (891 lines, 330 branches) | met |
+| DRC, LVS, views | clean, handed over | DRC deck (183 of 912 windows, as sign-off draws them) and LVS pass; views built, not committed, so sign-off's `rebuilt` check fails | views open |
+| clock tree cells | every cell serving the function | one BUFx16f of the core branch tree (`core_clk_hub_1_0_2_2_buffer`) drives no load since the tree stage | open |
 
-The 6-lag configuration's function checks on main pass: 11 bench runs,
-mutants 30 of 30 and 20 of 20, coverage 100% of 890 lines and 328 branches.
+The 6-lag configuration's function checks on main pass in the test command
+on a clean clone of commit `07c24d4`: 11 bench runs, mutants 30 of 30 and 20
+of 20, coverage 100% of 890 lines and 328 branches.
 
 ## Releases
 
@@ -321,51 +329,54 @@ Closed for the releases: releases 1.0, 1.1 and 1.2 of `barwing_xtp`, each
 signed off in its release run from a clean checkout and an empty build
 folder with `--release` and every project check passing (see Releases).
 
+Closed for `barwing_xtp12` in run 38 (`runs/routed_lags12_run38.rst`): the
+placement, the clock tree planned for this floorplan, global and detailed
+routing (seven passes, no violation, 8,251 s at four threads, 34.97 GB, in run 37),
+the ECO rounds, the final database, GDS and views, and every sign-off check
+of the layout and timing in both modes and three corners. The slew at the
+`scan_mode` loads, the func setup goal and the shift paths from the lane
+reset pins are closed by the flow (review rows 43 to 45).
+
 Open for `barwing_xtp12`:
 
-- The core clock tree planned for this floorplan (commit `e7a2ede`,
-  `runs/clock_tree_lags12.rst`) reaches 334.8 ps of insertion and 61.4 ps
-  of skew at SS at the tree stage (run 35, on placement parasitics),
-  against 350 and 80 ps, where the 6-lag design of run 33 reached 420.4 and
-  102.3 ps. That leaves 15.2 ps of insertion for routing, so the routed
-  tree may miss; most sinks sit behind five or six stages of 30 to 50 ps set
-  by 60 to 170 um of M5 wire per net. Its hold buffers rose from 591 to 721
-  (218 before SRAM inputs), and one buffer input in the correlator pair
-  gate's tree reaches 111.4 ps of slew at TT. Run 33's global and detailed
-  routes are of the 6-lag tree design, so the tree, repair and routes must
-  run again with the new tree.
-- Run 33's detailed route (of the 6-lag tree design), at four threads under
-  a 40 GB cap, ended clean after seven passes in 1 h 46 min and peaked at
-  36.3 GB of resident memory. The detailed route's thread count is still the
-  starting value of four.
-  On release 1.1's global route, a short route at two threads reached
-  22.0 GB a fifth of the way through its first pass, against 19.7 GB at
-  eight threads in release 1.1's own route, so memory follows the route's
-  progress more than its threads (`runs/derivative_backend_trials.rst`). The
-  short routes at two and four threads on the derivative's global route
-  have not been run.
-- No ECO round, final database, GDS, view or sign-off run of the derivative
-  exists yet, so every routed target above is unmeasured.
-- Static IR drop is estimated on the placed database only.
+- Sign-off's `rebuilt` check fails: no view of the derivative is committed
+  under `views/barwing_xtp12/` (`make views-commit` copies them).
+- Sign-off's `record` check fails: `runs/signoff.csv` has no row for
+  `barwing_xtp12`, since no run with `--record` (`make record`) has been
+  made.
+- `make backend-checks` fails on lane 0's clock-to-data skew at SS, 60.3 ps
+  against +/-60 ps (lanes 1 and 2: 47.9 and 55.2 ps), and on the clock net
+  `core_clk_hub_1_0_2_2`, whose driver, a BUFx16f of the core branch tree,
+  has had no load since the tree stage, so the net has no wire and the cell
+  serves no function. Both come from the clock tree stage, which the ECO
+  does not change.
+- The ECO keeps the cells of tight shift paths by their worst path to each
+  endpoint; a second path to the same endpoint through other cells is not
+  kept. The shift check times the result after the closing rounds and
+  records it, and does not repair it.
+- The margins over the goals are small: setup in func at SS +21.0 ps
+  against +15 ps, hold at FF +8.1 ps against +6 ps; the func round's window route
+  lost 15 ps against its repair on one long net, which the closing round
+  took back.
 - The placer put the solver's cluster in the middle of the band, not beside
   the servo pins as plan A describes; the grid stage removes 91 vias at
   three straps along macro edges, with both supplies still connected.
 - The ECO route routes a released net whole, so a long net can still move;
   a clock wire over a new cell's pin would send the round to the reroute
-  from the guides, which needs about 34 GB at 6 lags and was not run on the
-  trial.
+  from the guides, which was not needed in runs 37 and 38.
 - Mutant 110 (the read enable of a history bank's macros, which then
   clocks the RAM in idle cycles) survives; the read data used is the same in
   every state the design can reach.
-- The size is 104,973 placed cells against the scaled estimate of about
-  65,000; the specification plans the cells by unit.
+- The size is 108,582 placed cells after the ECO against the scaled
+  estimate of about 65,000; the specification plans the cells by unit.
 - `make congestion` draws its congestion map in an offscreen OpenROAD GUI
   session, since the router fills the map only there.
-- The test command took 37 min 23 s on a clean clone of commit `639b91b`
-  (17 of 17 steps passed, nothing else running), against the 20-minute aim:
-  the derivative's placement at its four threads took 33 min 46 s, while
-  both configurations' function checks side by side (3 min 9 s and
-  6 min 0 s) ran beside it.
+- The test command took 36 min 8 s on a clean clone of commit `07c24d4`
+  (17 of 17 steps passed), against the 20-minute aim, with `make signoff`
+  of run 38 running beside it: the derivative's placement at its four
+  threads took 32 min 43 s, while both configurations' function checks
+  side by side (2 min 44 s and 5 min 27 s) ran beside it.
+- The DRC deck ran on 183 of the die's 912 windows, as sign-off draws them.
 - Limits: `signoff/barwing_xtp12.limits.toml` sets cells = 130000, twice the
   scaled estimate, and `signoff/barwing_xtp.limits.toml` cells = 100000
   while the requirements estimate about 50,000 placed cells; both limits are
@@ -421,7 +432,7 @@ for the clock gates alone and release 1.2 added the reader mask as a patch.
 | `make test-constraints` | the stitch stage's constraint check failing on a constraint that names nothing and on lane data without input delay |
 | `make test-bench-rules` | for each configuration (`BENCH_DESIGNS`, by default `design.json` and `designs/barwing_xtp12.json`), the bench's queued-estimate rule on its backpressure run, passing at the fixed latency and failing one cycle under it |
 | `make netlist-checks`, `make check-netlist-fails` | scan shift simulation through every chain, four-state reset simulation, and both failing on broken netlists |
-| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/barwing_xtp12/backend`, each stage under the memory cap (`MEMORY_CAP_GB`, 44) with its peak memory and wall time in `reports/stage_cost.txt`, detailed routing at `ROUTE_THREADS` (4); `eco` repairs slew, setup and hold on the extracted routed block in a func round, a shift round on its result and up to two closing func rounds on the shift round's result while the func result is under the setup or hold floor or has a slew or load violation, then times the result in shift once more; func rounds swap data cells to slower threshold flavours where their slack allows; the electrical repair runs with `scan_en` and `scan_mode` free; each round routes only the changed nets, with held nets released within one row of each changed cell, the spacing to the clock rules measured and a reroute from the guides as the recorded fallback |
+| `make cts repair global-route detail-route eco final gds` | the back end from the placed database, in `build/barwing_xtp12/backend`, each stage under the memory cap (`MEMORY_CAP_GB`, 44) with its peak memory and wall time in `reports/stage_cost.txt`, detailed routing at `ROUTE_THREADS` (4); `eco` repairs slew, setup and hold on the extracted routed block in a func round, a shift round on its result and up to two closing func rounds on the shift round's result while the func result is under the setup or hold floor or has a slew or load violation, then times the result in shift once more; before the closing rounds, the cells on the worst shift path to each endpoint under the 25 ps swap threshold, timed as routed and with every L and SL cell that the swaps could take set to R, are kept from the swaps and the repair (stage `eco_kept`); func rounds swap data cells to slower threshold flavours where their slack allows; the electrical repair runs with `scan_en` and `scan_mode` free; each round routes only the changed nets, with held nets released within one row of each changed cell, the spacing to the clock rules measured and a reroute from the guides as the recorded fallback |
 | `make route-trial`, `make test-memory-cap`, `make test-ndr-spacing` | a detailed route of the global-route database limited to `ROUTE_TRIAL_ITERATIONS` passes at `ROUTE_THREADS`, saving nothing; the memory cap stopping a run far over it and removing its output; the clock rule spacing check failing on rules of 1 um |
 | `make views` | the LEF abstract, the Liberty models at SS, TT and FF (one corner a session), the netlist, the SPEF and the SDC of each mode, in `build/barwing_xtp12/backend/views`, named by level (`barwing_xtp12.lef`, `barwing_xtp12_SS.lib`, `barwing_xtp12_func.sdc`), the cell inside named `barwing_xtp` |
 | `make views-commit` | copies the LEF, the Liberty models and the SDC files to `views/barwing_xtp12/` |
@@ -439,7 +450,7 @@ A stage reruns only when the content that it reads changes. Tools: the
 `signoff` command (the project's sign-off, required), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Detailed routing
-held about 34 GB at eight threads in release 1.1; the derivative routes at four threads under a 40 GB cap in run 33.
+held about 34 GB at eight threads in release 1.1; the derivative routes at four threads under the 44 GB cap, with a peak of 34.97 GB in run 37.
 
 Only SIGNOFF PASS counts as signed off. The project's own checks are the
 floorplan and scan check, the constraint check in the flow, the bench, the
